@@ -1,0 +1,150 @@
+// ============================================================================
+// hillas_survivor_queue.v
+// Credit-drained queue of survivor records and row markers
+// ============================================================================
+
+module hillas_survivor_queue (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    input  wire        write_valid,
+    input  wire        write_end,
+    input  wire [31:0] write_data,
+
+    input  wire        row_start,
+    input  wire        decision,
+    input  wire [2:0]  decision_count,
+
+    input  wire        credit,
+
+    output reg         surv_valid,
+    output reg         surv_end,
+    output reg  [31:0] surv_data,
+    output reg         surv_room
+);
+
+    // Five rows are open for a few cycles after each row's first beat, so
+    // the room for them and one more row takes six rows of seven entries.
+    localparam integer DEPTH       = 42;
+    localparam integer ROW_ENTRIES = 7;
+    localparam integer CREDITS     = 4;
+
+    localparam integer LAST_NUMBER = DEPTH - 1;
+    localparam [5:0]   LAST_ENTRY  = LAST_NUMBER[5:0];
+    localparam [5:0]   FULL        = DEPTH[5:0];
+
+    reg  [5:0] write_pointer;
+    reg  [5:0] read_pointer;
+    reg  [5:0] count;
+    reg  [3:0] pending;
+    reg  [3:0] rows_open;
+    reg  [2:0] credits;
+
+    wire       accept = write_valid & (count != FULL);
+    wire       send   = (count != 6'd0) & (credits != 3'd0);
+
+    // ------------------------------------------------------------------------
+    // Entries
+    // ------------------------------------------------------------------------
+
+    wire [32:0] entry_word [0:DEPTH-1];
+
+    genvar index;
+    generate
+        for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
+            wire       entry_clk;
+            wire       entry_load;
+            reg [32:0] word;
+
+            assign entry_load = accept & (write_pointer == index);
+
+            hillas_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (entry_load),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    word <= 33'd0;
+                end else begin
+                    word <= {write_end, write_data};
+                end
+            end
+
+            assign entry_word[index] = word;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Pointers and counts
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 6'd0;
+            read_pointer  <= 6'd0;
+            count         <= 6'd0;
+        end else begin
+            if (accept) begin
+                write_pointer <= (write_pointer == LAST_ENTRY) ? 6'd0 : write_pointer + 6'd1;
+            end
+            if (send) begin
+                read_pointer <= (read_pointer == LAST_ENTRY) ? 6'd0 : read_pointer + 6'd1;
+            end
+            count <= count + {5'd0, accept} - {5'd0, send};
+        end
+    end
+
+    // Entries promised to rows that are decided but not yet written
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending   <= 4'd0;
+            rows_open <= 4'd0;
+        end else begin
+            pending   <= pending + (decision ? {1'b0, decision_count} + 4'd1 : 4'd0) - {3'd0, write_valid};
+            rows_open <= rows_open + {3'd0, row_start} - {3'd0, decision};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output and credits
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credits <= CREDITS[2:0];
+        end else begin
+            credits <= credits + {2'd0, credit} - {2'd0, send};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            surv_valid <= 1'b0;
+            surv_end   <= 1'b0;
+            surv_data  <= 32'd0;
+        end else begin
+            surv_valid <= send;
+            if (send) begin
+                surv_end  <= entry_word[read_pointer][32];
+                surv_data <= entry_word[read_pointer][31:0];
+            end
+        end
+    end
+
+    // Room for every row already received plus one more
+    wire [7:0] reserved = ({4'd0, rows_open} + 8'd1) * ROW_ENTRIES[7:0];
+    wire [7:0] used     = {2'd0, count} + {4'd0, pending} + reserved;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            surv_room <= 1'b0;
+        end else begin
+            surv_room <= (used <= DEPTH[7:0]);
+        end
+    end
+
+endmodule
