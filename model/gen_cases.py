@@ -1,0 +1,565 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Generator of the testbench cases and expectations
+# ============================================================================
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import hillas_model as hm
+from hillas_model import (COLUMNS, ROWS, PIXELS, EVENT_BEATS, EventShape,
+                          Packet, PixelShape, Thresholds)
+
+OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                      "tests", "cases")
+
+NO_BEAT = 0xFFF
+BACKGROUND = PixelShape(220, 0, 0, 0, 3)
+
+
+# ----------------------------------------------------------------------------
+# Calibration tables
+# ----------------------------------------------------------------------------
+
+def calibration_table(rng, disabled_fraction, hot_fraction):
+    table = {}
+    for stripe in range(hm.STRIPES):
+        for word in range(256):
+            address = 0x400 + 0x100 * stripe + word
+            pedestal = rng.randint(180, 260)
+            gain = rng.randint(200, 330)
+            if rng.random() < hot_fraction:
+                gain = rng.randint(1100, 4095)
+                pedestal = rng.randint(226, 260)
+            enable = 0 if rng.random() < disabled_fraction else 1
+            spare = rng.randint(0, 127)
+            table[address] = (pedestal | (gain << 12) | (enable << 24)
+                              | (spare << 25))
+    return table
+
+
+def pixel_word(table, pixel):
+    return table[hm.calibration_address(pixel)]
+
+
+# ----------------------------------------------------------------------------
+# Event shapes
+# ----------------------------------------------------------------------------
+
+def position(pixel):
+    """Pixel centre in thousandths of a pitch."""
+    row, column = divmod(pixel, COLUMNS)
+    return hm.lattice_u(row, column) * 500, row * 866
+
+
+def shower(rng, key, amplitude=None, length=None, width=None, centre=None,
+           time=None, noise=3):
+    amplitude = amplitude or rng.randint(200, 900)
+    length = length or rng.randint(1500, 5000)
+    width = width or rng.randint(700, max(800, length // 2))
+    if centre is None:
+        centre = (rng.randint(4000, 32000), rng.randint(3000, 31000))
+    angle = rng.uniform(0, math.pi)
+    cos = round(math.cos(angle) * 1024)
+    sin = round(math.sin(angle) * 1024)
+    time = rng.randint(2, 9) if time is None else time
+    slope = rng.randint(-2, 2)
+    overrides = {}
+    for pixel in range(PIXELS):
+        x, y = position(pixel)
+        dx, dy = x - centre[0], y - centre[1]
+        a = (dx * cos + dy * sin) // 1024
+        b = (dy * cos - dx * sin) // 1024
+        distance = (a * a * 4) // (length * length) + (b * b * 4) // (width * width)
+        if distance > 6:
+            continue
+        level = amplitude >> distance
+        if level < 12:
+            continue
+        peak = min(12, max(0, time + (slope * a) // max(1, length)))
+        overrides[pixel] = PixelShape(220, level, peak, 4, noise)
+    return EventShape(key, BACKGROUND, overrides)
+
+
+def background_event(key):
+    return EventShape(key, BACKGROUND)
+
+
+def cluster(overrides, pixels, amplitude, peak, width=4, noise=3):
+    for pixel in pixels:
+        overrides[pixel] = PixelShape(220, amplitude, peak, width, noise)
+
+
+def block(rows, columns):
+    return [r * COLUMNS + c for r in rows for c in columns]
+
+
+def edge_event(rng, key):
+    overrides = {}
+    for edge in range(6, 36, 6):
+        row = rng.randint(2, 36)
+        cluster(overrides, block(range(row, row + 3), range(edge - 2, edge + 2)),
+                rng.randint(250, 500), rng.randint(2, 10))
+    cluster(overrides, block(range(0, 3), range(0, 3)), 400, 5)
+    cluster(overrides, block(range(37, 40), range(33, 36)), 400, 6)
+    cluster(overrides, block(range(18, 21), range(0, 2)), 400, 4)
+    cluster(overrides, block(range(10, 13), range(34, 36)), 400, 7)
+    return EventShape(key, BACKGROUND, overrides)
+
+
+def tie_event(rng, key):
+    overrides = {}
+    widths = [1, 2, 3, 5, 6, 8, 16, 0]
+    for index, width in enumerate(widths):
+        row = 2 + 4 * index
+        column = 3 + 4 * index
+        for pixel in block(range(row, row + 2), range(column, column + 3)):
+            peak = rng.randint(0, 12)
+            overrides[pixel] = PixelShape(220 + rng.randint(0, 30),
+                                          rng.randint(150, 400), peak, width, 0)
+    for pixel in block(range(30, 33), range(20, 24)):
+        overrides[pixel] = PixelShape(rng.randint(400, 700), 0, 0, 0, 0)
+    return EventShape(key, BACKGROUND, overrides)
+
+
+def saturated_event(rng, key, table):
+    event = shower(rng, key, amplitude=3800, length=3000, width=1800)
+    hot = [p for p in range(PIXELS)
+           if (pixel_word(table, p) >> 12) & 0xFFF >= 1100]
+    for pixel in rng.sample(hot, min(12, len(hot))):
+        for neighbour in [pixel] + [r * COLUMNS + c for r, c
+                                    in hm.neighbours(*divmod(pixel, COLUMNS))]:
+            event.overrides[neighbour] = PixelShape(220, 3875, 6, 6, 2)
+    return event
+
+
+def flat_event(key, amplitude=420):
+    return EventShape(key, PixelShape(220, amplitude, 5, 4, 3))
+
+
+def dense_last_rows(rng, key):
+    overrides = {}
+    cluster(overrides, block(range(36, 40), range(COLUMNS)), 450, 7)
+    cluster(overrides, block(range(0, 2), range(10, 16)), 350, 3)
+    return EventShape(key, BACKGROUND, overrides)
+
+
+def equal_amplitude(table, pixel, target):
+    """Smallest noise-free rectangle amplitude that gives exactly charge target."""
+    word = pixel_word(table, pixel)
+    for amplitude in range(1, 3800):
+        shape = PixelShape(220, amplitude, 4, 4, 0)
+        samples = [hm.shape_sample(0, pixel, s, shape) for s in range(16)]
+        charge, _, _ = hm.pixel_charge(samples, word)
+        if charge == target:
+            return amplitude
+    return None
+
+
+def equal_pair_event(table, key, first, second):
+    """Two neighbours of exactly equal charge, found by search."""
+    for target in range(900, 2000):
+        a = equal_amplitude(table, first, target)
+        b = equal_amplitude(table, second, target)
+        if a and b:
+            overrides = {first: PixelShape(220, a, 4, 4, 0),
+                         second: PixelShape(220, b, 4, 4, 0)}
+            return EventShape(key, BACKGROUND, overrides)
+    raise RuntimeError("no equal pair")
+
+
+def single_event(key, pixel):
+    return EventShape(key, BACKGROUND, {pixel: PixelShape(220, 500, 4, 4, 0)})
+
+
+def enabled(table, pixel):
+    return (pixel_word(table, pixel) >> 24) & 1
+
+
+def index(row, column):
+    return row * COLUMNS + column
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+HEADER = """// Generated by model/gen_cases.py (make cases); do not edit.
+// Test {name}: {what}
+"""
+
+WAVEFORM_RULE = """// Waveform rule: sample s (0..15) of pixel p (36 row + column) of an event
+// with key K is clamp(base + (amplitude if peak <= s < peak + width) + noise,
+// 0, 4095), where noise is 0 when the noise field N is 0, and otherwise
+// (h mod 2^N) - 2^(N-1) with h = mix32((K << 16) ^ (p << 4) ^ s). mix32(x)
+// is x ^= x >> 16, x *= 0x7feb352d, x ^= x >> 15, x *= 0x846ca68b,
+// x ^= x >> 16, all modulo 2^32. Source beat i of a packet carries sample
+// i mod 16 of row (i / 16) mod 40 for every column.
+// Word 0 of an event: [15:0] key, [27:16] base, [39:28] amplitude,
+// [43:40] peak, [48:44] width, [52:49] noise, [63:53] override count.
+// Override word: [10:0] pixel, [22:11] base, [34:23] amplitude,
+// [38:35] peak, [43:39] width, [47:44] noise.
+"""
+
+PACKET_FORMAT = """// Word 0: [15:0] packet count, [31:16] CENTER_X, [47:32] CENTER_Y.
+// Each packet is four words.
+// Word 0: [19:0] event shape address, [31:20] first source beat,
+// [43:32] beat count, [44] wave_tlast on the last beat,
+// [56:45] beats accepted before a core reset (0xfff: none).
+// Word 1: [15:0] PICTURE, [31:16] BOUNDARY, [34:32] NEIGHBORS,
+// [39:36] WINDOW, taking effect at this packet's event.
+// Word 2: calibration write during the packet: [31:0] data,
+// [43:32] register address, [55:44] accepted beats before the request,
+// [63] present.
+// Word 3: [15:0] beat of the event at which the feeder reads that word.
+"""
+
+EVENT_FORMAT = """// Word 0 is the event count. Each expected event is two words.
+// Word 0: [19:0] first expected pixel word, [28:20] pixel word count,
+// [39:32] epoch (core resets before it), [40] alternative of the event
+// before (the calibration write of its packet seen), [41] cut by a core
+// reset (its words are the survivors that may leave before the reset,
+// with no trailer and no record), [63:48] event number.
+// Word 1: [15:0] packet that started the event, [16] calibration write
+// may be seen.
+"""
+
+
+def shape_words(shape):
+    d = shape.default
+    words = [shape.key | (d.base << 16) | (d.amplitude << 28) | (d.peak << 40)
+             | (d.width << 44) | (d.noise << 49)
+             | (len(shape.overrides) << 53)]
+    for pixel in sorted(shape.overrides):
+        o = shape.overrides[pixel]
+        words.append(pixel | (o.base << 11) | (o.amplitude << 23)
+                     | (o.peak << 35) | (o.width << 39) | (o.noise << 44))
+    return words
+
+
+class Case:
+    def __init__(self, name, what, table):
+        self.name = name
+        self.what = what
+        self.table = table
+        self.packets = []
+        self.center = (hm.CENTER_X_RESET, hm.CENTER_Y_RESET)
+
+    def add(self, shape, thresholds=None, **options):
+        packet = Packet(shape, thresholds=thresholds or Thresholds(), **options)
+        packet.cal_write = None
+        self.packets.append(packet)
+        return packet
+
+    def write(self):
+        os.makedirs(OUTPUT, exist_ok=True)
+        header = HEADER.format(name=self.name, what=self.what)
+
+        shapes = []
+        shape_address = {}
+        for packet in self.packets:
+            if id(packet.shape) not in shape_address:
+                shape_address[id(packet.shape)] = len(shapes)
+                shapes.extend(shape_words(packet.shape))
+
+        packet_words = [len(self.packets) | (self.center[0] << 16)
+                        | (self.center[1] << 32)]
+        for packet in self.packets:
+            reset = NO_BEAT if packet.reset_after is None else packet.reset_after
+            thresholds = packet.thresholds
+            cal = getattr(packet, "cal_write", None)
+            word2 = 0
+            word3 = 0
+            if cal:
+                address, data, beat, read_beat = cal
+                word2 = data | (address << 32) | (beat << 44) | (1 << 63)
+                word3 = read_beat
+            packet_words += [
+                shape_address[id(packet.shape)] | (packet.offset << 20)
+                | (packet.length << 32) | (int(packet.tlast) << 44)
+                | (reset << 45),
+                thresholds.picture | (thresholds.boundary << 16)
+                | (thresholds.neighbors << 32) | (thresholds.window << 36),
+                word2, word3]
+
+        events, pix, records = self.expect()
+
+        with open(os.path.join(OUTPUT, self.name + ".cal.hex"), "w") as f:
+            f.write(header)
+            f.write("// Calibration word of stripe s, address a at line 256 s + a.\n")
+            for stripe in range(hm.STRIPES):
+                for word in range(256):
+                    f.write("%08x\n" % self.table[0x400 + 0x100 * stripe + word])
+
+        with open(os.path.join(OUTPUT, self.name + ".shape.hex"), "w") as f:
+            f.write(header)
+            f.write(WAVEFORM_RULE)
+            for word in shapes:
+                f.write("%016x\n" % word)
+
+        with open(os.path.join(OUTPUT, self.name + ".packet.hex"), "w") as f:
+            f.write(header)
+            f.write(PACKET_FORMAT)
+            for word in packet_words:
+                f.write("%016x\n" % word)
+
+        with open(os.path.join(OUTPUT, self.name + ".event.hex"), "w") as f:
+            f.write(header)
+            f.write(EVENT_FORMAT)
+            for word in events:
+                f.write("%016x\n" % word)
+
+        with open(os.path.join(OUTPUT, self.name + ".hillas.hex"), "w") as f:
+            f.write(header)
+            f.write("// Expected Hillas record of each expected event.\n")
+            for record in records:
+                f.write("%064x\n" % record)
+
+        with open(os.path.join(OUTPUT, self.name + ".pix.hex"), "w") as f:
+            f.write(header)
+            f.write("// Expected pixel words: [31:0] pix_tdata, [32] pix_tlast.\n")
+            for word, last in pix:
+                f.write("%09x\n" % (word | (last << 32)))
+
+        return len(self.packets), (len(events) - 1) // 2, len(pix)
+
+    def expect(self):
+        """Runs the model over the packets, with the alternatives of writes."""
+        events = [0]
+        pix = []
+        records = []
+        table = dict(self.table)
+        framer = hm.Framer()
+        epoch = 0
+        number = 0
+
+        for packet_index, packet in enumerate(self.packets):
+            cal = getattr(packet, "cal_write", None)
+            variants = [dict(table)]
+            if cal:
+                updated = dict(table)
+                updated[cal[0]] = cal[1]
+                variants.append(updated)
+            for samples, last in packet.beats():
+                framer.accept(samples, last, packet.thresholds)
+            for event in framer.take():
+                rows = hm.event_rows(event["beats"])
+                for alternative, calibration in enumerate(variants):
+                    result = hm.process_event(
+                        rows, calibration, event["thresholds"], self.center[0],
+                        self.center[1], number, event["early"],
+                        event["missing"])
+                    events.append(len(pix) | (len(result.pix) << 20)
+                                  | (epoch << 32) | (alternative << 40)
+                                  | (number << 48))
+                    events.append(packet_index | (int(bool(cal)) << 16))
+                    pix.extend(result.pix)
+                    records.append(result.record)
+                number = (number + 1) & 0xFFFF
+            if cal:
+                table = variants[1]
+            if packet.reset_after is not None and framer.current is not None:
+                self.expect_cut(framer.current, packet, table, epoch, number,
+                                packet_index, events, pix, records)
+            if packet.reset_after is not None:
+                framer.reset()
+                epoch += 1
+                number = 0
+        events[0] = (len(events) - 1) // 2
+        self.table_after = table
+        return events, pix, records
+
+    def expect_cut(self, current, packet, table, epoch, number, packet_index,
+                   events, pix, records):
+        """Survivors that an event cut by a core reset can already have sent.
+
+        Row r is decided once row r + 2 is complete, so only the rows up to
+        the last complete row less two are known. They leave as a prefix of
+        the event's packet, which never gets its trailer or record.
+        """
+        beats = list(current["beats"])
+        complete = len(beats) // hm.ROW_BEATS
+        start = packet.offset + packet.reset_after - len(beats)
+        while len(beats) < EVENT_BEATS:
+            beats.append(packet.shape.beat(start + len(beats)))
+        result = hm.process_event(hm.event_rows(beats), table,
+                                  current["thresholds"], self.center[0],
+                                  self.center[1], number)
+        decided = [(w, last) for w, last in result.pix
+                   if not last and (w >> 16 & 0x7FF) // COLUMNS <= complete - 3]
+        events.append(len(pix) | (len(decided) << 20) | (epoch << 32)
+                      | (1 << 41) | (number << 48))
+        events.append(packet_index)
+        pix.extend(decided)
+        records.append(0)
+
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+def standard_events(rng, table, key):
+    """Directed content shared by the sustained and backpressure runs."""
+    out = []
+    out.append((shower(rng, key + 0), None))
+    out.append((edge_event(rng, key + 1), None))
+    out.append((tie_event(rng, key + 2), Thresholds(600, 300, 2, 3)))
+    out.append((saturated_event(rng, key + 3, table), None))
+    out.append((flat_event(key + 4), None))
+    out.append((shower(rng, key + 5, amplitude=900, length=9000, width=4500,
+                       centre=(18000, 17000)), Thresholds(500, 250, 2, 6)))
+    out.append((dense_last_rows(rng, key + 6), None))
+    out.append((background_event(key + 7), None))
+    out.append((shower(rng, key + 8), Thresholds(450, 200, 3, 2)))
+    single = next(p for p in range(index(12, 20), PIXELS) if enabled(table, p))
+    out.append((single_event(key + 9, single), Thresholds(600, 300, 0, 4)))
+    out.append((equal_pair_event(table, key + 10, index(19, 17), index(20, 18)),
+                Thresholds(600, 300, 1, 4)))
+    out.append((equal_pair_event(table, key + 11, index(6, 4), index(7, 4)),
+                Thresholds(600, 300, 1, 4)))
+    out.append((shower(rng, key + 12, centre=(17750, 16887)), None))
+    out.append((dense_last_rows(rng, key + 13), None))
+    out.append((shower(rng, key + 14), Thresholds(700, 350, 1, 13)))
+    return out
+
+
+def case_workload():
+    rng = random.Random(101)
+    table = calibration_table(rng, 0.02, 0.05)
+    case = Case("workload", "sustained back-to-back events, directed content",
+                table)
+    for shape, thresholds in standard_events(rng, table, 0x1000):
+        case.add(shape, thresholds)
+    return case
+
+
+def random_thresholds(rng):
+    return Thresholds(rng.randint(350, 800), rng.randint(150, 350),
+                      rng.randint(0, 4), rng.randint(1, 13))
+
+
+# Packets that the testbench sends in each phase of a run
+TRAFFIC_BACKPRESSURE_PACKETS = 14
+REGISTERS_CAL_PACKETS = 10
+
+
+def case_traffic():
+    rng = random.Random(202)
+    table = calibration_table(rng, 0.0, 0.05)
+    case = Case("traffic", "backpressure on each result stream, then random "
+                "showers, thresholds and flow control", table)
+    content = standard_events(rng, table, 0x2000)
+    for shape, thresholds in content[:12]:
+        case.add(shape, thresholds)
+    case.add(flat_event(0x2100, 600), None)
+    case.add(dense_last_rows(rng, 0x2101), None)
+    assert len(case.packets) == TRAFFIC_BACKPRESSURE_PACKETS
+    for i in range(12):
+        choice = rng.random()
+        if choice < 0.1:
+            shape = flat_event(0x3000 + i, rng.randint(200, 500))
+        elif choice < 0.2:
+            shape = dense_last_rows(rng, 0x3000 + i)
+        else:
+            shape = shower(rng, 0x3000 + i)
+            for _ in range(rng.randint(0, 2)):
+                extra = shower(rng, 0x3000 + i)
+                shape.overrides.update(extra.overrides)
+        case.add(shape, random_thresholds(rng) if rng.random() < 0.6 else None)
+    return case
+
+
+def case_registers():
+    rng = random.Random(404)
+    table = calibration_table(rng, 0.02, 0.05)
+    case = Case("registers", "register map, calibration and threshold writes "
+                "during events", table)
+    case.center = (4000, 3500)
+    thresholds = Thresholds(600, 300, 2, 4)
+    current = dict(table)
+    for i in range(10):
+        shape = shower(rng, 0x4000 + i, amplitude=rng.randint(500, 900),
+                       length=4000, width=2500)
+        survivors = sorted((p for p in shape.overrides if enabled(table, p)),
+                           key=lambda p: -shape.overrides[p].amplitude)
+        pixel = survivors[rng.randint(0, min(5, len(survivors) - 1))]
+        row, column = divmod(pixel, COLUMNS)
+        address = hm.calibration_address(pixel)
+        old = current[address]
+        gain = rng.choice([rng.randint(60, 150), rng.randint(400, 900)])
+        enable = 0 if i % 4 == 3 else 1
+        new = ((rng.randint(150, 300)) | (gain << 12) | (enable << 24)
+               | ((~old >> 25 & 0x7F) << 25))
+        read_beat = row * 16 + column % 6
+        beat = max(1, read_beat + rng.choice([-200, -40, -12, -4, 0, 2, 6, 30,
+                                              150]))
+        beat = min(beat, EVENT_BEATS - 1)
+        packet = case.add(shape, thresholds)
+        packet.cal_write = (address, new, beat, read_beat)
+        current[address] = new
+        if i in (2, 5, 7):
+            thresholds = random_thresholds(rng)
+
+    # Configuration resets in mid-traffic follow with plain events.
+    assert len(case.packets) == REGISTERS_CAL_PACKETS
+    for i in range(6):
+        case.add(shower(rng, 0x6000 + i), Thresholds())
+    return case
+
+
+def case_resets():
+    rng = random.Random(505)
+    table = calibration_table(rng, 0.02, 0.05)
+    case = Case("resets", "core reset alone in mid-traffic, then early and "
+                "missing wave_tlast and a core reset in mid-event", table)
+    before = Thresholds(550, 280, 2, 5)
+    between = Thresholds(520, 260, 3, 6)
+    for i in range(3):
+        case.add(shower(rng, 0x5000 + i), before)
+    case.add(shower(rng, 0x5003), before, reset_after=rng.randint(100, 500))
+    for i in range(3):
+        case.add(shower(rng, 0x5010 + i), between)
+    case.add(shower(rng, 0x5013), between, reset_after=EVENT_BEATS)
+    for i in range(2):
+        case.add(shower(rng, 0x5020 + i))
+    add_framing(case, random.Random(808))
+    return case
+
+
+def add_framing(case, rng):
+    case.add(shower(rng, 0x8000))
+    case.add(shower(rng, 0x8001), length=100)
+    case.add(shower(rng, 0x8002))
+    case.add(shower(rng, 0x8003), length=700)
+    case.add(shower(rng, 0x8004), length=320)
+    case.add(shower(rng, 0x8005), length=641)
+    case.add(shower(rng, 0x8006))
+    middle = shower(rng, 0x8007, centre=(18000, 17000), length=6000)
+    case.add(middle, reset_after=301)
+    case.add(middle, offset=301, length=EVENT_BEATS - 301)
+    case.add(shower(rng, 0x8008))
+    case.add(shower(rng, 0x8009), length=1)
+    case.add(shower(rng, 0x800a), length=639)
+    case.add(shower(rng, 0x800b), length=EVENT_BEATS, tlast=False)
+    case.add(shower(rng, 0x800c), length=5)
+    case.add(shower(rng, 0x800d))
+
+
+CASES = [case_workload, case_traffic, case_registers, case_resets]
+
+
+def main():
+    for make in CASES:
+        case = make()
+        packets, events, words = case.write()
+        print("%-12s packets %3d events %3d pixel words %5d"
+              % (case.name, packets, events, words))
+
+
+if __name__ == "__main__":
+    main()
