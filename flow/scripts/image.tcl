@@ -1,0 +1,27 @@
+# ============================================================================
+# image.tcl
+# Small layout picture of a placed level
+# ============================================================================
+
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+read_db build/flow/$level/$stage.odb
+set ::image_file [file normalize runs/${level}_place.png]
+
+# The viewer starts for the picture only and closes again.
+gui::show {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/Metal1" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    gui::fit
+    save_image -width 800 $::image_file
+} false

@@ -1,0 +1,106 @@
+# ============================================================================
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# ============================================================================
+
+source flow/scripts/hillas_open.tcl
+source flow/scripts/scan_stitch.tcl
+set level $::env(LEVEL)
+open_stage $level 3_pdn
+set reports $build_dir/$level/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# Target densities leave room for repair buffers and the clock tree on top
+# of the planned utilization.
+set density [dict get {hillas_tile 0.66 hillas_top 0.62} $level]
+global_placement -timing_driven -density $density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Tile: two chains of clk flops. Top: three chains of clk flops and one of
+# cfg_clk flops, on the scan ports that the tiles do not use.
+set chains [dict get {
+    hillas_tile {clk {0 1}}
+    hillas_top  {clk {12 13 14} cfg_clk {15}}
+} $level]
+stitch_scan_chains $chains
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+
+# Rebuffering strings dozens of buffers at one spot on single paths, which
+# cost nothing there and several nanoseconds once legalization spreads them.
+# Chains of four or more are removed and the paths repaired by sizing only.
+proc rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set run {}
+        set current $inst
+        while {[string match rebuffer* [$current getName]] && [llength $run] < 1000} {
+            set net [[$current findITerm X] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                break
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            lappend run [$current getName]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set current [[lindex $loads 0] getInst]
+        }
+        if {[llength $run] >= 4} {
+            lappend names {*}$run
+        }
+    }
+    return [lsort -unique $names]
+}
+set chained [rebuffer_chains]
+puts "REPAIR rebuffer chain cells removed: [llength $chained]"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_buffering
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The database is kept for diagnosis first; only a clean one becomes the
+# stage's result.
+save_stage $level 3_place_unchecked
+check_timing_setup
+check_macros
+check_supplies
+
+save_stage $level 3_place
