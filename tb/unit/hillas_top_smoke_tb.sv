@@ -1,0 +1,308 @@
+// ============================================================================
+// hillas_top_smoke_tb.sv
+// One small shower through the whole top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hillas_top_smoke_tb;
+
+    `include "hillas_defs.vh"
+
+    localparam real CLK_PERIOD     = 7.2727;
+    localparam real CFG_CLK_PERIOD = 20.0;
+    localparam int  PEDESTAL       = 100;
+    localparam int  GAIN           = 256;
+    localparam int  CLUSTER        = 7;
+    localparam int  EVENTS         = 2;
+
+    logic clk       = 1'b0;
+    logic cfg_clk   = 1'b0;
+    logic rst_n     = 1'b0;
+    logic cfg_rst_n = 1'b0;
+    int   errors    = 0;
+    int   cycle     = 0;
+
+    always #(CLK_PERIOD / 2.0) clk = ~clk;
+    always #(CFG_CLK_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    task automatic fail(input string message);
+        errors = errors + 1;
+        if (errors <= 20) begin
+            $display("ERROR cycle %0d: %s", cycle, message);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+    logic [431:0] wave_tdata;
+    logic         wave_tvalid;
+    logic         wave_tlast;
+    wire          wave_tready;
+    wire  [255:0] hillas_tdata;
+    wire          hillas_tvalid;
+    logic         hillas_tready;
+    wire  [31:0]  pix_tdata;
+    wire          pix_tvalid;
+    wire          pix_tlast;
+    logic         pix_tready;
+    logic         reg_req;
+    logic         reg_write;
+    logic [11:0]  reg_addr;
+    logic [31:0]  reg_wdata;
+    wire  [31:0]  reg_rdata;
+    wire          reg_ack;
+    wire  [15:0]  scan_out;
+
+    hillas_top dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .cfg_clk       (cfg_clk),
+        .cfg_rst_n     (cfg_rst_n),
+        .wave_tdata    (wave_tdata),
+        .wave_tvalid   (wave_tvalid),
+        .wave_tlast    (wave_tlast),
+        .wave_tready   (wave_tready),
+        .hillas_tdata  (hillas_tdata),
+        .hillas_tvalid (hillas_tvalid),
+        .hillas_tready (hillas_tready),
+        .pix_tdata     (pix_tdata),
+        .pix_tvalid    (pix_tvalid),
+        .pix_tlast     (pix_tlast),
+        .pix_tready    (pix_tready),
+        .reg_req       (reg_req),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_rdata     (reg_rdata),
+        .reg_ack       (reg_ack),
+        .scan_en       (1'b0),
+        .test_mode     (1'b0),
+        .scan_in       (16'd0),
+        .scan_out      (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Register port
+    // ------------------------------------------------------------------------
+    task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+        @(posedge cfg_clk);
+        #1;
+        reg_write = write;
+        reg_addr  = address;
+        reg_wdata = data;
+        reg_req   = 1'b1;
+        while (!reg_ack) @(posedge cfg_clk);
+        read_data = reg_rdata;
+        #1;
+        reg_req = 1'b0;
+        while (reg_ack) @(posedge cfg_clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Shower: one bright pixel and its six neighbours
+    // ------------------------------------------------------------------------
+    // Centre (20, 17) sits on the east edge of stripe 2, so its east neighbour
+    // is in tile 3 and the cut needs the halo. The shape is symmetric, so the
+    // record flags the axis and alpha as undefined.
+    int cluster_row    [0:CLUSTER-1] = '{19, 19, 20, 20, 20, 21, 21};
+    int cluster_column [0:CLUSTER-1] = '{16, 17, 16, 17, 18, 16, 17};
+    int cluster_height [0:CLUSTER-1] = '{250, 250, 250, 400, 250, 250, 250};
+
+    function automatic int pulse_height(input int row, input int column);
+        for (int i = 0; i < CLUSTER; i++) begin
+            if (cluster_row[i] == row && cluster_column[i] == column) begin
+                return cluster_height[i];
+            end
+        end
+        return 0;
+    endfunction
+
+    task automatic send_event();
+        int beat;
+        beat = 0;
+        while (beat < ROW_BEATS * CAMERA_ROWS) begin
+            @(posedge clk);
+            #0.5;
+            wave_tvalid = 1'b1;
+            wave_tlast  = (beat == ROW_BEATS * CAMERA_ROWS - 1);
+            for (int column = 0; column < CAMERA_COLS; column++) begin
+                int sample;
+                sample = PEDESTAL;
+                if ((beat % ROW_BEATS) >= 5 && (beat % ROW_BEATS) <= 8) begin
+                    sample = sample + pulse_height(beat / ROW_BEATS, column);
+                end
+                wave_tdata[12*column +: 12] = 12'(sample);
+            end
+            @(negedge clk);
+            if (wave_tready) begin
+                beat = beat + 1;
+            end
+        end
+        @(posedge clk);
+        #0.5;
+        wave_tvalid = 1'b0;
+        wave_tlast  = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Result streams
+    // ------------------------------------------------------------------------
+    int pix_words   = 0;
+    int pix_packets = 0;
+    int records     = 0;
+
+    always @(posedge clk) begin
+        if (pix_tvalid && pix_tready) begin
+            if (pix_tlast) begin
+                if (pix_tdata[7:0] != 8'(CLUSTER) || pix_tdata[10:8] != 3'd0 || pix_tdata[31:16] != 16'(pix_packets)) begin
+                    fail($sformatf("trailer %h", pix_tdata));
+                end
+                if (pix_words != CLUSTER) begin
+                    fail($sformatf("%0d survivor records before the trailer", pix_words));
+                end
+                pix_words   = 0;
+                pix_packets = pix_packets + 1;
+            end else begin
+                int i;
+                int charge;
+                i = pix_words;
+                charge = 4 * cluster_height[i < CLUSTER ? i : 0];
+                if (i >= CLUSTER
+                    || pix_tdata[15:0]  != 16'(charge)
+                    || pix_tdata[26:16] != 11'(36 * cluster_row[i] + cluster_column[i])
+                    || pix_tdata[30:27] != 4'd5
+                    || pix_tdata[31]    != 1'b1) begin
+                    fail($sformatf("survivor record %0d: %h", i, pix_tdata));
+                end
+                pix_words = pix_words + 1;
+            end
+        end
+    end
+
+    longint expected_size;
+    longint expected_cog_x;
+    longint expected_cog_y;
+
+    always @(posedge clk) begin
+        if (hillas_tvalid && hillas_tready) begin
+            if (hillas_tdata[31:0] != 32'(expected_size)
+                || hillas_tdata[47:32] != 16'(expected_cog_x)
+                || hillas_tdata[63:48] != 16'(expected_cog_y)
+                || hillas_tdata[143:128] != 16'(records)
+                || hillas_tdata[151:144] != 8'(CLUSTER)
+                || hillas_tdata[157:152] != 6'b000110) begin
+                fail($sformatf("record %0d: size %0d cog %0d %0d event %0d stored %0d flags %b", records,
+                               hillas_tdata[31:0], hillas_tdata[47:32], hillas_tdata[63:48],
+                               hillas_tdata[143:128], hillas_tdata[151:144], hillas_tdata[157:152]));
+            end
+            records = records + 1;
+        end
+    end
+
+    // Rounded to nearest, ties to even
+    function automatic longint divide_even(input longint numerator, input longint denominator);
+        longint quotient;
+        longint remainder;
+        quotient  = numerator / denominator;
+        remainder = numerator - quotient * denominator;
+        if (2 * remainder > denominator || (2 * remainder == denominator && quotient[0])) begin
+            quotient = quotient + 1;
+        end
+        return quotient;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Watchdog
+    // ------------------------------------------------------------------------
+    // The calibration load takes about 0.4 ms, so a stalled stream or register
+    // port ends the run here.
+    initial begin
+        #1000000;
+        fail($sformatf("watchdog, wave_tready %b, %0d records, %0d pixel packets", wave_tready, records, pix_packets));
+        $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+    initial begin
+        logic [31:0] value;
+        longint sum_q;
+        longint sum_u;
+        longint sum_v;
+        int start;
+
+        wave_tdata    = '0;
+        wave_tvalid   = 1'b0;
+        wave_tlast    = 1'b0;
+        hillas_tready = 1'b1;
+        pix_tready    = 1'b1;
+        reg_req       = 1'b0;
+        reg_write     = 1'b0;
+        reg_addr      = 12'd0;
+        reg_wdata     = 32'd0;
+
+        sum_q = 0;
+        sum_u = 0;
+        sum_v = 0;
+        for (int i = 0; i < CLUSTER; i++) begin
+            sum_q = sum_q + 4 * cluster_height[i];
+            sum_u = sum_u + 4 * cluster_height[i] * (2 * cluster_column[i] + cluster_row[i] % 2);
+            sum_v = sum_v + 4 * cluster_height[i] * cluster_row[i];
+        end
+        expected_size  = sum_q;
+        expected_cog_x = divide_even(sum_u * 128, sum_q);
+        expected_cog_y = divide_even(sum_v * 113512, sum_q * 512);
+
+        repeat (10) @(posedge clk);
+        #1;
+        rst_n     = 1'b1;
+        cfg_rst_n = 1'b1;
+        repeat (4) @(posedge cfg_clk);
+        if (wave_tready !== 1'b1) fail("wave_tready low after reset with an idle pipeline");
+
+        register_access(1'b0, 12'h000, 32'd0, value);
+        $display("CAPABILITY %h", value);
+        if (value[3:0] != 4'(LANES) || value[7:4] != 4'd6) fail("capability");
+
+        // Calibration of every pixel
+        for (int stripe = 0; stripe < TILES; stripe++) begin
+            for (int address = 0; address < STRIPE_COLS * CAMERA_ROWS; address++) begin
+                register_access(1'b1, 12'h400 + 12'(256 * stripe + address),
+                                {7'd0, 1'b1, 12'(GAIN), 12'(PEDESTAL)}, value);
+            end
+        end
+        register_access(1'b0, 12'h400 + 12'(256 * 5 + 239), 32'd0, value);
+        if (value != {7'd0, 1'b1, 12'(GAIN), 12'(PEDESTAL)}) fail($sformatf("calibration read back %h", value));
+
+        start = cycle;
+        for (int e = 0; e < EVENTS; e++) begin
+            send_event();
+        end
+
+        while ((records < EVENTS || pix_packets < EVENTS) && cycle - start < 20000) @(posedge clk);
+        $display("records %0d, pixel packets %0d, %0d cycles", records, pix_packets, cycle - start);
+        if (records != EVENTS || pix_packets != EVENTS) fail("results missing");
+
+        register_access(1'b0, 12'h002, 32'd0, value);
+        if (value[15:0] != 16'(EVENTS)) fail($sformatf("RECORDS reads %0d", value[15:0]));
+        register_access(1'b0, 12'h001, 32'd0, value);
+        if (value[1:0] != 2'd0) fail($sformatf("STATUS reads %h", value));
+
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d errors)", errors);
+        end
+        $finish;
+    end
+
+endmodule
