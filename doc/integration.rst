@@ -28,15 +28,17 @@ Constraints (SDC)  tile, top     One file a level and mode (``func``,
 
 For flat timing the top's netlist is linked with the tile's netlist, and each
 tile instance gets the tile's parasitics. With the tile's Liberty views, the
-top's timing on every tile-port path must lie within 100 ps of flat timing. The
-measured difference is given by the flat-timing run and is entered here once it
-exists.
+top's timing on every tile-port path must lie within 100 ps of flat timing.
+Flat timing has not been run yet, because the design is not yet routed.
 
-The block is a 4:1 strip between the link receivers to the south and the
-trigger logic to the north. Its outline is derived in *Hillas engine
-specification*, section 9.1. The
-waveform input is on the south edge, both result streams on the east edge and
-the register port, configuration clock and test ports on the west edge.
+The block is a strip between the link receivers to the south and the trigger
+logic to the north. Its outline is 5,609.76 x 1,481.76 um, an aspect of 3.79,
+with tiles of 901.44 x 979.02 um. This is larger than the plan's
+4,227.36 x 1,062.18 um, because the synthesized design is much larger than the
+plan's estimate. The outline is derived in *Hillas engine specification*,
+section 9.1. The waveform input is on the south edge, both result streams on
+the east edge and the register port, configuration clock and test ports on the
+west edge.
 
 
 2. Clock alignment
@@ -47,54 +49,26 @@ registers, not from the clock pin. The chip must therefore clock its own
 registers on each interface in step with that reference arrival. A difference
 between the two comes out of the budget outside the block. The reference of
 each port group is the clock pin arrival plus the block's insertion delay to
-that group's registers. It is listed below.
+that group's registers. The registers of each group are listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 10 10 24 18 18
+================  ===========  =====  ==========================================
+Ports             Clock        Mode   Reference registers
+================  ===========  =====  ==========================================
+``wave_*``        ``clk``      func   Input registers and ``wave_tready``
+                                      registers of the six stripes
+``hillas_*``      ``clk``      func   Record register and its ready logic at the
+                                      east end
+``pix_*``         ``clk``      func   Output buffer read registers at the east
+                                      end
+``reg_*``         ``cfg_clk``  func   Configuration side of the register port
+``scan_*``        both         shift  First and last flops of each chain
+================  ===========  =====  ==========================================
 
-   * - Ports
-     - Clock
-     - Mode
-     - Reference registers
-     - Insertion, slow
-     - Insertion, fast
-   * - ``wave_*``
-     - ``clk``
-     - func
-     - Input registers and ``wave_tready`` registers of the six stripes
-     - from the clock-tree run
-     - from the clock-tree run
-   * - ``hillas_*``
-     - ``clk``
-     - func
-     - Record register and its ready logic at the east end
-     - from the clock-tree run
-     - from the clock-tree run
-   * - ``pix_*``
-     - ``clk``
-     - func
-     - Output buffer read registers at the east end
-     - from the clock-tree run
-     - from the clock-tree run
-   * - ``reg_*``
-     - ``cfg_clk``
-     - func
-     - Configuration side of the register port
-     - from the clock-tree run
-     - from the clock-tree run
-   * - ``scan_*``
-     - ``clk``, ``cfg_clk``
-     - shift
-     - First and last flops of each chain
-     - from the clock-tree run
-     - from the clock-tree run
-
-The insertion figures are reported from the built clock tree of the top and are
-entered here once it exists. The budgets outside the block are given in *Hillas
-engine specification*, section 12.2, each way and with a minimum of 0. They
-assume that an ``sg13g2_buf_4`` drives each input and that each output has a
-load of 20 fF.
+The clock trees have not been built yet, so the insertion delays to these
+registers are not known, and every timing figure so far rests on ideal clocks.
+The budgets outside the block are given in *Hillas engine specification*,
+section 12.2, each way and with a minimum of 0. They assume that an
+``sg13g2_buf_4`` drives each input and that each output has a load of 20 fF.
 
 ``clk`` and ``cfg_clk`` are asynchronous, and the block assumes no phase
 between them. Scan shift runs both clocks at 25 MHz.
@@ -144,9 +118,11 @@ TopMetal1 straps on the north and south edges and at the ends of its TopMetal2
 straps on the east and west edges, and the chip's grid must connect at those
 points. The block's static drop is held to 3 % of the supply between those
 points and every cell, shared as 1.5 % in the tile and 1.5 % in the top. The
-chip's own drop to the feed points comes on top of that. The drops of both
-levels are given by the IR runs and are entered here once they exist.
+chip's own drop to the feed points comes on top of that. The drop has not been
+computed yet at either level.
 
 The block uses signal layers up to Metal5 and power on Metal5, TopMetal1 and
-TopMetal2. TopMetal2 lines wider than 5 um keep 5 um of space where they run side
-by side for over 50 um, and chip straps that join the block keep the same rule.
+TopMetal2. The TopMetal1 straps are 2.2 um wide at a pitch of 57.6 um and the
+TopMetal2 straps 4.0 um wide at a pitch of 75.6 um. TopMetal2 lines wider than
+5 um keep 5 um of space where they run side by side for over 50 um, and chip
+straps that join the block keep the same rule.

@@ -59,7 +59,9 @@ Port               Dir  Width  Clock        Edge   Description
 =================  ===  =====  ===========  =====  ==================================
 
 In function ``scan_en`` and ``test_mode`` must be low. The timing budgets of
-these ports are given in *Hillas engine specification*, section 12.2.
+these ports are given in *Hillas engine specification*, section 12.2. The
+values of ``hillas_tdata``, ``pix_tdata``, ``pix_tlast`` and ``reg_rdata``
+outside a transfer are not specified.
 
 
 2. Waveform input
@@ -70,16 +72,17 @@ An event is 640 beats, 40 rows of 16. Beat b of row r carries sample b (0 to
 6s + 5, which is ``wave_tdata[72s+71:72s]``. ``wave_tlast`` marks beat 640.
 
 At six lanes the block accepts up to one beat a cycle. At three lanes it accepts
-at most one beat every two cycles. ``wave_tready`` is low in the cases below,
-and otherwise high:
+at most one beat every two cycles, and ``wave_tready`` is low in the cycle after
+each beat. ``wave_tready`` is low in the cases below, and otherwise high:
 
 * before the first beat of an event, while three events are admitted and not
   yet taken on ``hillas_*``, or while the output buffer half of the event has
-  not been read out on ``pix_*``,
+  not been read out (its trailer has not been taken on ``pix_*``),
 * before beat 0 of a row, while a tile lacks room for its survivors,
-* while an event that ended early is padded (section 9),
-* while either part of the core is in reset, and in the cycle in which it
-  leaves reset.
+* in the cycle right after an early ``wave_tlast``, and while that event is
+  padded (section 9),
+* while ``rst_n`` is low and on the first 2 ``clk`` edges after it rises. In
+  test mode the synchronizers are bypassed and this rule is not given.
 
 With ``hillas_tready`` and ``pix_tready`` held high, neither the admission rule
 nor the row rule ever holds the input, for any image, and an event takes exactly
@@ -93,8 +96,9 @@ Every admitted event gives one packet on ``pix_*``. The packet holds the event's
 stored survivor records in raster order (ascending pixel index), then one
 trailer word with ``pix_tlast`` high. An event with no survivors gives the
 trailer alone. Packets leave in event order, and the n-th packet belongs to the
-same event as the n-th Hillas record. At most 255 survivor records are stored
-for an event. Later survivors count in the moments but are not sent.
+same event as the n-th Hillas record. The survivors of row r leave only after
+row r + 2 is complete. At most 255 survivor records are stored for an event.
+Later survivors count in the moments but are not sent.
 
 The survivor record is laid out as below.
 
@@ -168,9 +172,18 @@ below.
 4. The block drops ``reg_ack``. The user may raise the next request in any
    later cycle.
 
-The latency from ``reg_req`` to ``reg_ack`` includes two synchronizers each way
-and, for a calibration word, the wait for a cycle that the feeder leaves free.
-The latency in cycles is given by the RTL and is entered here once it exists.
+The block captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` on ``reg_req``
+only while it is idle and the core's acknowledge, as seen through its
+synchronizer, is low. The latency includes two synchronizers each way and, for
+a calibration word, the wait for a cycle that the feeder leaves free. It is
+listed below in ``cfg_clk`` cycles.
+
+============================  ========  ===================
+Access                        Register  Calibration word
+============================  ========  ===================
+``reg_req`` to ``reg_ack``    about 6   up to 10
+Whole four-phase access       11        up to 15
+============================  ========  ===================
 
 
 6. Registers
@@ -236,8 +249,9 @@ resource. Where the order is free, either outcome is correct.
        cycles while rows stream.
    * - Write of word 6r + c during an event, against the feeder's read of it
        when beat c of row r is accepted
-     - A write acknowledged before that beat is accepted is seen by the
-       event. A write requested after it is first seen by the next event.
+     - The feeder reads the word no later than 2 cycles after the beat is
+       accepted. A write acknowledged before that beat is accepted is seen by
+       the event. A write requested after it is first seen by the next event.
        Otherwise the order is free. No event ever sees a mixed word.
    * - Write of PICTURE, BOUNDARY, NEIGHBORS or WINDOW, against the first beat
        of an event
@@ -270,9 +284,10 @@ clock. No port accepts a transfer while the logic behind it is in reset.
 While ``rst_n`` is low, the tiles, feeders, framer, collector, output buffer
 pointers, solve and register file are in reset, and ``cfg_clk`` logic keeps
 running. ``wave_tready``, ``hillas_tvalid`` and ``pix_tvalid`` are low.
-``hillas_tready`` and ``pix_tready`` are ignored. Events in flight are lost. A
-packet that was being sent on ``pix_*`` ends without its trailer, and a record
-that was offered on ``hillas_*`` is withdrawn. The registers of section 6 take
+``hillas_tready`` and ``pix_tready`` are ignored. Events in flight are lost. An
+event cut by the reset may have sent a part of its survivor records, in order,
+but never its trailer or its record. A record that was offered on ``hillas_*``
+is withdrawn. The registers of section 6 take
 their reset values, and STATUS and RECORDS clear. The calibration SRAMs keep
 their contents. The event number and the beat count restart with the first beat
 accepted after the reset. ``wave_tready`` rises no earlier than the cycle after
@@ -294,12 +309,11 @@ reset is low. Both resets may be asserted together, in any order.
 ===============  ============================  ==============================
 Reset            Minimum low time              It clears
 ===============  ============================  ==============================
-``rst_n``        8 ``clk`` cycles              both core reset nets, with the
-                                               synchronous part cleared on at
-                                               least six edges
-``cfg_rst_n``    4 ``cfg_clk`` cycles          the configuration side, and
-                                               the core's answer to any access
-                                               in flight
+``rst_n``        8 ``clk`` cycles              both core reset nets (the
+                                               logic needs 3 cycles)
+``cfg_rst_n``    4 ``cfg_clk`` cycles          the configuration side's
+                                               request and ``reg_ack`` (the
+                                               logic needs 1 cycle)
 ===============  ============================  ==============================
 
 These lengths are derived in *Hillas engine specification*, section 7.3.
@@ -318,28 +332,35 @@ time is listed below.
    * - Reset
      - Outcome
    * - ``rst_n`` alone
-     - The access completes. If ``reg_req`` is still high when the core
+     - The access completes and is acknowledged. An acknowledge raised before
+       the reset is kept through it, so the access can complete with data
+       read before the reset. If ``reg_req`` is still high when the core
        leaves reset, the core performs the access again on the same address
-       and data and raises the acknowledge. A write can therefore be
-       performed twice with the same data. A read returns the value from
-       before the reset or the value after it, and the order is free. A
-       calibration word holds its old or its new value at all times, and its
-       new value once ``reg_ack`` has risen.
+       and data, without reloading the read data. A write can therefore be
+       performed twice. The register file returns to its reset values, so a
+       register written by the access holds its reset value or the written
+       value afterwards, and either is correct. A read returns the value from
+       before the reset or the value after it. A calibration word holds its
+       old or its new value at all times, and its new value once ``reg_ack``
+       has risen.
    * - ``cfg_rst_n`` alone
-     - The core performs the access completely or not at all. Its
-       acknowledge may be lost, and this is the only case in which that
-       happens. The register or word then holds its old or its new value, and
-       the user repeats the access after the reset.
+     - The core performs the access completely or not at all. A request that
+       the reset withdraws during an access is finished in the core but not
+       acknowledged. This is the only case in which an acknowledge is lost.
+       The register or word then holds its old or its new value, and the user
+       repeats the access after the reset.
    * - both
      - The access is performed completely or not at all, and its
-       acknowledge may be lost. A register then holds its reset value and a
-       calibration word its old or its new value.
+       acknowledge may be lost. A register then holds its reset value or the
+       written value, and a calibration word its old or its new value.
 
 8.5 After a reset
 -----------------
 
-A request raised in the first cycle after ``cfg_rst_n`` has risen is accepted
-once the configuration side has left reset, and is performed and acknowledged.
+A ``reg_req`` that is high when ``cfg_rst_n`` rises, or is raised in the first
+cycle after, is a new request. It is accepted once the configuration side has
+left reset and the core's acknowledge is seen low, and it is performed and
+acknowledged.
 A request raised during or right after a core reset is performed once the core
 has left reset. A beat offered in the first cycle after ``rst_n`` has risen is
 accepted once ``wave_tready`` rises, and counts as beat 1 of an event.
@@ -460,28 +481,30 @@ Port                   Dir  Width       Edge  Description
 
 At six lanes ``feed_valid`` is high once for each accepted beat. At three lanes
 each beat arrives as two consecutive valid cycles, slot 0 with pixels 0 to 2 and
-slot 1 with pixels 3 to 5, and the tile counts slots itself. Calibration word c
-of row r arrives a fixed number of cycles, at most 4, after beat c of row r. It
-always arrives after beat 15 of row r - 1 and before beat 15 of row r has been
-processed. Every tile receives identical framing in the same cycle. A row is
-complete after its last slot of beat 15, and an event after row 39. The
-``thr_*`` values change only at the first beat of an event, and the tile keeps
-each event's values for all of that event's rows.
+slot 1 with pixels 3 to 5, and the tile counts slots itself, slot 0 first.
+Calibration word c of row r arrives 3 cycles after ``feed_valid`` of beat c of
+row r (the limit is 4). It always arrives after beat 15 of row r - 1 and before
+beat 15 of row r has been processed. A word at the pins in the cycle of the
+row's last slot, or earlier, belongs to that row, and a later word to the next
+row. Every tile receives identical framing in the same cycle. A row is complete
+after its last slot of beat 15, and an event after row 39. The ``thr_*`` values
+change only at the first beat of an event. The tile takes them when row 0,
+beat 0, slot 0 is at its pins and keeps them for all of that event's rows.
 
 10.2 Survivors
 --------------
 
 For each row the tile sends the row's survivor records in column order, then
 the row's end marker, each only while it holds a credit. The tile holds 4
-credits after reset. The pixel index in a record is the camera's global index.
+credits after reset, and its survivor queue holds 42 entries. The pixel index in a record is the camera's global index.
 
 10.3 Halo and chain
 -------------------
 
 The halo exchange and the chain run on a fixed schedule relative to the end of
 each row, identical in every tile, so the halo ports carry no valid bit. The
-cycle of each halo word is given by the tile's RTL and is entered here once it
-exists. The chain carries Sq, Su, Sv, Suu, Svv and Suv with indices 0 to 5, one
+cycle of each halo word and chain word is given in *Hillas engine
+specification*, sections 2.1 and 2.3. The chain carries Sq, Su, Sv, Suu, Svv and Suv with indices 0 to 5, one
 a cycle with ``chain_*_valid`` high. Tile 0 starts it from zero when its own
 event ends and ignores its ``chain_in_*`` pins. The top ties tile 0's
 ``west_in_*`` and ``chain_in_*`` and tile 5's ``east_in_*`` to 0.

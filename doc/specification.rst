@@ -15,11 +15,12 @@ register port and the solve.
 
 An event is 40 rows of 16 beats. Each beat of ``wave_tdata`` carries one 12-bit
 sample of each of the 36 pixels of a row. Each tile has ``LANES`` pixel lanes,
-set to 6 in the shared definitions, with 3 as the fall-back after trial
-synthesis. A lane serves whole pixels, so 4 and 5 lanes would take as long as 3
-and are not offered. A row takes 96/LANES cycles, so an event takes 640 cycles
-at six lanes and 1,280 at three. Every stage after the input, the solve
-included, keeps that rate with back-to-back events.
+set to 6 in the shared definitions. The RTL also works at three lanes, but at
+the first synthesis three lanes saved only about 860 of 19,480 cells (4.4 %),
+so six were kept. A lane serves whole pixels, so 4 and 5 lanes would take as
+long as 3 and are not offered. A row takes 96/LANES cycles, so an event takes
+640 cycles at six lanes and 1,280 at three. Every stage after the input, the
+solve included, keeps that rate with back-to-back events.
 
 The main figures of the engine are listed below.
 
@@ -31,15 +32,24 @@ Configuration clock            50 MHz (20 ns), asynchronous to ``clk``
 Scan shift clock               25 MHz (40 ns) on both clocks
 Pixels                         1,440 (36 columns by 40 rows)
 Beats an event                 640 (40 rows of 16)
-Lanes per tile                 6 (3 after trial synthesis)
+Lanes per tile                 6 (3 supported by the RTL)
 Cycles an event                640 at six lanes, 1,280 at three
 Input stream                   432-bit AXI4-Stream
 Hillas record stream           256-bit AXI4-Stream
 Survivor stream                32-bit AXI4-Stream
 SRAMs                          eight of 256 x 32 bits
-Planned placed cells           15,000 a tile, 16,000 in the top's own logic
+Placed cells, planned          15,000 a tile, 16,000 in the top's own logic
+Placed cells, first placement  28,062 a tile, 60,470 in the top's own logic
+Solve latency                  541 cycles (section 4.9)
 Chain latency                  7 cycles (limit 8, section 12.4)
 =============================  ==========================================
+
+The plan's cell estimates were wrong by a wide margin. At the first placement
+(run record *First placement of the tile and the top*), with scan flops, a tile
+holds 28,062 cells against the 15,000 planned (1.9 times) and the top's own
+logic 60,470 against 16,000 (3.8 times). The top is also above its ceiling of
+32,000 cells. The outline is therefore derived from the measured area (section
+9.1), not from the plan's estimate.
 
 The ports, registers and stream formats are defined in *Hillas engine
 interface*. This document defines how the engine produces them.
@@ -97,9 +107,39 @@ Solve            top, east end   Computes the Hillas record from the six sums
 All tiles advance in lockstep. Their framing comes from the feeders, which share
 one accept decision, and no stage after the feeders ever waits. The edge-column
 exchange and the chain therefore run on a fixed schedule relative to the end of
-each row, identical in every tile, and carry no valid bits on the halo. The
-cycle of each tile stage relative to the last beat of a row is given by the
-tile's RTL and is entered here once the RTL exists.
+each row, identical in every tile, and carry no valid bits on the halo.
+
+The schedule of row r is listed below for both lane counts. Cycle 0 is the
+cycle in which the row's last slot is at the feed pins.
+
+===========  ==============================================================
+Cycle        Step
+===========  ==============================================================
+1            Last beat in the pin registers. The calibration bank swaps and
+             the row's cut values are copied.
+3            The six peak sums and times are final and a snapshot is taken.
+4 + k        Pedestal stage of column k (k = 0 to 5).
+7 + k        Charge, time, bright and picture flags of column k written to
+             the line buffer.
+end of 7     ``west_out_bright`` and ``west_out_time`` loaded (column 0).
+9            ``east_in_*`` valid in the input registers.
+end of 12    ``east_out_bright`` and ``east_out_time`` loaded (column 5).
+14           ``west_in_*`` valid in the input registers. Both neighbours'
+             flags are stored at the end of the cycle.
+15           Core window of row r - 1 read.
+16           Core test. ``west_out_core`` and ``east_out_core`` loaded at
+             the end of the cycle.
+18           Neighbours' core flags stored.
+19           Survivor window of row r - 2 read.
+20           Survivor test, decision visible in cycle 21.
+22 to 27     Records leave the record register, each written to the
+             survivor queue at the end of its cycle.
+28           Row-end marker. The earliest ``surv_valid`` is in cycle 24.
+===========  ==============================================================
+
+Counted from cycle 0 of row 39, the core test of row 39 is in cycle 17, row 38
+is decided in cycle 28 (marker in 34) and row 39 in cycle 35 (marker in 41).
+The moments are exact in cycle 46.
 
 2.2 Edge-column exchange
 ------------------------
@@ -119,11 +159,15 @@ Tile 0 starts the chain from zero when its own event ends, loading its
 ``chain_in`` register from its sequencer. The chain sends Sq, Su, Sv, Suu, Svv
 and Suv with indices 0 to 5, one a cycle. Tile k registers ``chain_in_*`` at its
 pins and adds its own sum of the same index between that register and
-``chain_out_*``. Each tile holds the finished event's moments until its part of
-the chain has passed, which takes 12 cycles. The next event's first survivors
-come no earlier than 48 cycles after its first beat, because row 0 is decided
-once row 2 has been charged. The top registers ``chain_out_*`` of tile 5 in the
-east column and then loads the six sums into the sums register.
+``chain_out_*``.
+
+Counted from cycle 0 of row 39, tile 0 loads index i at the end of cycle 46 + i,
+and tile k drives index i on ``chain_out_*`` in cycle 47 + k + i, Sq first. The
+top registers tile 5's ``chain_out_*`` in the east column at the end of cycle
+52 + i and loads the sums register one cycle later. Tile k clears its moments
+at the end of cycle 51 + k. At six lanes the next event's first survivor
+reaches the accumulators no earlier than cycle 73, so the moments of two events
+never meet.
 
 
 3. Flow control and admission
@@ -161,12 +205,26 @@ records and one trailer, so an event never waits for room inside its own half.
 -------------------------------------
 
 Rows 38 and 39 are decided without further input, together with row 37, within
-a few cycles of the last beat. The survivor queue of each tile therefore holds
-at least three rows of six records with their row-end markers, which is 21
-entries. The tile starts with 4 collector credits after reset. The queue depth
-and the depth of each collector stage are given by the RTL and are entered here
-once it exists. ``surv_room`` is high while the queue can take every record and
-marker of the rows already received plus one more row.
+a few cycles of the last beat. The survivor queue of each tile must therefore
+hold at least three rows of six records with their row-end markers, which is 21
+entries. It is built with 42 entries of 33 bits, and the tile starts with 4
+collector credits after reset. A row is open from its first beat to its
+survivor decision, and at 16-cycle rows up to five rows are open. ``surv_room``
+is high while
+
+    count + pending + 7 x (open rows + 1) <= 42
+
+in which count is the number of entries held and pending the number of records
+decided but not yet written. The framer samples the six ``surv_room`` signals
+through one register.
+
+The collector is a chain of six stages, one under each tile, ending at the
+output buffers. A link beat carries 0, 1 or 2 records in raster order and an
+end-of-row flag on the beat with the row's last records. Credits are
+registered, and the receiver's input FIFO holds 4 beats, which covers the
+4-cycle credit loop. Stage k sends the records of row r that came from the west
+first, then its own tile's. The own-tile queue depths of stages 0 to 5 are 8,
+10, 16, 18, 20 and 22, sized from the flat-field case.
 
 The collector drains two records a cycle. A row in which all 36 pixels survive
 brings 36 records in 16 cycles against 32 drained, so the backlog grows by at
@@ -181,11 +239,12 @@ testbench measures this.
 ---------------------
 
 An event stores at most 255 survivor records plus its trailer. Survivors past
-the cap still count in the moments. The east end sends its full state west to
-every collector stage through a pipeline of fixed latency. From then on each
-stage drops the event's later records where they arise, and records already in
-flight are dropped at the east end. The record and the trailer flag the
-overflow.
+the cap still count in the moments. The output buffer registers the full state
+of each half (255 records stored), and every stage registers it again. A stage
+whose event's half is full drops its own records on arrival, and records
+already in flight are dropped at the east end. The row's end flag carries a
+dropped bit, so the overflow reaches the trailer, and the record and the
+trailer flag it.
 
 
 4. Arithmetic
@@ -295,8 +354,10 @@ below, in which every quantity is an exact integer.
    0 to 2^15 - 1, and alpha = a if a <= 2^14, else 2^15 - a.
 
 The constant sqrt(3) enters the widths only as the exact factor 3, because the
-discriminant is formed in lattice units. Lm is clamped at zero, so two equal
-neighbours in adjacent rows give a width of exactly 0.
+discriminant is formed in lattice units. Two equal neighbours in adjacent rows
+make D a perfect square, so their width is exactly 0. D never exceeds
+(Cuu + 3 Cvv)^2, so the clamp of Lm never acts for the moments of an image. It
+is kept in the definition.
 
 4.7 CORDIC
 ----------
@@ -306,7 +367,8 @@ vector in units of pi/2^19, signed and without wrap. It takes the steps below.
 
 1. Normalize. With n the bit length of max(abs(X), abs(Y)) and s = n - 24,
    X and Y are replaced by rne_shift(X, s) and rne_shift(Y, s) if s > 0, and
-   are multiplied exactly by 2^-s if s < 0.
+   are multiplied exactly by 2^-s if s < 0. The tests of step 2 use the
+   normalized values, so a negative X or Y that rounds to 0 counts as 0.
 2. Pre-rotate. If X < 0 and Y >= 0, (x, y, z) = (Y, -X, 2^18). If X < 0 and
    Y < 0, (x, y, z) = (-Y, X, -2^18). Otherwise (x, y, z) = (X, Y, 0).
 3. Iterate for i = 0 to 15. With dx = rne_shift(y, i) and dy = rne_shift(x, i)
@@ -346,10 +408,30 @@ Centre of gravity on camera centre    alpha = 0 and alpha_undefined set, psi
 4.9 Solve timing
 ----------------
 
-The solve takes a fixed number of cycles, at most 600, from taking an event's
-sums to presenting its result. Its units are iterative and every path inside
-them is one cycle, with no multicycle exception. The cycle count is given by
-the solve's RTL and is entered here once it exists.
+The solve raises its result valid 541 cycles after the edge that takes an
+event's sums, for every input, within the limit of 600. It is not ready while
+its reset is asserted and in the cycle after. Its units are iterative and every
+path inside them is one cycle, with no multicycle exception. About 11,600 of
+the top's cells are in the solve.
+
+The widths of the solve are listed below.
+
+===========================  ==============================================
+Quantity                     Width
+===========================  ==============================================
+Sq                           27 bits used of the 44-bit port. The empty
+                             test uses all 44 bits.
+Su to Suv                    40 bits used of the 44-bit ports.
+Cuu, Cvv, Cuv                Modulo 2^68, in 72-bit registers.
+D                            140 bits.
+R                            Below 2^70.
+CORDIC x and y               28 bits.
+CORDIC z                     21 bits.
+===========================  ==============================================
+
+The division by Sq^2 in step 5 is made as two divisions by Sq, because
+floor(floor(a/b)/b) = floor(a/b^2). The rounding is decided from both
+remainders, so the result equals rne_div(a, Sq^2).
 
 
 5. Event framing
@@ -364,9 +446,28 @@ complete 640 beats, so the tiles always see whole events. On a missing
 discarded. The outcomes at the ports, and the records that each case yields,
 are given in *Hillas engine interface*, section 9.
 
-The framer samples PICTURE, BOUNDARY, NEIGHBORS and WINDOW in the cycle that
-accepts the first beat of an event and drives them on ``thr_*`` for that event.
-Every tile applies them to every row of that event.
+A beat is accepted when ``wave_tvalid`` and the registered ``wave_tready`` are
+both high. Eight ready registers (framer, register port side and six stripes)
+share one next value, and ``wave_tvalid`` and ``wave_tlast`` only choose between
+precomputed values. The timing of a beat accepted in cycle N is listed below.
+
+=========  ================================================================
+Cycle      Step
+=========  ================================================================
+N + 1      The stripe input registers hold the beat and the framer's valid
+           is broadcast. For beats 0 to 5 of a row the read of calibration
+           word 6r + c is issued.
+N + 2      ``feed_*`` at the tile pins. For an event's first beat ``thr_*``
+           change in this cycle.
+N + 5      The calibration word at the tile pins.
+=========  ================================================================
+
+The framer samples PICTURE, BOUNDARY, NEIGHBORS and WINDOW when it accepts the
+first beat of an event. The tiles take ``thr_*`` when row 0, beat 0, slot 0 is
+at their feed pins, and the values travel with the rows. At three lanes
+``wave_tready`` is low in the cycle after each beat. ``event_info_valid`` and
+the framing status pulse in the cycle after the last or the offending beat.
+The admission counters update one cycle after their pulses.
 
 
 6. Memories
@@ -379,15 +480,18 @@ The top contains eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros of
 Six SRAMs hold calibration, one a stripe. Word 6r + c holds the pedestal, gain
 and enable of row r and stripe column c. The feeder reads word 6r + c when beat
 c of row r is accepted (slot 0 at three lanes), so reads take six cycles of
-each row. The register port uses the other cycles and the feeder always has
-priority. Two SRAMs are the survivor buffers, written as a pair with two records
+each row. A read for the feeder always wins, and a register access goes in the
+next free cycle. Its ``cal_done`` comes 3 cycles after it is issued. Two SRAMs are the survivor buffers, written as a pair with two records
 a write. Writes have priority and reads for ``pix_*`` use the free cycles.
 
 The wrapper registers ``A_MEN``, ``A_WEN`` and ``A_REN`` with a synchronous
 clear. The address and data registers at the macro pins have no reset and load
 only on a request. Read data settles about 5.1 ns after ``A_CLK`` at the slow
-corner, so it is captured by a register at the macro pins and is valid three
-cycles after the request cycle. The SRAM clock may be advanced by useful skew.
+corner, so it is captured by a register at the macro pins. For a request in
+cycle N the macro samples at the end of N + 1 and the capture register loads at
+the end of N + 2, so read data is valid in cycle N + 3 and holds until the next
+read. A write is done at the end of N + 1. The SRAM clock may be advanced by
+useful skew.
 
 
 7. Clocks, resets and modes
@@ -427,9 +531,10 @@ Net                   Source           Behaviour and users
 ``core_srst_n`` asserts and releases only on clock edges. An asynchronous clear
 in the feeders or the SRAM control could change an SRAM access's address, data
 or enable between edges and write a mixed word. For the same reason the
-calibration bus from the register file to the feeders is a decode of the core
-side's held request, or is registered on ``core_srst_n``, so that nothing on
-the way to an SRAM pin is cleared between edges. The address, data and write
+calibration bus from the register file to the feeders is decoded
+combinationally from the core side's registers, which are cleared
+synchronously, so that nothing on the way to an SRAM pin is cleared between
+edges. Neither synchronizer of the register port has a reset. The address, data and write
 registers of the register port on both sides have no reset and load only on an
 accepted request. The core side copies a request after its synchronizer and
 acts only on its copy.
@@ -446,26 +551,35 @@ are derived below.
 
 ``rst_n``, 8 ``clk`` cycles. ``core_rst_n`` asserts at once. ``core_srst_n``
 passes through two plain flops, and because ``rst_n`` is asynchronous the first
-flop can miss one edge. It is therefore low at most three edges after ``rst_n``
-falls, and its clear acts on the fourth. A pulse shorter than two cycles can be
-missed by the flops altogether. The minimum of 8 cycles doubles the four edges,
-so that the synchronous clear is applied on at least six edges, with both core
-resets asserted together. That holds from a random start state in which the
-two flops hold unknown values, and it covers registers behind clock gates,
-whose enables include the reset term.
+flop can miss one edge, so it is low at most three edges after ``rst_n`` falls.
+Every block clears on one edge of its reset, so the logic needs 3 cycles. The
+minimum of 8 leaves margin over that. It holds from a random start state in
+which the two flops hold unknown values, and it covers registers behind clock
+gates, whose enables include the reset term.
 
 ``cfg_rst_n``, 4 ``cfg_clk`` cycles. The reset clears the configuration side's
-request at once. That side leaves reset two edges after ``cfg_rst_n`` rises and
-then reads its synchronized acknowledge as low. Before it can accept a new
-request (120 ns after ``cfg_rst_n`` falls, at the earliest), the core must have
-seen the request fall, finished any access that it had copied, and dropped its
-acknowledge. Otherwise a stale acknowledge would complete the new request. The
-core sees the fall within 3 ``clk`` edges and drops its acknowledge 2 edges
-after finishing. Every core access, the calibration accesses that wait for the
-feeder included, must therefore end within 11 ``clk`` cycles of being copied,
-which gives at most 16 cycles (116.4 ns) in all.
+request and ``reg_ack`` at once, and the logic needs 1 cycle. The minimum of 4
+leaves margin over that. No longer reset is needed to clear a stale
+acknowledge, because the configuration side accepts a request only while its
+synchronized acknowledge is low, and the core drops its acknowledge once it
+sees the request low. A request that falls during an access, because of the
+reset, is finished on the core's bus but never acknowledged.
 
-7.4 Modes
+7.4 Register port under a core reset
+------------------------------------
+
+A core reset does not clear the core side's acknowledge while the core's
+synchronized request is high. An acknowledge raised before the reset therefore
+stays high through it, and the configuration side can complete the access with
+the read data captured before the reset. After the release the core performs
+the access again on its own copy, without reloading the read data. The
+register file returns to its reset values, so a write whose access overlaps a
+core reset leaves its register at the reset value or at the written value, and
+either outcome is correct. A calibration word holds its old or its new value
+under either reset. The outcomes at the ports are listed in *Hillas engine
+interface*, section 8.4.
+
+7.5 Modes
 ---------
 
 The modes are listed below. Capture in scan test is timed by ``func``.
@@ -482,14 +596,22 @@ Mode       Definition
 8. Scan and clock gating
 ========================
 
-Every flip-flop is on a scan chain, and no chain mixes clocks. Each tile has two
-chains. The top has three chains of ``clk`` flops and one of ``cfg_clk`` flops,
-so ``scan_in`` and ``scan_out`` are 16 bits wide. The flow inserts and stitches
-the chains, so ``scan_out`` is tied low in the RTL. No chain ends on the first
-stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells behind the
-``hillas_clock_gate`` wrapper, with ``scan_en`` on ``SCE``. The chain lengths
-are given by the scan insertion of each level and are entered here once it
-exists.
+Every flip-flop is on a scan chain, and no chain mixes clocks. The flow inserts
+and stitches the chains, so ``scan_out`` is tied low in the RTL. No chain ends
+on the first stage of a synchronizer. Clock gates are ``sg13g2_slgcp_1`` cells
+behind the ``hillas_clock_gate`` wrapper, with ``scan_en`` on ``SCE``. The
+chains of the first placement are listed below.
+
+=============  ===================  =========  ====================
+Level          Chains               Clock      Flops a chain
+=============  ===================  =========  ====================
+Tile           ``scan_in[1:0]``     ``clk``    2,311 and 2,312
+Top            ``scan_in[14:12]``   ``clk``    about 3,770
+Top            ``scan_in[15]``      cfg_clk    83
+=============  ===================  =========  ====================
+
+Tile t carries top chains 2t and 2t + 1. A tile holds 4,623 flops and 87 clock
+gates, and the top's own logic 11,392 flops and 163 clock gates.
 
 
 9. Floorplan
@@ -498,63 +620,76 @@ exists.
 9.1 Outline
 -----------
 
-The outline follows from the utilization targets, the 4:1 aspect of the block
-and three grids. Tile pins on the south edge must land on the top's vertical
+The outline follows from the utilization targets, one row of six tiles above a
+strip, and three grids. Tile pins on the south edge must land on the top's vertical
 tracks, which have a pitch of 0.48 um, and the east and west pins on the
 horizontal tracks, which have a pitch of 0.42 um. Rows are 3.78 um high, which
-is nine horizontal tracks. The flow sets these track pitches on Metal1 to Metal5,
-in place of the platform's, so that they match the cells' grid. The planned
-figures assume 20 um2 a placed cell,
-which includes scan flops of 63.5 um2, clock buffers and repair buffers. They
-are derived in the table below.
+is nine horizontal tracks. The flow sets these track pitches on Metal1 to
+Metal5, in place of the platform's, so that they match the cells' grid. The
+tile pitch is also a whole number of supply strap pitches (57.6 um, section 11).
+
+The plan sized the outline at 20 um2 a placed cell, which gave a tile of
+671.04 x 771.12 um, a die of 4,227.36 x 1,062.18 um and SRAM gaps of about
+100 um. The synthesized design is far larger than that estimate. At the
+planned outline the tile filled 93 % of its core after scan replacement, so
+the outline was derived again, by the same method, from the area of the first
+placed design. The derivation is given below.
 
 ==============================  ===========================================
 Item                            Derivation
 ==============================  ===========================================
-Tile cell area                  15,000 x 20 = 300,000 um2
-Tile area needed at 58 %        300,000 / 0.58 = 517,241 um2
-Tile height                     204 rows = 771.12 um
-Tile width                      1,398 x 0.48 = 671.04 um
-Tile area and utilization       517,452 um2, 58.0 %
+Tile cell area, placed          498,911 um2 (28,062 cells, 17.8 um2 a cell)
+Tile area needed at 58 %        498,911 / 0.58 = 860,191 um2
+Tile pitch                      16 strap pitches = 921.60 um (1,920 tracks)
 Channel between tiles           42 x 0.48 = 20.16 um (limit 25)
-Tile pitch                      671.04 + 20.16 = 691.20 um (1,440 tracks)
+Tile width                      921.60 - 20.16 = 901.44 um (1,878 sites)
+Tile core width                 901.44 - 2 x 4.80 = 891.84 um
+Tile core height                257 rows = 971.46 um
+Tile height                     259 rows = 979.02 um, one margin row at
+                                the north and south edges
+Tile core and utilization       866,387 um2, 57.6 % (256 rows: 57.8 %)
 West margin                     20.16 um
 East column                     80.16 um
-Die width                       20.16 + 6 x 671.04 + 5 x 20.16 + 80.16
-                                = 4,227.36 um (8,807 tracks)
-Top's own cells and SRAMs       16,000 x 20 + 8 x 49,488 = 715,904 um2
-Strip height                    77 rows = 291.06 um
-Die height                      771.12 + 291.06 = 1,062.18 um (281 rows)
-Die area                        4,490,217 um2, aspect 3.98
-Top's own area                  4,490,217 - 6 x 517,452 = 1,385,503 um2
-Top's utilization               715,904 / 1,385,503 = 51.7 % (target 52)
+Die width                       20.16 + 6 x 901.44 + 5 x 20.16 + 80.16
+                                = 5,609.76 um (11,687 tracks)
+Top's own cells, placed         1,157,351 um2 (60,470 cells)
+Top's own cells and SRAMs       1,157,351 + 8 x 49,488 = 1,553,255 um2
+Top's own area needed at 52 %   1,553,255 / 0.52 = 2,987,029 um2
+Strip height                    133 rows = 502.74 um
+Die height                      979.02 + 502.74 = 1,481.76 um (392 rows)
+Die area                        8,312,318 um2, aspect 3.79
+Top's own area                  8,312,318 - 6 x 882,528 = 3,017,151 um2
+Top's utilization               1,553,255 / 3,017,151 = 51.5 % (target 52)
 ==============================  ===========================================
 
-A strip of 76 rows would give the top 52.3 %, so 77 rows is the smallest that
-meets the target. The top's utilization counts its standard cells and SRAMs
-over the die less the six tile outlines. The project's utilization script
-measures it, because the sign-off command's figure counts the tiles too. The
-outline is recomputed from the first placed design with scan flops, and again
-after the clock tree and repair. The measured figures are given by the
-utilization script on the placed tile and top.
+A strip of 132 rows would give the top 51.8 % and 131 rows 52.2 %. The top's
+utilization counts its standard cells and SRAMs over the die less the six tile
+outlines. The project's floorplan script measures it, because the sign-off
+command's figure counts the tiles too. The figures above are from the first
+placement (run record *First placement of the tile and the top*), before the
+clock tree and repair, and are taken again after them.
 
 9.2 Placement
 -------------
 
-The tiles sit in one row along the north edge, tile 0 at the west. Tile k has
-its origin at x = 20.16 + 691.20k um and y = 291.06 um, which are multiples of
-0.48 um and of 0.42 um, so every tile's pins land on the top's tracks. The
-channels hold only the straight crossing wires. The east column carries the
-chain from tile 5 to the strip.
+The tiles sit in one row along the north edge, tile 0 at the west, in R0. Tile
+k has its origin at x = 20.16 + 921.60k um and y = 502.74 um, which are
+multiples of 0.48 um and of 0.42 um, so every tile's pins land on the top's
+tracks. The channels are hard placement blockages and hold only the straight
+crossing wires. One row under each tile is kept free of cells. The east column
+carries the chain from tile 5 to the strip.
 
 The eight SRAMs form one row along the south edge, flush with the core edge and
-mirrored so that their pins face north. The six calibration SRAMs come first
-from the west and the two survivor buffers last. With gaps of 100.80 um, SRAM j
-has its origin at x = 94.08 + 517.44j um, which leaves 94.56 um at the east
-end. The logic band between the SRAM row and the tiles is 172.28 um high. It
-holds the input registers and feeders under their tiles, the collector stages
-along the band, the register port and reset synchronizers at the west end, and
-the solve, output buffer control and stream logic at the east end.
+mirrored (MX) so that their pins face north. The six calibration SRAMs come
+first from the west in stripe order and the two survivor buffers last. They are
+spread over the wider die with 96.00 um at the west end, so the gaps grew to
+297.60 um against about 100 um in the plan. SRAM j has its origin at
+x = 96.00 + 714.24j um, which leaves 97.44 um at the east end. Each SRAM has a
+halo of 4.80 um. The logic band between the SRAM row and the tiles is 383.96 um
+high. It holds the input registers and feeders under their tiles, the
+collector stages along the band, the register port and reset synchronizers at
+the west end, and the solve, output buffer control and stream logic at the
+east end.
 
 9.3 Pins
 --------
@@ -564,13 +699,13 @@ The pin groups of the top are placed as listed below.
 +------------------------------------+-------+----------------------------------------------+
 | Group                              | Edge  | Position                                     |
 +====================================+=======+==============================================+
-| ``wave_tdata`` of stripes 0 to 5   | south | In the SRAM gap nearest the stripe's feeder. |
-|                                    |       | Gap j lies between SRAM j and SRAM j + 1,    |
-|                                    |       | and stripes 0 to 5 use gaps 0, 1, 2, 4, 5    |
-|                                    |       | and 6.                                       |
+| ``wave_tdata`` of stripes 0 to 5   | south | In the free SRAM gap nearest the stripe's    |
+|                                    |       | feeder. Gap j lies between SRAM j and SRAM   |
+|                                    |       | j + 1, and stripes 0 to 5 use gaps 0, 1, 2,  |
+|                                    |       | 4, 5 and 6.                                  |
 +------------------------------------+-------+----------------------------------------------+
 | ``clk``, ``rst_n``,                | south | Gap 3, at the middle of the die (x near      |
-| ``wave_tvalid``, ``wave_tlast``,   |       | 2,113 um).                                   |
+| ``wave_tvalid``, ``wave_tlast``,   |       | 2,804 um).                                   |
 | ``wave_tready``                    |       |                                              |
 +------------------------------------+-------+----------------------------------------------+
 | ``hillas_*``, ``pix_*``            | east  | Along the strip, beside the east-end logic.  |
@@ -580,11 +715,13 @@ The pin groups of the top are placed as listed below.
 | ``test_mode``                      |       |                                              |
 +------------------------------------+-------+----------------------------------------------+
 
-In the tile, ``clk`` is at the middle of the south edge. The other south pins
-lie on Metal2 or Metal4 on the 0.48 um grid. The west and east pins lie on
-Metal3, and each east pin is at the same y as the west pin that it meets, so
-every crossing is one straight Metal3 wire. At six lanes each tile has 198
-south pins and 60 pins on each of its east and west edges.
+In the tile the south pins lie on Metal2, with ``clk`` at the middle of the
+edge, the cut values, ``tile_index`` and ``feed_*`` west of it, and the reset,
+scan and survivor pins east of it. The west and east pins lie on Metal3,
+1.68 um apart and centred on the edge, and each east pin is at the same y as
+the west pin that it meets, so every crossing is one straight Metal3 wire. At
+six lanes each tile has 198 south pins and 60 pins on each of its east and west
+edges.
 
 
 10. Clock tree
@@ -612,8 +749,11 @@ Trunk tap mismatch              at most 50 ps
 ==============================  =========================================
 
 The tile's tree is kept at about 1.2 ns, well inside 2.0 ns, to keep the derate
-error of the tile's views small (section 12.6). The built figures are given by
-the clock-tree run of each level and are entered here once it exists.
+error of the tile's views small (section 12.6). The clock trees have not been
+built yet, so every timing figure in this document rests on placement with
+ideal clocks. The trunk estimates were made for the planned die of 4,227 um,
+and the die as placed is 5,610 um wide, so they are taken again from the built
+trunk.
 
 
 11. Power grid
@@ -624,19 +764,31 @@ south across them, and those straps are the tile's supply pins. In the top the
 strip has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins,
 TopMetal1 straps north to south and TopMetal2 straps east to west.
 
-The TopMetal1 straps have a pitch of 86.40 um, and the tile's Metal5 straps have
-the same pitch and the same offset from the tile's origin. The tile pitch of
-691.20 um is eight strap pitches, so over every tile the TopMetal1 straps lie on
-the tile's Metal5 straps and join them along their length. TopMetal2 lines wider
-than 5 um keep 5 um of space where they run side by side for over 50 um.
+The straps are listed below.
+
+==============  ===========  ======  ========  ===============================
+Strap           Direction    Width   Pitch     Position
+==============  ===========  ======  ========  ===============================
+Tile Metal5     north-south  2.2 um  57.6 um   VDD 28.8 um from the tile's
+                                               west edge, VSS 28.8 um after it
+Top TopMetal1   north-south  2.2 um  57.6 um   Over each tile, on the tile's
+                                               Metal5 straps
+Top TopMetal2   east-west    4.0 um  75.6 um   Across the die
+Top Metal5      east-west    2.0 um  12.0 um   Over the SRAMs, across their
+                                               Metal4 supply pins
+==============  ===========  ======  ========  ===============================
+
+The tile pitch of 921.60 um is 16 strap pitches, so over every tile the
+TopMetal1 straps lie on the tile's Metal5 straps and join them along their
+length. The TopMetal2 straps are 4 um wide, below the 5 um at which the kit's
+wide-line spacing applies.
 
 The supplies are fed at the ends of the TopMetal1 straps on the north and south
 edges and of the TopMetal2 straps on the east and west edges, as the chip's grid
 will feed them. The top's sign-off configuration names these points as its
 power sources. The 3 % static drop is shared as 1.5 % in the tile, fed at its
-Metal5 pins, and 1.5 % in the top. Strap widths and the TopMetal2 pitch are set
-by the power-grid script for those shares, and the drops are given by the IR
-runs of both levels.
+Metal5 pins, and 1.5 % in the top. The static drop has not been computed yet
+at either level, so whether these straps hold the two shares is open.
 
 
 12. Timing budgets
@@ -674,65 +826,70 @@ Every tile port except ``chain_out_*`` is registered at its pin, so each path
 between the tile and its neighbour, or between the tile and the strip, has one
 register on each side. For such a path the two outside budgets must add up to
 at least the period less the setup uncertainty plus the wire between the pins
-(about 0.05 ns across a channel), so that the two insides fit one cycle. The
-tile's budgets are listed below.
+(about 0.05 ns across a channel), which is 7.10 ns, so that the two insides fit
+one cycle. The tile's budgets as built are listed below, with what remains
+inside after 220 ps of setup uncertainty. Every minimum is 0.
 
 +--------------------------------+-----+--------------+-------------+--------------------------+
 | Ports                          | Dir | Outside (ns) | Inside (ns) | Reason                   |
 +================================+=====+==============+=============+==========================+
-| ``feed_*``, ``thr_*``,         | in  | 3.55         | 3.50        | Registers on both sides, |
-| ``tile_index``,                |     |              |             | half each.               |
+| ``feed_*``, ``thr_*``,         | in  | 4.0          | 3.05        | Registers on both sides. |
+| ``tile_index``,                |     |              |             |                          |
 | ``surv_credit``                |     |              |             |                          |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``surv_valid``, ``surv_end``,  | out | 3.55         | 3.50        | As above.                |
+| ``surv_valid``, ``surv_end``,  | out | 4.0          | 3.05        | As above.                |
 | ``surv_data``, ``surv_room``   |     |              |             |                          |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``west_in_*``, ``east_in_*``   | in  | 3.55         | 3.50        | As above.                |
+| ``rst_n``                      | in  | 4.0          | 3.05        | Reset distribution along |
+|                                |     |              |             | the strip.               |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``west_out_*``, ``east_out_*`` | out | 3.55         | 3.50        | As above.                |
+| ``west_in_*``, ``east_in_*``   | in  | 2.5          | 4.55        | Room for hold repair on  |
+|                                |     |              |             | the input side.          |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``chain_in_*``                 | in  | 5.90         | 1.15        | The neighbour's add      |
+| ``west_out_*``, ``east_out_*`` | out | 4.5          | 2.55        | As above.                |
++--------------------------------+-----+--------------+-------------+--------------------------+
+| ``chain_in_*``                 | in  | 6.1          | 0.95        | The neighbour's add      |
 |                                |     |              |             | comes before the pins.   |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``chain_out_*``                | out | 1.20         | 5.85        | The add and the wire     |
+| ``chain_out_*``                | out | 1.1          | 5.95        | The add and the wire     |
 |                                |     |              |             | across the tile come     |
 |                                |     |              |             | first.                   |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``rst_n``                      | in  | 4.50         | 2.55        | Reset distribution along |
-|                                |     |              |             | the strip.               |
-+--------------------------------+-----+--------------+-------------+--------------------------+
-| ``scan_en``, ``scan_in``       | in  | 15.0         | 24.8        | Mode ``shift``.          |
-+--------------------------------+-----+--------------+-------------+--------------------------+
-| ``scan_out``                   | out | 15.0         | 24.8        | Mode ``shift``.          |
+| ``scan_en``, ``scan_in``,      | in, | 10.0         | 29.78       | Mode ``shift``.          |
+| ``scan_out``                   | out |              |             |                          |
 +--------------------------------+-----+--------------+-------------+--------------------------+
 
-The chain hop is the longest path. The 44-bit add behind the ``chain_in``
-register and the wire across the 671 um tile take about 5.5 ns at the slow
-corner, which leaves 0.35 ns of the 5.85 ns. The two chain budgets add up to
-7.10 ns, which covers 7.05 ns plus the channel wire. Only a register beside tile
-5's ``chain_out_*`` pins fits the 1.20 ns outside, so the top places one in the
-east column.
+The chain budgets add up to 7.2 ns, which covers the 7.10 ns. The halo budgets
+add up to 7.0 ns, 0.10 ns short, so a tile that meets both halo budgets
+exactly does not by itself meet the crossing. The crossing is closed in the
+top's timing on the tile's views and in flat timing instead. Only a register
+beside tile 5's ``chain_out_*`` pins fits the 1.1 ns outside, so the top places
+one in the east column.
+
+At the first placement the tile's worst paths are these port budgets, with
+``chain_in_*`` and ``rst_n`` the tightest (section 13).
 
 12.4 Chain latency
 ------------------
 
-Sum j leaves the ``chain_in`` register of tile 0 at cycle j, is captured by tile
-k at cycle j + k, by the east-column register at cycle j + 6 and by the sums
-register at cycle j + 7. Each sum therefore reaches the top's sums register 7
-cycles after leaving tile 0, within the limit of 8. The project's own chain
-latency script measures this on the netlist.
+Sum j leaves tile 0 on ``chain_out_*`` in cycle 47 + j of the schedule in
+section 2.3. Tiles 1 to 5 register it at the ends of cycles 47 + j to 51 + j,
+the east-column register at the end of 52 + j and the sums register at the end
+of 53 + j. Each sum therefore reaches the top's sums register 7 cycles after
+leaving tile 0, within the limit of 8. These cycles are those of the RTL. No
+script measures the latency on the netlist yet.
 
 12.5 Tile hold budgets
 ----------------------
 
 The halo and chain inputs are driven from a neighbour's register across a
-channel of 20.16 um, so the data path is short and hold is the risk. Some pair of
-neighbouring tiles always parts at the root of the trunk, so the whole trunk
+channel of 20.16 um, so the data path is short and hold is the risk. Some pair
+of neighbouring tiles always parts at the root of the trunk, so the whole trunk
 and both tile trees are outside the common clock path. With 5 % derates early
 and late, the hold check loses 10 % of one side's trunk and tile insertion. The
 trunk's tap mismatch adds to that. The hold budget of ``west_in_*``,
 ``east_in_*`` and ``chain_in_*`` is derived below, on top of the 50 ps hold
-uncertainty.
+uncertainty. The insertions are the estimates of section 10.
 
 ======  ==========================  ==========  ========  ========
 Corner  Trunk and tile insertion    OCV (10 %)  Mismatch  Budget
@@ -747,13 +904,12 @@ the common path, so the loss is 10 % of the tile insertion. With 50 ps for the
 balance of the branch, the hold budget of the south inputs is 105 ps at the
 fast corner and 170 ps at the slow corner.
 
-The tile's constraints set the minimum input delay of the halo, chain and south
-inputs to minus the budget at each corner, and credit no clock-to-output delay
-of the driver. Hold on these inputs is repaired inside the tile, because the
-channels hold no cells. Outputs keep a minimum output delay of 0, so the margin
-is counted once. The budgets are taken again from the built trunk and tile tree,
-and the hold on every crossing is checked at both corners in the top's sign-off
-and in flat timing.
+As built, the tile's constraints set every minimum input delay to 0, so these
+budgets are not yet carried into the tile, and hold repair inside the tile
+does not cover them. Until the minimums are set to minus the budget at each
+corner, the hold on every crossing rests on the top's sign-off and on flat
+timing, at both corners. Hold is repaired inside the tile, because the channels
+hold no cells.
 
 12.6 Model match
 ----------------
@@ -773,14 +929,37 @@ derates or a driving cell on the clock, in one session a corner.
 The levels are ``hillas_tile`` and ``hillas_top``, each with its configuration
 in ``signoff/`` that includes the level's locked limits. The modes are ``func``
 and ``shift`` and the clocks ``clk`` and ``cfg_clk``. The workload run of the
-testbench prints ``FIGURE event_cycles N`` (cycles between consecutive Hillas
-records in steady state) and ``FIGURE lanes L`` (read from CAPABILITY over the
-register port). The top's goal holds event_cycles x L / 6 to at most 640. The
-cell ceilings are 30,000 in the tile and 32,000 in the top.
+testbench prints ``FIGURE lanes L`` (read from CAPABILITY over the register
+port) and ``FIGURE event_cycles N``, the mean spacing of the Hillas record
+transfers from the third record to the last, rounded. The top's goal holds
+event_cycles x L / 6 to at most 640.
 
-The project's own scripts measure the targets that the sign-off command does not
-measure. These are utilization, channel widths, pin alignment, clock latency and
-skew at both levels, the chain latency, the sum of the two levels' IR drops,
-TopMetal2 spacing, flat timing against the tile's views, the scan shift through
-every chain, and the four-state reset simulation. The measured results are
-given in the runs table once the first full build exists.
+The cell ceilings are 30,000 in the tile and 32,000 in the top. At the first
+placement the tile holds 28,062 cells, within its ceiling, and the top's own
+logic 60,470, which misses its ceiling by 28,470 cells. The figures of the
+first placement of both levels (run record *First placement of the tile and
+the top*) are listed below. Timing is at the slow corner
+with 5 % derates, 220 ps of setup uncertainty and ideal clocks, so it is an
+estimate until the clock trees are built. Hold is at the fast corner.
+
+=============================  ==========  ==========
+Figure                         Tile        Top
+=============================  ==========  ==========
+Utilization                    57.6 %      51.5 %
+Setup WNS, placement           +0.080 ns   +0.005 ns
+Setup WNS, global route        -0.018 ns   -0.855 ns
+Hold WNS, placement            +0.092 ns   -0.520 ns
+=============================  ==========  ==========
+
+The top's hold misses are the SRAMs' ``A_DIN`` pins, which need about 0.83 ns
+of hold at the fast corner, and are left to hold repair after the clock tree.
+The top's setup TNS on global-route parasitics is -79.5 ns.
+
+The project's own scripts measure the targets that the sign-off command does
+not measure. These are utilization, channel widths, pin alignment, clock
+latency and skew at both levels, the chain latency, the sum of the two levels'
+IR drops, TopMetal2 spacing, flat timing against the tile's views, the scan
+shift through every chain, and the four-state reset simulation. Of these only
+the floorplan script exists so far. It checks the outline, utilization, pin
+layers, sides and pairs, macro orientation, channels, keep-outs, scan chains
+and clock gates on the placed design.
