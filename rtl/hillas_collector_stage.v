@@ -37,6 +37,7 @@ module hillas_collector_stage #(
 
     // Queue sizes and limits
     localparam integer        OWN_BITS     = 5;
+    localparam integer        INDEX_BITS   = $clog2(OWN_DEPTH);
     localparam [OWN_BITS-1:0] OWN_LAST     = OWN_DEPTH[OWN_BITS-1:0] - 1'b1;
     localparam [OWN_BITS+1:0] OWN_LIMIT    = {2'b00, OWN_DEPTH[OWN_BITS-1:0]};
     localparam [OWN_BITS:0]   TILE_CREDITS = 4;
@@ -200,11 +201,12 @@ module hillas_collector_stage #(
     // ------------------------------------------------------------------------
     // Every credit reserves one queue entry. A credit is issued while the
     // entries stored and reserved are fewer than the depth, so the tile can
-    // never overrun the queue.
+    // never overrun the queue. No more than the tile's initial four credits
+    // are outstanding, because the tile's credit counter is three bits wide.
     reg  [OWN_BITS:0]   own_reserved;
 
     wire [OWN_BITS+1:0] own_claimed = {1'b0, own_count} + {1'b0, own_reserved};
-    wire                own_issue   = own_claimed < OWN_LIMIT;
+    wire                own_issue   = (own_claimed < OWN_LIMIT) & (own_reserved < TILE_CREDITS);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -285,9 +287,14 @@ module hillas_collector_stage #(
     wire [63:0] head_data    = beat_head[63:0];
     wire        head_valid   = beat_count != 3'd0;
 
-    wire [32:0] own_head_0   = own_entry[own_read];
-    wire [32:0] own_head_1   = own_entry[own_read_1];
-    wire [2:0]  own_head_2   = {own_entry[own_read_2][32], own_entry[own_read_2][1:0]};
+    // Pointers stay below the depth, so their upper bits select nothing
+    wire [INDEX_BITS-1:0] own_index_0 = own_read[INDEX_BITS-1:0];
+    wire [INDEX_BITS-1:0] own_index_1 = own_read_1[INDEX_BITS-1:0];
+    wire [INDEX_BITS-1:0] own_index_2 = own_read_2[INDEX_BITS-1:0];
+
+    wire [32:0] own_head_0   = own_entry[own_index_0];
+    wire [32:0] own_head_1   = own_entry[own_index_1];
+    wire [2:0]  own_head_2   = {own_entry[own_index_2][32], own_entry[own_index_2][1:0]};
 
     wire        own_valid_0  = own_count != {(OWN_BITS+1){1'b0}};
     wire        own_valid_1  = own_count > {{OWN_BITS{1'b0}}, 1'b1};

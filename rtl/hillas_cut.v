@@ -34,22 +34,22 @@ module hillas_cut (
     // Each center pixel carries the range of peak times that coincide with
     // it, so a neighbor needs two 4-bit compares and no subtraction.
     function [7:0] time_range;
-        input [3:0] peak_time;
+        input [3:0] center_time;
         input [3:0] limit;
         reg   [4:0] upper;
         reg   [3:0] lower;
         begin
-            upper      = {1'b0, peak_time} + {1'b0, limit};
-            lower      = (peak_time > limit) ? peak_time - limit : 4'd0;
+            upper      = {1'b0, center_time} + {1'b0, limit};
+            lower      = (center_time > limit) ? center_time - limit : 4'd0;
             time_range = {(upper[4] ? 4'd15 : upper[3:0]), lower};
         end
     endfunction
 
     function in_range;
-        input [3:0] peak_time;
+        input [3:0] neighbor_time;
         input [7:0] range;
         begin
-            in_range = (peak_time >= range[3:0]) & (peak_time <= range[7:4]);
+            in_range = (neighbor_time >= range[3:0]) & (neighbor_time <= range[7:4]);
         end
     endfunction
 
