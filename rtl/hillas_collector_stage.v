@@ -153,6 +153,7 @@ module hillas_collector_stage #(
     wire [OWN_BITS-1:0] own_read_3 = own_step(own_read_2, 2'd1);
     wire [OWN_BITS-1:0] own_read_4 = own_step(own_read_2, 2'd2);
     wire [OWN_BITS-1:0] own_read_5 = own_step(own_read_2, 2'd3);
+    wire [OWN_BITS-1:0] own_write_next = own_step(own_write, {1'b0, own_push});
     wire [OWN_BITS:0]   own_kept_0 = own_count + {{OWN_BITS{1'b0}}, own_push};
     wire [OWN_BITS:0]   own_kept_1 = own_kept_0 - {{OWN_BITS{1'b0}}, 1'b1};
     wire [OWN_BITS:0]   own_kept_2 = own_kept_0 - {{(OWN_BITS-1){1'b0}}, 2'd2};
@@ -192,7 +193,7 @@ module hillas_collector_stage #(
                     own_count  <= own_kept_3;
                 end
             endcase
-            own_write <= own_step(own_write, {1'b0, own_push});
+            own_write <= own_write_next;
         end
     end
 

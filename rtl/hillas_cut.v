@@ -31,9 +31,13 @@ module hillas_cut (
 
     localparam [5:0] LAST_ROW = 6'd39;
 
+    // Functions are automatic because two processes call time_range and
+    // slot_of. The slang front end of Yosys gives a static function one set
+    // of variables, which both processes would then drive.
+
     // Each center pixel carries the range of peak times that coincide with
     // it, so a neighbor needs two 4-bit compares and no subtraction.
-    function [7:0] time_range;
+    function automatic [7:0] time_range;
         input [3:0] center_time;
         input [3:0] limit;
         reg   [4:0] upper;
@@ -45,7 +49,7 @@ module hillas_cut (
         end
     endfunction
 
-    function in_range;
+    function automatic in_range;
         input [3:0] neighbor_time;
         input [7:0] range;
         begin
@@ -53,7 +57,7 @@ module hillas_cut (
         end
     endfunction
 
-    function [2:0] count_ones;
+    function automatic [2:0] count_ones;
         input [5:0] bits;
         begin
             count_ones = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]}
@@ -63,7 +67,7 @@ module hillas_cut (
 
     // Rows around a center: index 0 is the row above, 1 the center, 2 the row
     // below. Rows outside the event read as disabled.
-    function [1:0] slot_of;
+    function automatic [1:0] slot_of;
         input [1:0] center;
         input [1:0] offset;
         begin
@@ -182,6 +186,7 @@ module hillas_cut (
 
     wire [5:0] core_result;
     wire [5:0] survive_result;
+    wire [2:0] survive_count = count_ones(survive_result);
 
     genvar c;
     generate
@@ -251,7 +256,7 @@ module hillas_cut (
             if (survivor_valid) begin
                 decision_row     <= survivor_row;
                 decision_survive <= survive_result;
-                decision_count   <= count_ones(survive_result);
+                decision_count   <= survive_count;
             end
         end
     end

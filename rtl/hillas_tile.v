@@ -195,14 +195,17 @@ module hillas_tile (
     // Row framing
     // ------------------------------------------------------------------------
 
-    // At three lanes a beat takes two feed cycles, slot 0 then slot 1
+    // At three lanes a beat takes two feed cycles, slot 0 then slot 1.
+    // The single-slot case assigns 0 instead of skipping the update, because
+    // the slang front end of Yosys turns a variable that only its reset
+    // assigns into an unknown.
     reg slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot <= 1'b0;
-        end else if (in_valid && SLOTS > 1) begin
-            slot <= ~slot;
+        end else if (in_valid) begin
+            slot <= (SLOTS > 1) ? ~slot : 1'b0;
         end
     end
 
