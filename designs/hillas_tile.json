@@ -13,9 +13,21 @@
     "rtl/hillas_chain_link.v",
     "rtl/hillas_tile.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "hillas_tb",
     "files": [
@@ -39,15 +51,39 @@
       "rtl/hillas_top.v",
       "tb/hillas_tb.sv"
     ],
-    "inc": ["rtl", "tb"],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=registers +seed=1",
+      "+test=resets +seed=1"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/hillas_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/hillas_tile/config.mk", "sdc": ["constraints/hillas_tile.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/hillas_tile/config.mk",
+    "sdc": [
+      "constraints/hillas_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
