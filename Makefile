@@ -13,15 +13,34 @@ TOP         := $(BUILD)/hillas_top
 THREADS     ?= 8
 OPENROAD    := THREADS=$(THREADS) openroad -no_init -exit
 ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               HILLAS_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
+               HILLAS_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS)
 
 RTL         := $(wildcard rtl/*.v rtl/*.vh)
+TILE_RTL    := $(shell $(or $(PYTHON_EXE),python3) -c "import json; print(' '.join(json.load(open('designs/hillas_tile.json'))['files']))") \
+               $(wildcard rtl/*.vh)
 STAGE_TCL   := flow/scripts/hillas_open.tcl flow/scripts/hillas_sizes.tcl flow/scripts/stage_checks.tcl
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_GDS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+PYTHON_EXE  ?= python3
+
+# Streams a level's final DEF with the kit's layer map. The technology file
+# names its LEFs by absolute path, because KLayout otherwise looks for them
+# beside the DEF and drops the vias with only a warning.
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	    --output $(1)/klayout.lyt --reference-dir $(CURDIR)/$(1) --map-files $(PLATFORM)/sg13g2.map \
+	    --lef-files $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(3)
+	klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(4)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log | grep -E 'ERROR|WARN' || true
+	test -s $(1)/6_final.gds
+endef
 
 -include model/cases.mk
 
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile views-tile \
-        synth-top floorplan-top pdn-top place-top \
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile \
+        synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
+        tile top signoff signoff-tile signoff-top \
         ci ci-flow check-floorplan check-floorplan-bad early-tile early-top images
 
 # ----------------------------------------------------------------------------
@@ -31,10 +50,16 @@ synth-tile:     $(TILE)/1_2_yosys.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 pdn-tile:       $(TILE)/3_pdn.odb
 place-tile:     $(TILE)/3_place.odb
+cts-tile:       $(TILE)/4_cts.odb
+grt-tile:       $(TILE)/5_1_grt.odb
+route-tile:     $(TILE)/5_2_route.odb
+final-tile:     $(TILE)/6_final.odb
+gds-tile:       $(TILE)/6_final.gds
 views-tile:     $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib \
                 $(TILE)/hillas_tile_typ.lib
+tile:           gds-tile views-tile
 
-$(TILE)/1_2_yosys.v: $(RTL) constraints/hillas_tile.func.sdc flow/hillas_tile/config.mk
+$(TILE)/1_2_yosys.v: $(TILE_RTL) flow/hillas_tile/config.mk
 	mkdir -p $(TILE)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hillas_tile/config.mk RESULTS_DIR=$(CURDIR)/$(TILE) \
 	    clean_synth $(CURDIR)/$(TILE)/1_2_yosys.v 2>&1 | tee $(TILE)/logs/1_synth.log > /dev/null
@@ -57,12 +82,41 @@ $(TILE)/3_place.odb: $(TILE)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_
 	LEVEL=hillas_tile STAGE=3_place $(OPENROAD) flow/scripts/report.tcl 2>&1 \
 	    | tee $(TILE)/logs/3_place_report.log | grep -E '^(FIGURES|worst|tns|Design)'
 
-$(TILE)/hillas_tile.lef: $(TILE)/3_place.odb flow/scripts/views_tile.tcl
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/scripts/cts_tile.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+	rm -f $@
+	$(OPENROAD) flow/scripts/cts_tile.tcl 2>&1 | tee $(TILE)/logs/4_cts.log | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
+	test -f $@
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+	rm -f $@
+	LEVEL=hillas_tile $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TILE)/logs/5_1_grt.log \
+	    | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
+	test -f $@
+
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+	rm -f $@
+	LEVEL=hillas_tile $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/5_2_route.log \
+	    | grep -E '^(Error)|DRT-0199' | tail -2 || true
+	test -f $@
+
+# The final stage also writes the DEF, the netlist, the extracted SPEF and
+# the tile's mean clock insertion, to which the top's tree is balanced.
+$(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+	rm -f $@
+	LEVEL=hillas_tile $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log \
+	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
+	test -f $@
+$(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/clock_insertion.txt: $(TILE)/6_final.odb
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def
+	$(call stream_gds,$(TILE),hillas_tile,,)
+
+$(TILE)/hillas_tile.lef: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc
 	CORNER=slow $(OPENROAD) flow/scripts/views_tile.tcl 2>&1 | tee $(TILE)/logs/views_slow.log | grep -E '^(VIEW|Error)'
 $(TILE)/hillas_tile_slow.lib: $(TILE)/hillas_tile.lef
-$(TILE)/hillas_tile_fast.lib: $(TILE)/3_place.odb flow/scripts/views_tile.tcl
+$(TILE)/hillas_tile_fast.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc
 	CORNER=fast $(OPENROAD) flow/scripts/views_tile.tcl 2>&1 | tee $(TILE)/logs/views_fast.log | grep -E '^(VIEW|Error)'
-$(TILE)/hillas_tile_typ.lib: $(TILE)/3_place.odb flow/scripts/views_tile.tcl
+$(TILE)/hillas_tile_typ.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc
 	CORNER=typ $(OPENROAD) flow/scripts/views_tile.tcl 2>&1 | tee $(TILE)/logs/views_typ.log | grep -E '^(VIEW|Error)'
 
 # ----------------------------------------------------------------------------
@@ -72,8 +126,14 @@ synth-top:     $(TOP)/1_2_yosys.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top:       $(TOP)/3_pdn.odb
 place-top:     $(TOP)/3_place.odb
+cts-top:       $(TOP)/4_cts.odb
+grt-top:       $(TOP)/5_1_grt.odb
+route-top:     $(TOP)/5_2_route.odb
+final-top:     $(TOP)/6_final.odb
+gds-top:       $(TOP)/6_final.gds
+top:           gds-top
 
-$(TOP)/1_2_yosys.v: $(RTL) constraints/hillas_top.func.sdc flow/hillas_top/config.mk
+$(TOP)/1_2_yosys.v: $(RTL) flow/hillas_top/config.mk
 	mkdir -p $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hillas_top/config.mk RESULTS_DIR=$(CURDIR)/$(TOP) \
 	    clean_synth $(CURDIR)/$(TOP)/1_2_yosys.v 2>&1 | tee $(TOP)/logs/1_synth.log > /dev/null
@@ -96,6 +156,50 @@ $(TOP)/3_place.odb: $(TOP)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_st
 	test -f $@
 	LEVEL=hillas_top STAGE=3_place $(OPENROAD) flow/scripts/report.tcl 2>&1 \
 	    | tee $(TOP)/logs/3_place_report.log | grep -E '^(FIGURES|worst|tns|Design)'
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc \
+                  $(TILE)/clock_insertion.txt $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib
+	rm -f $@
+	$(OPENROAD) flow/scripts/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log \
+	    | grep -E '^(FIGURES|CLOCK|TRUNK|BALANCE|worst|tns|Error)' || true
+	test -f $@
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc
+	rm -f $@
+	LEVEL=hillas_top $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log \
+	    | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
+	test -f $@
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc
+	rm -f $@
+	LEVEL=hillas_top $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log \
+	    | grep -E '^(Error)|DRT-0199' | tail -2 || true
+	test -f $@
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc
+	rm -f $@
+	LEVEL=hillas_top $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log \
+	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
+	test -f $@
+$(TOP)/6_final.def: $(TOP)/6_final.odb
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds
+	$(call stream_gds,$(TOP),hillas_top,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CURDIR)/$(TILE)/hillas_tile.lef,$(SRAM_GDS) $(TILE)/6_final.gds)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The tile is signed off whole before the top, which reads the tile's run
+# from its own folder.
+signoff-tile: tile
+	signoff run signoff/hillas_tile.toml --out build/flow/signoff_tile
+
+signoff-top: top
+	signoff run signoff/hillas_top.toml
+
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -137,8 +241,10 @@ ci:
 images:
 	mkdir -p runs
 	for level in hillas_tile hillas_top; do \
-	    if [ -f $(BUILD)/$$level/3_place.odb ]; then \
-	        LEVEL=$$level STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/image.tcl; \
-	        convert runs/$${level}_place.png -colors 32 PNG8:runs/$${level}_place.png; \
-	    fi; \
+	    for stage in 3_place:place 6_final:route; do \
+	        if [ -f $(BUILD)/$$level/$${stage%%:*}.odb ]; then \
+	            LEVEL=$$level STAGE=$${stage%%:*} QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/image.tcl; \
+	            convert runs/$${level}_$${stage##*:}.png -colors 32 PNG8:runs/$${level}_$${stage##*:}.png; \
+	        fi; \
+	    done; \
 	done

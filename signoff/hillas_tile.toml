@@ -8,6 +8,10 @@ synth = "build/flow/hillas_tile/1_2_yosys.v"
 odb   = "build/flow/hillas_tile/6_final.odb"
 gds   = "build/flow/hillas_tile/6_final.gds"
 
+# The bench runs the whole top, whose SRAMs need their model
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"

@@ -26,6 +26,7 @@ name = "hillas_tile"
 lef  = "build/flow/hillas_tile/hillas_tile.lef"
 gds  = "build/flow/hillas_tile/6_final.gds"
 lib  = { slow = "build/flow/hillas_tile/hillas_tile_slow.lib", typical = "build/flow/hillas_tile/hillas_tile_typ.lib", fast = "build/flow/hillas_tile/hillas_tile_fast.lib" }
+report = "build/flow/signoff_tile/report.json"
 
 # Port budgets beyond the specification's: scan ports outside shift, and the
 # functional ports while the tester holds them in shift
@@ -90,6 +91,124 @@ reason = "held by the four-phase handshake; the core copies them only after its 
 scheme = "qualified"
 from   = ["u_regport_core.read_data"]
 reason = "held while the acknowledge is high; the cfg side captures it only after its synchronized acknowledge rises"
+
+# Supply feeds: the ends of the TopMetal1 straps on the north and south edges
+# and of the TopMetal2 straps on the east and west edges, where the chip's
+# grid joins the block. The points were read from the grid of the placed
+# top, 1 um (TopMetal1) and 2 um (TopMetal2) inside the die edge.
+[power]
+sources.VDD = [
+    ["TopMetal1", 48.96, 1.00], ["TopMetal1", 106.56, 1.00], ["TopMetal1", 164.16, 1.00], ["TopMetal1", 221.76, 1.00],
+    ["TopMetal1", 279.36, 1.00], ["TopMetal1", 336.96, 1.00], ["TopMetal1", 394.56, 1.00], ["TopMetal1", 452.16, 1.00],
+    ["TopMetal1", 509.76, 1.00], ["TopMetal1", 567.36, 1.00], ["TopMetal1", 624.96, 1.00], ["TopMetal1", 682.56, 1.00],
+    ["TopMetal1", 740.16, 1.00], ["TopMetal1", 797.76, 1.00], ["TopMetal1", 855.36, 1.00], ["TopMetal1", 912.96, 1.00],
+    ["TopMetal1", 970.56, 1.00], ["TopMetal1", 1028.16, 1.00], ["TopMetal1", 1085.76, 1.00], ["TopMetal1", 1143.36, 1.00],
+    ["TopMetal1", 1200.96, 1.00], ["TopMetal1", 1258.56, 1.00], ["TopMetal1", 1316.16, 1.00], ["TopMetal1", 1373.76, 1.00],
+    ["TopMetal1", 1431.36, 1.00], ["TopMetal1", 1488.96, 1.00], ["TopMetal1", 1546.56, 1.00], ["TopMetal1", 1604.16, 1.00],
+    ["TopMetal1", 1661.76, 1.00], ["TopMetal1", 1719.36, 1.00], ["TopMetal1", 1776.96, 1.00], ["TopMetal1", 1834.56, 1.00],
+    ["TopMetal1", 1892.16, 1.00], ["TopMetal1", 1949.76, 1.00], ["TopMetal1", 2007.36, 1.00], ["TopMetal1", 2064.96, 1.00],
+    ["TopMetal1", 2122.56, 1.00], ["TopMetal1", 2180.16, 1.00], ["TopMetal1", 2237.76, 1.00], ["TopMetal1", 2295.36, 1.00],
+    ["TopMetal1", 2352.96, 1.00], ["TopMetal1", 2410.56, 1.00], ["TopMetal1", 2468.16, 1.00], ["TopMetal1", 2525.76, 1.00],
+    ["TopMetal1", 2583.36, 1.00], ["TopMetal1", 2640.96, 1.00], ["TopMetal1", 2698.56, 1.00], ["TopMetal1", 2756.16, 1.00],
+    ["TopMetal1", 2813.76, 1.00], ["TopMetal1", 2871.36, 1.00], ["TopMetal1", 2928.96, 1.00], ["TopMetal1", 2986.56, 1.00],
+    ["TopMetal1", 3044.16, 1.00], ["TopMetal1", 3101.76, 1.00], ["TopMetal1", 3159.36, 1.00], ["TopMetal1", 3216.96, 1.00],
+    ["TopMetal1", 3274.56, 1.00], ["TopMetal1", 3332.16, 1.00], ["TopMetal1", 3389.76, 1.00], ["TopMetal1", 3447.36, 1.00],
+    ["TopMetal1", 3504.96, 1.00], ["TopMetal1", 3562.56, 1.00], ["TopMetal1", 3620.16, 1.00], ["TopMetal1", 3677.76, 1.00],
+    ["TopMetal1", 3735.36, 1.00], ["TopMetal1", 3792.96, 1.00], ["TopMetal1", 3850.56, 1.00], ["TopMetal1", 3908.16, 1.00],
+    ["TopMetal1", 3965.76, 1.00], ["TopMetal1", 4023.36, 1.00], ["TopMetal1", 4080.96, 1.00], ["TopMetal1", 4138.56, 1.00],
+    ["TopMetal1", 4196.16, 1.00], ["TopMetal1", 4253.76, 1.00], ["TopMetal1", 4311.36, 1.00], ["TopMetal1", 4368.96, 1.00],
+    ["TopMetal1", 4426.56, 1.00], ["TopMetal1", 4484.16, 1.00], ["TopMetal1", 4541.76, 1.00], ["TopMetal1", 4599.36, 1.00],
+    ["TopMetal1", 4656.96, 1.00], ["TopMetal1", 4714.56, 1.00], ["TopMetal1", 4772.16, 1.00], ["TopMetal1", 4829.76, 1.00],
+    ["TopMetal1", 4887.36, 1.00], ["TopMetal1", 4944.96, 1.00], ["TopMetal1", 5002.56, 1.00], ["TopMetal1", 5060.16, 1.00],
+    ["TopMetal1", 5117.76, 1.00], ["TopMetal1", 5175.36, 1.00], ["TopMetal1", 5232.96, 1.00], ["TopMetal1", 5290.56, 1.00],
+    ["TopMetal1", 5348.16, 1.00], ["TopMetal1", 5405.76, 1.00], ["TopMetal1", 5463.36, 1.00], ["TopMetal1", 5520.96, 1.00],
+    ["TopMetal1", 5578.56, 1.00], ["TopMetal1", 48.96, 1480.76], ["TopMetal1", 106.56, 1480.76], ["TopMetal1", 164.16, 1480.76],
+    ["TopMetal1", 221.76, 1480.76], ["TopMetal1", 279.36, 1480.76], ["TopMetal1", 336.96, 1480.76], ["TopMetal1", 394.56, 1480.76],
+    ["TopMetal1", 452.16, 1480.76], ["TopMetal1", 509.76, 1480.76], ["TopMetal1", 567.36, 1480.76], ["TopMetal1", 624.96, 1480.76],
+    ["TopMetal1", 682.56, 1480.76], ["TopMetal1", 740.16, 1480.76], ["TopMetal1", 797.76, 1480.76], ["TopMetal1", 855.36, 1480.76],
+    ["TopMetal1", 912.96, 1480.76], ["TopMetal1", 970.56, 1480.76], ["TopMetal1", 1028.16, 1480.76], ["TopMetal1", 1085.76, 1480.76],
+    ["TopMetal1", 1143.36, 1480.76], ["TopMetal1", 1200.96, 1480.76], ["TopMetal1", 1258.56, 1480.76], ["TopMetal1", 1316.16, 1480.76],
+    ["TopMetal1", 1373.76, 1480.76], ["TopMetal1", 1431.36, 1480.76], ["TopMetal1", 1488.96, 1480.76], ["TopMetal1", 1546.56, 1480.76],
+    ["TopMetal1", 1604.16, 1480.76], ["TopMetal1", 1661.76, 1480.76], ["TopMetal1", 1719.36, 1480.76], ["TopMetal1", 1776.96, 1480.76],
+    ["TopMetal1", 1834.56, 1480.76], ["TopMetal1", 1892.16, 1480.76], ["TopMetal1", 1949.76, 1480.76], ["TopMetal1", 2007.36, 1480.76],
+    ["TopMetal1", 2064.96, 1480.76], ["TopMetal1", 2122.56, 1480.76], ["TopMetal1", 2180.16, 1480.76], ["TopMetal1", 2237.76, 1480.76],
+    ["TopMetal1", 2295.36, 1480.76], ["TopMetal1", 2352.96, 1480.76], ["TopMetal1", 2410.56, 1480.76], ["TopMetal1", 2468.16, 1480.76],
+    ["TopMetal1", 2525.76, 1480.76], ["TopMetal1", 2583.36, 1480.76], ["TopMetal1", 2640.96, 1480.76], ["TopMetal1", 2698.56, 1480.76],
+    ["TopMetal1", 2756.16, 1480.76], ["TopMetal1", 2813.76, 1480.76], ["TopMetal1", 2871.36, 1480.76], ["TopMetal1", 2928.96, 1480.76],
+    ["TopMetal1", 2986.56, 1480.76], ["TopMetal1", 3044.16, 1480.76], ["TopMetal1", 3101.76, 1480.76], ["TopMetal1", 3159.36, 1480.76],
+    ["TopMetal1", 3216.96, 1480.76], ["TopMetal1", 3274.56, 1480.76], ["TopMetal1", 3332.16, 1480.76], ["TopMetal1", 3389.76, 1480.76],
+    ["TopMetal1", 3447.36, 1480.76], ["TopMetal1", 3504.96, 1480.76], ["TopMetal1", 3562.56, 1480.76], ["TopMetal1", 3620.16, 1480.76],
+    ["TopMetal1", 3677.76, 1480.76], ["TopMetal1", 3735.36, 1480.76], ["TopMetal1", 3792.96, 1480.76], ["TopMetal1", 3850.56, 1480.76],
+    ["TopMetal1", 3908.16, 1480.76], ["TopMetal1", 3965.76, 1480.76], ["TopMetal1", 4023.36, 1480.76], ["TopMetal1", 4080.96, 1480.76],
+    ["TopMetal1", 4138.56, 1480.76], ["TopMetal1", 4196.16, 1480.76], ["TopMetal1", 4253.76, 1480.76], ["TopMetal1", 4311.36, 1480.76],
+    ["TopMetal1", 4368.96, 1480.76], ["TopMetal1", 4426.56, 1480.76], ["TopMetal1", 4484.16, 1480.76], ["TopMetal1", 4541.76, 1480.76],
+    ["TopMetal1", 4599.36, 1480.76], ["TopMetal1", 4656.96, 1480.76], ["TopMetal1", 4714.56, 1480.76], ["TopMetal1", 4772.16, 1480.76],
+    ["TopMetal1", 4829.76, 1480.76], ["TopMetal1", 4887.36, 1480.76], ["TopMetal1", 4944.96, 1480.76], ["TopMetal1", 5002.56, 1480.76],
+    ["TopMetal1", 5060.16, 1480.76], ["TopMetal1", 5117.76, 1480.76], ["TopMetal1", 5175.36, 1480.76], ["TopMetal1", 5232.96, 1480.76],
+    ["TopMetal1", 5290.56, 1480.76], ["TopMetal1", 5348.16, 1480.76], ["TopMetal1", 5405.76, 1480.76], ["TopMetal1", 5463.36, 1480.76],
+    ["TopMetal1", 5520.96, 1480.76], ["TopMetal1", 5578.56, 1480.76], ["TopMetal2", 2.00, 37.80], ["TopMetal2", 2.00, 113.40],
+    ["TopMetal2", 2.00, 189.00], ["TopMetal2", 2.00, 264.60], ["TopMetal2", 2.00, 340.20], ["TopMetal2", 2.00, 415.80],
+    ["TopMetal2", 2.00, 491.40], ["TopMetal2", 2.00, 567.00], ["TopMetal2", 2.00, 642.60], ["TopMetal2", 2.00, 718.20],
+    ["TopMetal2", 2.00, 793.80], ["TopMetal2", 2.00, 869.40], ["TopMetal2", 2.00, 945.00], ["TopMetal2", 2.00, 1020.60],
+    ["TopMetal2", 2.00, 1096.20], ["TopMetal2", 2.00, 1171.80], ["TopMetal2", 2.00, 1247.40], ["TopMetal2", 2.00, 1323.00],
+    ["TopMetal2", 2.00, 1398.60], ["TopMetal2", 2.00, 1474.20], ["TopMetal2", 5607.76, 37.80], ["TopMetal2", 5607.76, 113.40],
+    ["TopMetal2", 5607.76, 189.00], ["TopMetal2", 5607.76, 264.60], ["TopMetal2", 5607.76, 340.20], ["TopMetal2", 5607.76, 415.80],
+    ["TopMetal2", 5607.76, 491.40], ["TopMetal2", 5607.76, 567.00], ["TopMetal2", 5607.76, 642.60], ["TopMetal2", 5607.76, 718.20],
+    ["TopMetal2", 5607.76, 793.80], ["TopMetal2", 5607.76, 869.40], ["TopMetal2", 5607.76, 945.00], ["TopMetal2", 5607.76, 1020.60],
+    ["TopMetal2", 5607.76, 1096.20], ["TopMetal2", 5607.76, 1171.80], ["TopMetal2", 5607.76, 1247.40], ["TopMetal2", 5607.76, 1323.00],
+    ["TopMetal2", 5607.76, 1398.60], ["TopMetal2", 5607.76, 1474.20],
+]
+sources.VSS = [
+    ["TopMetal1", 135.36, 1.00], ["TopMetal1", 192.96, 1.00], ["TopMetal1", 250.56, 1.00], ["TopMetal1", 308.16, 1.00],
+    ["TopMetal1", 365.76, 1.00], ["TopMetal1", 423.36, 1.00], ["TopMetal1", 480.96, 1.00], ["TopMetal1", 653.76, 1.00],
+    ["TopMetal1", 826.56, 1.00], ["TopMetal1", 884.16, 1.00], ["TopMetal1", 941.76, 1.00], ["TopMetal1", 999.36, 1.00],
+    ["TopMetal1", 1056.96, 1.00], ["TopMetal1", 1114.56, 1.00], ["TopMetal1", 1172.16, 1.00], ["TopMetal1", 1344.96, 1.00],
+    ["TopMetal1", 1402.56, 1.00], ["TopMetal1", 1575.36, 1.00], ["TopMetal1", 1632.96, 1.00], ["TopMetal1", 1690.56, 1.00],
+    ["TopMetal1", 1748.16, 1.00], ["TopMetal1", 1805.76, 1.00], ["TopMetal1", 1863.36, 1.00], ["TopMetal1", 1920.96, 1.00],
+    ["TopMetal1", 2093.76, 1.00], ["TopMetal1", 2266.56, 1.00], ["TopMetal1", 2324.16, 1.00], ["TopMetal1", 2381.76, 1.00],
+    ["TopMetal1", 2439.36, 1.00], ["TopMetal1", 2496.96, 1.00], ["TopMetal1", 2554.56, 1.00], ["TopMetal1", 2612.16, 1.00],
+    ["TopMetal1", 2957.76, 1.00], ["TopMetal1", 3015.36, 1.00], ["TopMetal1", 3072.96, 1.00], ["TopMetal1", 3130.56, 1.00],
+    ["TopMetal1", 3188.16, 1.00], ["TopMetal1", 3245.76, 1.00], ["TopMetal1", 3303.36, 1.00], ["TopMetal1", 3360.96, 1.00],
+    ["TopMetal1", 3533.76, 1.00], ["TopMetal1", 3706.56, 1.00], ["TopMetal1", 3764.16, 1.00], ["TopMetal1", 3821.76, 1.00],
+    ["TopMetal1", 3879.36, 1.00], ["TopMetal1", 3936.96, 1.00], ["TopMetal1", 3994.56, 1.00], ["TopMetal1", 4052.16, 1.00],
+    ["TopMetal1", 4224.96, 1.00], ["TopMetal1", 4397.76, 1.00], ["TopMetal1", 4455.36, 1.00], ["TopMetal1", 4512.96, 1.00],
+    ["TopMetal1", 4570.56, 1.00], ["TopMetal1", 4628.16, 1.00], ["TopMetal1", 4685.76, 1.00], ["TopMetal1", 4743.36, 1.00],
+    ["TopMetal1", 4916.16, 1.00], ["TopMetal1", 4973.76, 1.00], ["TopMetal1", 5146.56, 1.00], ["TopMetal1", 5204.16, 1.00],
+    ["TopMetal1", 5261.76, 1.00], ["TopMetal1", 5319.36, 1.00], ["TopMetal1", 5376.96, 1.00], ["TopMetal1", 5434.56, 1.00],
+    ["TopMetal1", 5492.16, 1.00], ["TopMetal1", 77.76, 1480.76], ["TopMetal1", 135.36, 1480.76], ["TopMetal1", 192.96, 1480.76],
+    ["TopMetal1", 250.56, 1480.76], ["TopMetal1", 308.16, 1480.76], ["TopMetal1", 365.76, 1480.76], ["TopMetal1", 423.36, 1480.76],
+    ["TopMetal1", 480.96, 1480.76], ["TopMetal1", 538.56, 1480.76], ["TopMetal1", 596.16, 1480.76], ["TopMetal1", 653.76, 1480.76],
+    ["TopMetal1", 711.36, 1480.76], ["TopMetal1", 768.96, 1480.76], ["TopMetal1", 826.56, 1480.76], ["TopMetal1", 884.16, 1480.76],
+    ["TopMetal1", 999.36, 1480.76], ["TopMetal1", 1056.96, 1480.76], ["TopMetal1", 1114.56, 1480.76], ["TopMetal1", 1172.16, 1480.76],
+    ["TopMetal1", 1229.76, 1480.76], ["TopMetal1", 1287.36, 1480.76], ["TopMetal1", 1344.96, 1480.76], ["TopMetal1", 1402.56, 1480.76],
+    ["TopMetal1", 1460.16, 1480.76], ["TopMetal1", 1517.76, 1480.76], ["TopMetal1", 1575.36, 1480.76], ["TopMetal1", 1632.96, 1480.76],
+    ["TopMetal1", 1690.56, 1480.76], ["TopMetal1", 1748.16, 1480.76], ["TopMetal1", 1805.76, 1480.76], ["TopMetal1", 1920.96, 1480.76],
+    ["TopMetal1", 1978.56, 1480.76], ["TopMetal1", 2036.16, 1480.76], ["TopMetal1", 2093.76, 1480.76], ["TopMetal1", 2151.36, 1480.76],
+    ["TopMetal1", 2208.96, 1480.76], ["TopMetal1", 2266.56, 1480.76], ["TopMetal1", 2324.16, 1480.76], ["TopMetal1", 2381.76, 1480.76],
+    ["TopMetal1", 2439.36, 1480.76], ["TopMetal1", 2496.96, 1480.76], ["TopMetal1", 2554.56, 1480.76], ["TopMetal1", 2612.16, 1480.76],
+    ["TopMetal1", 2669.76, 1480.76], ["TopMetal1", 2727.36, 1480.76], ["TopMetal1", 2842.56, 1480.76], ["TopMetal1", 2900.16, 1480.76],
+    ["TopMetal1", 2957.76, 1480.76], ["TopMetal1", 3015.36, 1480.76], ["TopMetal1", 3072.96, 1480.76], ["TopMetal1", 3130.56, 1480.76],
+    ["TopMetal1", 3188.16, 1480.76], ["TopMetal1", 3245.76, 1480.76], ["TopMetal1", 3303.36, 1480.76], ["TopMetal1", 3360.96, 1480.76],
+    ["TopMetal1", 3418.56, 1480.76], ["TopMetal1", 3476.16, 1480.76], ["TopMetal1", 3533.76, 1480.76], ["TopMetal1", 3591.36, 1480.76],
+    ["TopMetal1", 3648.96, 1480.76], ["TopMetal1", 3764.16, 1480.76], ["TopMetal1", 3821.76, 1480.76], ["TopMetal1", 3879.36, 1480.76],
+    ["TopMetal1", 3936.96, 1480.76], ["TopMetal1", 3994.56, 1480.76], ["TopMetal1", 4052.16, 1480.76], ["TopMetal1", 4109.76, 1480.76],
+    ["TopMetal1", 4167.36, 1480.76], ["TopMetal1", 4224.96, 1480.76], ["TopMetal1", 4282.56, 1480.76], ["TopMetal1", 4340.16, 1480.76],
+    ["TopMetal1", 4397.76, 1480.76], ["TopMetal1", 4455.36, 1480.76], ["TopMetal1", 4512.96, 1480.76], ["TopMetal1", 4570.56, 1480.76],
+    ["TopMetal1", 4685.76, 1480.76], ["TopMetal1", 4743.36, 1480.76], ["TopMetal1", 4800.96, 1480.76], ["TopMetal1", 4858.56, 1480.76],
+    ["TopMetal1", 4916.16, 1480.76], ["TopMetal1", 4973.76, 1480.76], ["TopMetal1", 5031.36, 1480.76], ["TopMetal1", 5088.96, 1480.76],
+    ["TopMetal1", 5146.56, 1480.76], ["TopMetal1", 5204.16, 1480.76], ["TopMetal1", 5261.76, 1480.76], ["TopMetal1", 5319.36, 1480.76],
+    ["TopMetal1", 5376.96, 1480.76], ["TopMetal1", 5434.56, 1480.76], ["TopMetal1", 5492.16, 1480.76], ["TopMetal2", 2.00, 75.60],
+    ["TopMetal2", 2.00, 151.20], ["TopMetal2", 2.00, 226.80], ["TopMetal2", 2.00, 302.40], ["TopMetal2", 2.00, 378.00],
+    ["TopMetal2", 2.00, 453.60], ["TopMetal2", 2.00, 529.20], ["TopMetal2", 2.00, 604.80], ["TopMetal2", 2.00, 680.40],
+    ["TopMetal2", 2.00, 756.00], ["TopMetal2", 2.00, 831.60], ["TopMetal2", 2.00, 907.20], ["TopMetal2", 2.00, 982.80],
+    ["TopMetal2", 2.00, 1058.40], ["TopMetal2", 2.00, 1134.00], ["TopMetal2", 2.00, 1209.60], ["TopMetal2", 2.00, 1285.20],
+    ["TopMetal2", 2.00, 1360.80], ["TopMetal2", 2.00, 1436.40], ["TopMetal2", 5607.76, 75.60], ["TopMetal2", 5607.76, 151.20],
+    ["TopMetal2", 5607.76, 226.80], ["TopMetal2", 5607.76, 302.40], ["TopMetal2", 5607.76, 378.00], ["TopMetal2", 5607.76, 453.60],
+    ["TopMetal2", 5607.76, 529.20], ["TopMetal2", 5607.76, 604.80], ["TopMetal2", 5607.76, 680.40], ["TopMetal2", 5607.76, 756.00],
+    ["TopMetal2", 5607.76, 831.60], ["TopMetal2", 5607.76, 907.20], ["TopMetal2", 5607.76, 982.80], ["TopMetal2", 5607.76, 1058.40],
+    ["TopMetal2", 5607.76, 1134.00], ["TopMetal2", 5607.76, 1209.60], ["TopMetal2", 5607.76, 1285.20], ["TopMetal2", 5607.76, 1360.80],
+    ["TopMetal2", 5607.76, 1436.40],
+]
 
 # Scan
 [[inserted]]

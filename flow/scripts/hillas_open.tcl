@@ -80,10 +80,15 @@ proc set_signal_layers {level} {
 # ----------------------------------------------------------------------------
 # Stage database
 # ----------------------------------------------------------------------------
+# Stages from the clock tree on read the constraints with propagated clocks,
+# so that port budgets count from the mean arrival at the registers.
 proc open_stage {level stage} {
     global build_dir
     read_timing_views $level
     read_db $build_dir/$level/$stage.odb
+    if {[string index $stage 0] >= 4} {
+        set ::clock_tree_built 1
+    }
     read_constraints $level
     set_signal_layers $level
 }
@@ -140,3 +145,19 @@ proc report_cell_figures {label} {
     puts [format "FIGURES %s cells %d area_um2 %.0f flops %d scan_flops %d clock_gates %d macros %d" \
         $label $cells $area $flops $scan_flops $gates $macros]
 }
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# Cuts carry the kit's resistances at extraction. Extraction drops the
+# router's patches, so the database must be saved before it.
+proc extract_routed {spef} {
+    global platform_dir
+    set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+    dict for {layer ohms} $cuts {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+

@@ -6,7 +6,7 @@
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 read_db build/flow/$level/$stage.odb
-set ::image_file [file normalize runs/${level}_place.png]
+set ::image_file [file normalize runs/${level}_[dict get {3_place place 6_final route} $stage].png]
 
 # The viewer starts for the picture only and closes again.
 gui::show {

@@ -104,3 +104,29 @@ proc check_supplies {} {
     check_power_grid -net VSS
     puts "CHECK supplies connected"
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Latency of the active edge at every register clock pin, at each corner, as
+# the port budgets measure it. Macros are not counted here.
+proc report_clock_arrivals {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        puts "CLOCK $clock ideal"
+        return
+    }
+    set times {}
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict lappend times $corner $time
+        }
+    }
+    dict for {corner values} $times {
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts [format "CLOCK %s %s registers %d latency min %.3f mean %.3f max %.3f skew %.3f ns" \
+            $clock $corner [llength $values] [expr {$low * 1e9}] [expr {[dict get $means $corner] * 1e9}] \
+            [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+    }
+}

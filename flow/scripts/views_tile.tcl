@@ -10,13 +10,14 @@ set corner $::env(CORNER)
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
 read_timing_views $level [list $corner]
-read_db $build_dir/$level/3_place.odb
+read_db $build_dir/$level/6_final.odb
 
-# Views are written without derates and without a driver on the clock.
+# Views are written from the routed tile's extracted parasitics, with
+# propagated clocks, without derates and without a driver on the clock.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_constraints $level view
-set_signal_layers $level
-estimate_parasitics -placement
+read_spef $build_dir/$level/6_final.spef
 
 write_timing_model -library_name hillas_tile_$corner -cell_name hillas_tile \
     $build_dir/$level/hillas_tile_$corner.lib

@@ -1,0 +1,71 @@
+# ============================================================================
+# grt.tcl
+# Global route, antenna repair and timing repair
+# ============================================================================
+
+source flow/scripts/hillas_open.tcl
+set level $::env(LEVEL)
+open_stage $level 4_cts
+set reports $build_dir/$level/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Layer capacity
+# ----------------------------------------------------------------------------
+# Metal2 is kept lightly loaded, because crowding it slows detailed routing
+# most on this kit. The tile has no Metal5 signals, so its Metal3 keeps
+# nearly all of its capacity.
+set adjustments [dict get {
+    hillas_tile {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+    hillas_top  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+} $level]
+dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair on route parasitics
+# ----------------------------------------------------------------------------
+repair_design -slew_margin 10 -cap_margin 10
+# Sizing only: new buffers here string into chains on single paths, and
+# removing them once the routes exist crashed remove_buffers (signal 11).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+if {$level eq "hillas_top"} {
+    report_clock_arrivals cfg_clk
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_cell_figures 5_1_grt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 \
+    > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 \
+    > $reports/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+
+save_stage $level 5_1_grt
