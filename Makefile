@@ -37,11 +37,49 @@ define stream_gds
 endef
 
 -include model/cases.mk
+-include scripts/checks.mk
 
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile \
+# ----------------------------------------------------------------------------
+# Source stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the content of its sources changes, so a
+# stage is redone when its inputs change and not when a new checkout renews
+# their dates.
+STAMPS      := $(BUILD)/stamps
+
+define source_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call source_stamp,tile_1_2_yosys_v,$(TILE_RTL) flow/hillas_tile/config.mk))
+$(eval $(call source_stamp,tile_2_floorplan_odb,flow/scripts/floorplan_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_3_pdn_odb,flow/scripts/pdn_tile.tcl $(STAGE_TCL)))
+$(eval $(call source_stamp,tile_3_place_odb,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_4_cts_odb,flow/scripts/cts_tile.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,top_1_2_yosys_v,$(RTL) flow/hillas_top/config.mk))
+$(eval $(call source_stamp,top_2_floorplan_odb,flow/scripts/floorplan_top.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_3_pdn_odb,flow/scripts/pdn_top.tcl $(STAGE_TCL)))
+$(eval $(call source_stamp,top_3_place_odb,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_4_cts_odb,flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_6_final_odb,flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+
+FORCE:
+
+.PHONY: FORCE synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile \
         synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
         tile top signoff signoff-tile signoff-top \
-        ci ci-flow check-floorplan check-floorplan-bad early-tile early-top images
+        ci ci-flow ci-function ci-tile ci-top check-floorplan check-floorplan-bad early-tile early-top images
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -59,22 +97,22 @@ views-tile:     $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hil
                 $(TILE)/hillas_tile_typ.lib
 tile:           gds-tile views-tile
 
-$(TILE)/1_2_yosys.v: $(TILE_RTL) flow/hillas_tile/config.mk
+$(TILE)/1_2_yosys.v: $(STAMPS)/tile_1_2_yosys_v.sha
 	mkdir -p $(TILE)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hillas_tile/config.mk RESULTS_DIR=$(CURDIR)/$(TILE) \
 	    clean_synth $(CURDIR)/$(TILE)/1_2_yosys.v 2>&1 | tee $(TILE)/logs/1_synth.log > /dev/null
 
-$(TILE)/2_floorplan.odb: $(TILE)/1_2_yosys.v flow/scripts/floorplan_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+$(TILE)/2_floorplan.odb: $(TILE)/1_2_yosys.v $(STAMPS)/tile_2_floorplan_odb.sha
 	rm -f $@
 	$(OPENROAD) flow/scripts/floorplan_tile.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log | grep -E '^(FIGURES|CHECK|Error)' || true
 	test -f $@
 
-$(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb flow/scripts/pdn_tile.tcl $(STAGE_TCL)
+$(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb $(STAMPS)/tile_3_pdn_odb.sha
 	rm -f $@
 	$(OPENROAD) flow/scripts/pdn_tile.tcl 2>&1 | tee $(TILE)/logs/3_pdn.log | grep -E '^(FIGURES|CHECK|Error)' || true
 	test -f $@
 
-$(TILE)/3_place.odb: $(TILE)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+$(TILE)/3_place.odb: $(TILE)/3_pdn.odb $(STAMPS)/tile_3_place_odb.sha
 	rm -f $@
 	LEVEL=hillas_tile $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TILE)/logs/3_place.log \
 	    | grep -E '^(FIGURES|CHECK|SCAN|worst|Error)' || true
@@ -82,18 +120,18 @@ $(TILE)/3_place.odb: $(TILE)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_
 	LEVEL=hillas_tile STAGE=3_place $(OPENROAD) flow/scripts/report.tcl 2>&1 \
 	    | tee $(TILE)/logs/3_place_report.log | grep -E '^(FIGURES|worst|tns|Design)'
 
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/scripts/cts_tile.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb $(STAMPS)/tile_4_cts_odb.sha
 	rm -f $@
 	$(OPENROAD) flow/scripts/cts_tile.tcl 2>&1 | tee $(TILE)/logs/4_cts.log | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
 	test -f $@
 
-$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(STAMPS)/tile_5_1_grt_odb.sha
 	rm -f $@
 	LEVEL=hillas_tile $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TILE)/logs/5_1_grt.log \
 	    | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
 	test -f $@
 
-$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+$(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(STAMPS)/tile_5_2_route_odb.sha
 	rm -f $@
 	LEVEL=hillas_tile $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TILE)/logs/5_2_route.log \
 	    | grep -E '^(Error)|DRT-0199' | tail -2 || true
@@ -101,7 +139,7 @@ $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb flow/scripts/route.tcl $(STAGE_TCL) c
 
 # The final stage also writes the DEF, the netlist, the extracted SPEF and
 # the tile's mean clock insertion, to which the top's tree is balanced.
-$(TILE)/6_final.odb: $(TILE)/5_2_route.odb flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc
+$(TILE)/6_final.odb: $(TILE)/5_2_route.odb $(STAMPS)/tile_6_final_odb.sha
 	rm -f $@
 	LEVEL=hillas_tile $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log \
 	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
@@ -111,12 +149,12 @@ $(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/clock_insertion.txt: $(TILE)/6_
 $(TILE)/6_final.gds: $(TILE)/6_final.def
 	$(call stream_gds,$(TILE),hillas_tile,,)
 
-$(TILE)/hillas_tile.lef: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc
+$(TILE)/hillas_tile.lef: $(TILE)/6_final.odb $(TILE)/6_final.spef $(STAMPS)/tile_hillas_tile_lef.sha
 	CORNER=slow $(OPENROAD) flow/scripts/views_tile.tcl 2>&1 | tee $(TILE)/logs/views_slow.log | grep -E '^(VIEW|Error)'
 $(TILE)/hillas_tile_slow.lib: $(TILE)/hillas_tile.lef
-$(TILE)/hillas_tile_fast.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc
+$(TILE)/hillas_tile_fast.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef $(STAMPS)/tile_hillas_tile_fast_lib.sha
 	CORNER=fast $(OPENROAD) flow/scripts/views_tile.tcl 2>&1 | tee $(TILE)/logs/views_fast.log | grep -E '^(VIEW|Error)'
-$(TILE)/hillas_tile_typ.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc
+$(TILE)/hillas_tile_typ.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef $(STAMPS)/tile_hillas_tile_typ_lib.sha
 	CORNER=typ $(OPENROAD) flow/scripts/views_tile.tcl 2>&1 | tee $(TILE)/logs/views_typ.log | grep -E '^(VIEW|Error)'
 
 # ----------------------------------------------------------------------------
@@ -133,23 +171,22 @@ final-top:     $(TOP)/6_final.odb
 gds-top:       $(TOP)/6_final.gds
 top:           gds-top
 
-$(TOP)/1_2_yosys.v: $(RTL) flow/hillas_top/config.mk
+$(TOP)/1_2_yosys.v: $(STAMPS)/top_1_2_yosys_v.sha
 	mkdir -p $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hillas_top/config.mk RESULTS_DIR=$(CURDIR)/$(TOP) \
 	    clean_synth $(CURDIR)/$(TOP)/1_2_yosys.v 2>&1 | tee $(TOP)/logs/1_synth.log > /dev/null
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v flow/scripts/floorplan_top.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc \
-                        $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib
+$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib $(STAMPS)/top_2_floorplan_odb.sha
 	rm -f $@
 	$(OPENROAD) flow/scripts/floorplan_top.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep -E '^(FIGURES|CHECK|Error)' || true
 	test -f $@
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/scripts/pdn_top.tcl $(STAGE_TCL)
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(STAMPS)/top_3_pdn_odb.sha
 	rm -f $@
 	$(OPENROAD) flow/scripts/pdn_top.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log | grep -E '^(FIGURES|CHECK|Error)' || true
 	test -f $@
 
-$(TOP)/3_place.odb: $(TOP)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc
+$(TOP)/3_place.odb: $(TOP)/3_pdn.odb $(STAMPS)/top_3_place_odb.sha
 	rm -f $@
 	LEVEL=hillas_top $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log \
 	    | grep -E '^(FIGURES|CHECK|SCAN|worst|Error)' || true
@@ -157,26 +194,25 @@ $(TOP)/3_place.odb: $(TOP)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan_st
 	LEVEL=hillas_top STAGE=3_place $(OPENROAD) flow/scripts/report.tcl 2>&1 \
 	    | tee $(TOP)/logs/3_place_report.log | grep -E '^(FIGURES|worst|tns|Design)'
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc \
-                  $(TILE)/clock_insertion.txt $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TILE)/clock_insertion.txt $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib $(STAMPS)/top_4_cts_odb.sha
 	rm -f $@
 	$(OPENROAD) flow/scripts/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log \
 	    | grep -E '^(FIGURES|CLOCK|TRUNK|BALANCE|worst|tns|Error)' || true
 	test -f $@
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(STAMPS)/top_5_1_grt_odb.sha
 	rm -f $@
 	LEVEL=hillas_top $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log \
 	    | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
 	test -f $@
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/top_5_2_route_odb.sha
 	rm -f $@
 	LEVEL=hillas_top $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log \
 	    | grep -E '^(Error)|DRT-0199' | tail -2 || true
 	test -f $@
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(STAMPS)/top_6_final_odb.sha
 	rm -f $@
 	LEVEL=hillas_top $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log \
 	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
@@ -219,19 +255,30 @@ check-floorplan-bad:
 early-tile: $(TILE)/3_place.odb
 	signoff run signoff/hillas_tile.toml --early $(TILE)/3_place.odb
 
-early-top: $(TOP)/1_2_yosys.v views-tile
+early-top: $(TOP)/1_2_yosys.v
 	signoff run signoff/hillas_top.toml --early $(if $(wildcard $(TOP)/3_place.odb),$(TOP)/3_place.odb,$(TOP)/1_2_yosys.v)
 
-# CI: the tile through placement with the flow's own checks, then the
-# floorplan targets. The top is not placed in CI, so its early sign-off
-# reads the synthesized netlist.
+# CI: the function checks and mutants of the top run beside the tile's flow
+# through placement and the top's synthesis, each at a pinned thread count.
+# The top is not placed in CI, so its early sign-off reads the synthesized
+# netlist; the tile's views are not built there, and the early run then
+# leaves the tile's own paths out.
+CI_THREADS  := 4
+
 ci-flow: place-tile check-floorplan check-floorplan-bad
 
 ci:
-	signoff run signoff/hillas_tile.toml --only lock,design,bench
-	signoff run signoff/hillas_top.toml --only lock,design,bench
-	$(MAKE) ci-flow
+	$(MAKE) -j 3 ci-function ci-tile ci-top THREADS=$(CI_THREADS)
+
+ci-function:
+	signoff run signoff/hillas_tile.toml --only lock,design,bench --out build/signoff/ci_tile
+	signoff run signoff/hillas_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out build/signoff/ci_top
+	$(MAKE) fourstate fourstate-bad
+
+ci-tile: ci-flow
 	$(MAKE) early-tile
+
+ci-top: $(TOP)/1_2_yosys.v
 	$(MAKE) early-top
 
 # ----------------------------------------------------------------------------
