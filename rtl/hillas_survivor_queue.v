@@ -29,17 +29,20 @@ module hillas_survivor_queue (
     localparam integer DEPTH       = 42;
     localparam integer ROW_ENTRIES = 7;
     localparam integer CREDITS     = 4;
+    localparam integer GROUPS      = 6;
+    localparam integer GROUP_SIZE  = DEPTH / GROUPS;
 
     localparam integer LAST_NUMBER = DEPTH - 1;
     localparam [5:0]   LAST_ENTRY  = LAST_NUMBER[5:0];
     localparam [5:0]   FULL        = DEPTH[5:0];
 
-    reg  [5:0] write_pointer;
-    reg  [5:0] read_pointer;
-    reg  [5:0] count;
-    reg  [3:0] pending;
-    reg  [3:0] rows_open;
-    reg  [2:0] credits;
+    reg  [5:0]       write_pointer;
+    reg  [DEPTH-1:0] next_select;
+    reg  [5:0]       count;
+    reg  [3:0]       pending;
+    reg  [3:0]       rows_open;
+    reg  [2:0]       credits;
+    reg  [32:0]      head;
 
     wire       accept = write_valid & (count != FULL);
     wire       send   = (count != 6'd0) & (credits != 3'd0);
@@ -82,17 +85,19 @@ module hillas_survivor_queue (
     // Pointers and counts
     // ------------------------------------------------------------------------
 
+    // The read side keeps the entry after the head as a one-hot select, so
+    // the wide read mux starts at a flop and needs no pointer decode.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 6'd0;
-            read_pointer  <= 6'd0;
+            next_select   <= {{(DEPTH-2){1'b0}}, 2'b10};
             count         <= 6'd0;
         end else begin
             if (accept) begin
                 write_pointer <= (write_pointer == LAST_ENTRY) ? 6'd0 : write_pointer + 6'd1;
             end
             if (send) begin
-                read_pointer <= (read_pointer == LAST_ENTRY) ? 6'd0 : read_pointer + 6'd1;
+                next_select <= {next_select[DEPTH-2:0], next_select[DEPTH-1]};
             end
             count <= count + {5'd0, accept} - {5'd0, send};
         end
@@ -110,7 +115,7 @@ module hillas_survivor_queue (
     end
 
     // ------------------------------------------------------------------------
-    // Output and credits
+    // Credits
     // ------------------------------------------------------------------------
 
     always @(posedge clk or negedge rst_n) begin
@@ -121,6 +126,56 @@ module hillas_survivor_queue (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Head prefetch
+    // ------------------------------------------------------------------------
+
+    // AND-OR read of the entry after the head
+    wire [32:0] group_word [0:GROUPS-1];
+
+    genvar group;
+    genvar member;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            wire [32:0] partial [0:GROUP_SIZE-1];
+
+            for (member = 0; member < GROUP_SIZE; member = member + 1) begin : g_member
+                localparam integer NUMBER = group * GROUP_SIZE + member;
+
+                wire [32:0] picked = entry_word[NUMBER] & {33{next_select[NUMBER]}};
+
+                if (member == 0) begin : g_first
+                    assign partial[member] = picked;
+                end else begin : g_more
+                    assign partial[member] = partial[member-1] | picked;
+                end
+            end
+
+            assign group_word[group] = partial[GROUP_SIZE-1];
+        end
+    endgenerate
+
+    wire [32:0] next_word = group_word[0] | group_word[1] | group_word[2] | group_word[3] | group_word[4] | group_word[5];
+
+    // The head register holds the entry at the read position whenever the
+    // queue is not empty. A record written into an empty queue, or into a
+    // queue whose last entry leaves, becomes the head straight from the
+    // write port, because its entry is loaded on the same edge.
+    wire head_load   = send | (count == 6'd0);
+    wire head_bypass = (count == 6'd0) | (count == 6'd1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= 33'd0;
+        end else if (head_load) begin
+            head <= head_bypass ? {write_end, write_data} : next_word;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output and credits
+    // ------------------------------------------------------------------------
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             surv_valid <= 1'b0;
@@ -129,8 +184,8 @@ module hillas_survivor_queue (
         end else begin
             surv_valid <= send;
             if (send) begin
-                surv_end  <= entry_word[read_pointer][32];
-                surv_data <= entry_word[read_pointer][31:0];
+                surv_end  <= head[32];
+                surv_data <= head[31:0];
             end
         end
     end
