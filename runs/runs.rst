@@ -1,0 +1,26 @@
+=============
+Runs of record
+=============
+
+Each run that decided something is listed below, with the stage it reached.
+Setup is at the slow corner (1.08 V, 125 C) with 5 % derates and 220 ps of
+uncertainty, hold at the fast corner. Placement figures rest on ideal clocks.
+A dash means that the stage did not produce the figure.
+
+==============================  ======  ===============  =========  =========  =========  ========  =====  ============
+Run (record)                    Level   Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
+==============================  ======  ===============  =========  =========  =========  ========  =====  ============
+First placement                 tile    placement        +0.080     0          +0.092     0         -      498,911
+First placement                 top     placement        +0.005     0          -0.520     0         -      1,157,351
+Tile clock tree (100 um)        tile    clock tree       -0.831     -          +0.045     -         -      -
+Tile clock tree (200 um)        tile    clock tree       +0.046     0          +0.025     -         -      559,450
+Tile routing                    tile    global route     -0.359     -1.69      -0.032     0         -      -
+Tile routing, sign-off          tile    GDS, sign-off    -1.630     -22.95     +0.035     0         0      -
+Top clock trunk                 top     clock tree       -0.795     -61.2      +0.040     -         -      1,185,690
+Top clock trunk                 top     global route     -0.902     -59.0      +0.047     0         -      -
+==============================  ======  ===============  =========  =========  =========  ========  =====  ============
+
+The records are *First placement of the tile and the top*, *Tile clock tree,
+routing and sign-off* and *Top clock trunk and strip tree*. The tile's
+sign-off row is the whole ``signoff run`` on the routed tile of commit
+e575297; the flow's own extraction read -0.990 ns on the same layout.

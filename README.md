@@ -14,11 +14,41 @@ and the solve (`hillas_top`).
 
 ![Placed top level: six tiles along the north edge, the SRAM row on the south edge](runs/hillas_top_place.png)
 
-STATUS_PLACEHOLDER
+The design is **not signed off**. Both levels are synthesized and placed at full size on the designed
+floorplan with scan flops, stitched chains and clock gates. The tile is routed to GDS with its LEF and three Liberty
+views, and its first whole `signoff run` ended SIGNOFF FAIL on setup, antenna and slew (listed in
+`signoff/pending`); the RTL change it called for (the survivor queue's read select) is in, and the tile's layout has
+not yet been rebuilt from it. The top has its clock trunk and global route but no detailed route, GDS or sign-off run.
+The RTL is not frozen yet.
+
+The cell counts are well above the plan's estimates: about 28,000 placed cells a tile against 15,000, and about
+60,000 in the top's own logic against 16,000, which is also above the 32,000 ceiling. `LANES` is 6: at three lanes
+the tile synthesized to 24,893 cells against 25,948 at six (4 % fewer), so neither setting comes near the estimate,
+and six keeps the planned 640-cycle event.
 
 ## Targets and results
 
-TARGETS_PLACEHOLDER
+Each figure names the run that made it; the run records are in `runs/` (table in *Runs of record*). Bench
+figures come from `signoff run signoff/hillas_top.toml --only design,bench` on the RTL.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, tile | 7.2727 ns, 5 % OCV, 220 ps | setup -1.630 ns (survivor queue read, since restructured) | tile sign-off, commit e575297 |
+| Core clock, slow corner, top | 7.2727 ns | -0.902 ns at global route | top clock trunk, e575297 |
+| Hold, fast corner | met | tile +0.035 ns routed; top +0.047 ns at global route | same runs |
+| Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
+| Bench | every run passes | 5 of 5 runs pass | bench |
+| Coverage | 90 % lines and branches | 99.7 % lines, 99.7 % branches | `--only coverage` |
+| Mutants | 85 % of 30, 70 % of 20 in control | 73 % (22 of 30), control passes | `--only mutants` |
+| Utilization | 58 % tile, 52 % top's own area | 57.6 %, 51.5 % | first placement |
+| Channels between tiles | at most 25 um | 20.16 um | first placement |
+| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.53 ns latest, skew 0.30 ns (slow) | tile routing |
+| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.23 ns latest, skew about 0.9 ns with tile flops | top clock trunk |
+| Static IR drop | 1.5 % a level | tile 0.05 %; top not run | tile sign-off |
+| Chain latency | at most 8 cycles | 7 cycles (RTL schedule) | specification |
+| Flat timing against the tile's models | within 100 ps | not run | - |
+| DRC, LVS | clean | tile clean on its first routed layout; top not run | tile sign-off |
+| Cells | tile 15,000, top 16,000 planned | tile 28,062, top 60,470 placed | first placement |
 
 ## Documents
 
