@@ -185,6 +185,143 @@ def index(row, column):
     return row * COLUMNS + column
 
 
+def amplitude_for(table, pixel, target):
+    """Noise-free rectangle amplitude whose charge is at least target."""
+    word = pixel_word(table, pixel)
+    pedestal = word & 0xFFF
+    gain = (word >> 12) & 0xFFF
+    signal = -(-(target * 256 - 128) // gain)
+    return min(3875, max(1, -(-signal // 4) + pedestal - 220))
+
+
+# Peak times of a core pixel and its bright neighbour across a stripe edge
+# with a zero time window: equal times, and times one bit apart.
+HALO_TIMES = [(5, 1), (1, 5), (12, 12), (4, 0), (0, 4), (9, 1), (1, 9),
+              (7, 7), (3, 1), (1, 3), (1, 0), (0, 1), (6, 2), (2, 6),
+              (12, 4), (4, 12), (10, 10), (5, 5), (3, 3), (11, 9), (9, 11)]
+
+
+def halo_event(table, key, phase):
+    """Core and boundary pixel pairs on every stripe edge.
+
+    The boundary pixel survives only if the time that crosses the edge
+    coincides with its own, so each pair tests the exchanged time bits.
+    """
+    overrides = {}
+    quiet = PixelShape(220, 0, 0, 0, 0)
+    for edge_index, edge in enumerate(range(6, 36, 6)):
+        for k, row in enumerate(range(1, 39, 3)):
+            pattern = phase + 2 * edge_index + k
+            core_time, boundary_time = HALO_TIMES[pattern % len(HALO_TIMES)]
+            if (k + phase) % 2:
+                core, boundary = index(row, edge), index(row, edge - 1)
+            else:
+                core, boundary = index(row, edge - 1), index(row, edge)
+            overrides[core] = PixelShape(
+                220, amplitude_for(table, core, 3000), core_time, 4, 0)
+            overrides[boundary] = PixelShape(
+                220, amplitude_for(table, boundary, 800), boundary_time, 4, 0)
+    return EventShape(key, quiet, overrides)
+
+
+def cordic_trace(x_in, y_in, step=None, term=0, delta=0):
+    """The model's CORDIC angle, with one shifted term moved by delta.
+
+    Also returns the smallest |y| that a direction decision sees after
+    step 0.
+    """
+    shift = max(abs(x_in), abs(y_in)).bit_length() - 24
+    if shift > 0:
+        x_in = hm.rne_shift(x_in, shift)
+        y_in = hm.rne_shift(y_in, shift)
+    elif shift < 0:
+        x_in = x_in << -shift
+        y_in = y_in << -shift
+    if x_in < 0 and y_in >= 0:
+        x, y, z = y_in, -x_in, 1 << 18
+    elif x_in < 0:
+        x, y, z = -y_in, x_in, -(1 << 18)
+    else:
+        x, y, z = x_in, y_in, 0
+    closest = None
+    for i, angle in enumerate(hm.CORDIC_TABLE):
+        if i > 0:
+            closest = abs(y) if closest is None else min(closest, abs(y))
+        dx = hm.rne_shift(y, i)
+        dy = hm.rne_shift(x, i)
+        # Only a term that drops bits is moved, since only that one rounds
+        if i == step and term == 0 and y & ((1 << i) - 1):
+            dx += delta
+        if i == step and term == 1 and x & ((1 << i) - 1):
+            dy += delta
+        if y >= 0:
+            x, y, z = x + dx, y - dy, z + angle
+        else:
+            x, y, z = x - dx, y + dy, z - angle
+    return z, closest
+
+
+def rounding_decides(x_in, y_in, output_shift):
+    """True when one rounded term off by one LSB changes the output angle."""
+    z, closest = cordic_trace(x_in, y_in)
+    if closest > 2:
+        return False
+    angle = hm.rne_shift(z, output_shift)
+    for step in range(1, len(hm.CORDIC_TABLE)):
+        for term in (0, 1):
+            for delta in (1, -1):
+                moved, _ = cordic_trace(x_in, y_in, step, term, delta)
+                if hm.rne_shift(moved, output_shift) != angle:
+                    return True
+    return False
+
+
+SMALL_THRESHOLDS = Thresholds(300, 250, 0, 12)
+
+
+def small_event(rng, table, key, center):
+    """Two to four bright pixels whose solve has a near-tie rotation.
+
+    Candidates are drawn until the CORDIC angle of the axis or of the
+    direction to the centre would change with one shifted term off by one
+    LSB, so that the rounding of the micro-rotations is seen in the record.
+    """
+    quiet = PixelShape(220, 0, 0, 0, 0)
+    while True:
+        overrides = {}
+        sums = [0] * 6
+        for _ in range(rng.randint(2, 4)):
+            pixel = rng.randrange(PIXELS)
+            if pixel in overrides or not enabled(table, pixel):
+                continue
+            shape = PixelShape(220, rng.randint(60, 1500), rng.randint(0, 12),
+                               rng.randint(3, 6), 0)
+            samples = [hm.shape_sample(key, pixel, s, shape) for s in range(16)]
+            charge, _, _ = hm.pixel_charge(samples, pixel_word(table, pixel))
+            if charge < SMALL_THRESHOLDS.picture:
+                continue
+            overrides[pixel] = shape
+            row, column = divmod(pixel, COLUMNS)
+            u, v = hm.lattice_u(row, column), row
+            for m, term in enumerate((1, u, v, u * u, v * v, u * v)):
+                sums[m] += charge * term
+        sq, su, sv, suu, svv, suv = sums
+        if len(overrides) < 2:
+            continue
+        cuu = sq * suu - su * su
+        cvv = sq * svv - sv * sv
+        cuv = sq * suv - su * sv
+        axis_x = (cuu - 3 * cvv) << 16
+        axis_y = 2 * hm.K3 * cuv
+        if not (axis_x or axis_y):
+            continue
+        dx = hm.rne_div(su << 7, sq) - center[0]
+        dy = hm.rne_div(sv * hm.K3, sq << 9) - center[1]
+        if (rounding_decides(axis_x, axis_y, 5)
+                or ((dx or dy) and rounding_decides(dx, dy, 4))):
+            return EventShape(key, quiet, overrides)
+
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
@@ -446,6 +583,9 @@ def random_thresholds(rng):
 # Packets that the testbench sends in each phase of a run
 TRAFFIC_BACKPRESSURE_PACKETS = 14
 REGISTERS_CAL_PACKETS = 10
+REGISTERS_PLAIN_END = 16
+REGISTERS_EDGE_END = 22
+SMALL_EVENTS = 40
 
 
 def case_traffic():
@@ -509,6 +649,8 @@ def case_registers():
     assert len(case.packets) == REGISTERS_CAL_PACKETS
     for i in range(6):
         case.add(shower(rng, 0x6000 + i), Thresholds())
+    assert len(case.packets) == REGISTERS_PLAIN_END
+    add_directed(case, random.Random(909))
     return case
 
 
@@ -548,6 +690,25 @@ def add_framing(case, rng):
     case.add(shower(rng, 0x800b), length=EVENT_BEATS, tlast=False)
     case.add(shower(rng, 0x800c), length=5)
     case.add(shower(rng, 0x800d))
+
+
+def add_directed(case, rng):
+    table = case.table
+
+    # Rows 38 and 39 are decided during the next event, so each dense event
+    # is followed by one with another neighbor count. The core test of row
+    # 39 sees four neighbors inside the camera, which counts of 5 and 6 make
+    # it fail.
+    case.add(dense_last_rows(rng, 0x7000), Thresholds(600, 300, 5, 4))
+    case.add(dense_last_rows(rng, 0x7001), Thresholds(600, 300, 2, 4))
+    case.add(dense_last_rows(rng, 0x7002), Thresholds(600, 300, 6, 4))
+    case.add(halo_event(table, 0x7003, 0), Thresholds(1500, 400, 0, 0))
+    case.add(halo_event(table, 0x7004, 1), Thresholds(1500, 400, 0, 0))
+    case.add(dense_last_rows(rng, 0x7005), Thresholds(600, 300, 1, 4))
+    assert len(case.packets) == REGISTERS_EDGE_END
+    for i in range(SMALL_EVENTS):
+        case.add(small_event(rng, table, 0x7100 + i, case.center),
+                 SMALL_THRESHOLDS)
 
 
 CASES = [case_workload, case_traffic, case_registers, case_resets]
