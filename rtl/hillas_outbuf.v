@@ -41,7 +41,7 @@ module hillas_outbuf (
     // Queue sizes and limits
     localparam integer BEAT_DEPTH = 4;
     localparam integer BEAT_WIDTH = 69;
-    localparam integer PIX_DEPTH  = 6;
+    localparam integer RING_DEPTH = 5;
     localparam [3:0]   PIX_LIMIT  = 4'd4;
     localparam [7:0]   STORE_MAX  = 8'd255;
 
@@ -293,11 +293,12 @@ module hillas_outbuf (
     // A read takes both SRAMs at one word and is issued only in a cycle
     // without a write. While the half is still being written, a pair is read
     // once both of its records are stored. Each read in flight reserves two
-    // entries of the pixel FIFO, so a read needs four entries free of six.
+    // entries of the pixel queue (ring and port register), so a read needs
+    // four entries free of six.
     reg  [7:0] read_pair;
     reg  [6:0] return_pair;
     reg  [2:0] read_reserved;
-    reg  [2:0] pix_count;
+    wire [2:0] pix_count;
 
     wire       read_done    = half_done[read_half];
     wire [7:0] read_stored  = read_half ? half_stored_1 : half_stored_0;
@@ -375,56 +376,98 @@ module hillas_outbuf (
     );
 
     // ------------------------------------------------------------------------
-    // Pixel stream FIFO, head drives the port
+    // Pixel stream ring and port register
     // ------------------------------------------------------------------------
-    wire [32:0] pix_entry [0:PIX_DEPTH-1];
+    // Returned words wait in a five-entry ring and move to the port register
+    // when it is free, so pix_tready only enables the port register, the read
+    // pointer and the count. A word bypasses the ring only while the port
+    // register and the ring are both empty, a test that leaves pix_tready out.
+    localparam [2:0] RING_LAST = 3'd4;
 
-    wire        pix_pop    = pix_tvalid & pix_tready;
-    wire [2:0]  pix_kept   = pix_count - {2'd0, pix_pop};
-    wire [2:0]  pix_pushed = read_return ? (second_return ? 3'd2 : 3'd1) : 3'd0;
-    wire [2:0]  pix_next   = pix_kept + pix_pushed;
+    wire [32:0] ring [0:RING_DEPTH-1];
+    reg  [2:0]  ring_read;
+    reg  [2:0]  ring_write;
+    reg  [2:0]  ring_count;
+    reg  [32:0] port_word;
 
-    // Entry 0 is the port register, so entries shift toward it on a pop
+    wire [32:0] first_word  = {first_trailer, read_data_0};
+    wire [32:0] second_word = {second_trailer, read_data_1};
+    wire [32:0] ring_head   = ring[ring_read];
+
+    // Each control has one value for pix_tready high and one for low, and
+    // pix_tready only picks between them
+    wire        ring_empty   = ring_count == 3'd0;
+    wire        port_direct  = read_return & ~pix_tvalid & ring_empty;
+    wire        load_ready   = ~ring_empty;
+    wire        load_stall   = ~ring_empty & ~pix_tvalid;
+    wire        port_load    = pix_tready ? load_ready : load_stall;
+    wire        fill_ready   = ~ring_empty | port_direct;
+    wire        fill_stall   = fill_ready & ~pix_tvalid;
+    wire        port_fill    = pix_tready ? fill_ready : fill_stall;
+    wire        first_queued = read_return & ~port_direct;
+    wire        second_queued = read_return & second_return;
+    wire [32:0] port_next    = ring_empty ? first_word : ring_head;
+
+    // Ring pointers wrap at the depth
+    wire [2:0]  write_next  = (ring_write == RING_LAST) ? 3'd0 : ring_write + 3'd1;
+    wire [2:0]  write_after = (write_next == RING_LAST) ? 3'd0 : write_next + 3'd1;
+    wire [2:0]  read_next   = (ring_read == RING_LAST) ? 3'd0 : ring_read + 3'd1;
+
+    wire        write_one   = first_queued | (port_direct & second_queued);
+    wire        write_two   = first_queued & second_queued;
+    wire [32:0] write_word  = port_direct ? second_word : first_word;
+    wire [2:0]  ring_grown  = ring_count + {2'd0, first_queued} + {2'd0, second_queued};
+    wire [2:0]  ring_shrunk = ring_grown - 3'd1;
+
+    assign pix_count = ring_count + {2'd0, pix_tvalid};
+
     generate
-        for (g = 0; g < PIX_DEPTH; g = g + 1) begin : pix_slot
+        for (g = 0; g < RING_DEPTH; g = g + 1) begin : pix_slot
             localparam [2:0] INDEX = g;
 
-            wire [32:0] behind;
-            reg  [32:0] slot;
-
-            if (g < PIX_DEPTH - 1) begin : inner
-                assign behind = pix_entry[g + 1];
-            end else begin : outer
-                assign behind = 33'd0;
-            end
+            reg [32:0] slot;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     slot <= 33'd0;
-                end else if (read_return && pix_kept == INDEX) begin
-                    slot <= {first_trailer, read_data_0};
-                end else if (read_return && second_return && pix_kept + 3'd1 == INDEX) begin
-                    slot <= {second_trailer, read_data_1};
-                end else if (pix_pop) begin
-                    slot <= behind;
+                end else if (write_one && ring_write == INDEX) begin
+                    slot <= write_word;
+                end else if (write_two && write_next == INDEX) begin
+                    slot <= second_word;
                 end
             end
 
-            assign pix_entry[g] = slot;
+            assign ring[g] = slot;
         end
     endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pix_count  <= 3'd0;
+            ring_read  <= 3'd0;
+            ring_write <= 3'd0;
+            ring_count <= 3'd0;
+            port_word  <= 33'd0;
             pix_tvalid <= 1'b0;
         end else begin
-            pix_count  <= pix_next;
-            pix_tvalid <= pix_next != 3'd0;
+            if (write_two) begin
+                ring_write <= write_after;
+            end else if (write_one) begin
+                ring_write <= write_next;
+            end
+            if (port_load) begin
+                ring_read  <= read_next;
+                ring_count <= ring_shrunk;
+            end else begin
+                ring_count <= ring_grown;
+            end
+            if (port_fill) begin
+                port_word <= port_next;
+            end
+            pix_tvalid <= pix_tready ? fill_ready : (pix_tvalid | fill_ready);
         end
     end
 
-    assign pix_tdata = pix_entry[0][31:0];
-    assign pix_tlast = pix_entry[0][32];
+    assign pix_tdata = port_word[31:0];
+    assign pix_tlast = port_word[32];
 
 endmodule

@@ -55,7 +55,7 @@ module hillas_solve (
     localparam [9:0]   ROOT_LATENCY      = 10'd143;
     localparam [9:0]   SHORT_LATENCY     = 10'd31;
     localparam [9:0]   CORDIC_LATENCY    = 10'd95;
-    localparam [9:0]   WIDE_LATENCY      = 10'd2;
+    localparam [9:0]   WIDE_LATENCY      = 10'd3;
 
     // ------------------------------------------------------------------------
     // Schedule, in steps after the sums are taken
@@ -133,12 +133,6 @@ module hillas_solve (
     localparam [2:0] FACTOR_K3        = 3'd4;
     localparam [2:0] FACTOR_K3_DOUBLE = 3'd5;
 
-    // Wide operation targets
-    localparam [1:0] TARGET_NONE  = 2'd0;
-    localparam [1:0] TARGET_WORK0 = 2'd1;
-    localparam [1:0] TARGET_WORK1 = 2'd2;
-    localparam [1:0] TARGET_WORK2 = 2'd3;
-
     // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
@@ -160,7 +154,6 @@ module hillas_solve (
     reg         wide_carry;
     reg         e_negative;
     reg         cuv_negative;
-    reg  [2:0]  multiplicand_select;
     reg  [2:0]  factor_select;
     reg  [14:0] angle_difference;
 
@@ -182,13 +175,11 @@ module hillas_solve (
     // ------------------------------------------------------------------------
 
     reg          multiply_start;
-    reg  [2:0]   factor_next;
     reg  [71:0]  multiply_factor;
     reg  [5:0]   multiply_digits;
     reg          multiply_accumulate;
     reg          multiply_subtract;
     reg          multiply_triple;
-    reg  [2:0]   multiplicand_next;
     reg  [71:0]  multiplicand;
     // Busy flags are left for the unit testbench, which checks the schedule
     /* verilator lint_off UNUSEDSIGNAL */
@@ -215,6 +206,8 @@ module hillas_solve (
 
     reg          divide_start;
     reg          divide_two_stage;
+    reg          divide_cog_x;
+    reg          divide_cog_y;
     reg  [80:0]  dividend;
     reg          divide_sticky;
     wire [26:0]  quotient;
@@ -249,6 +242,8 @@ module hillas_solve (
     );
 
     reg          cordic_start;
+    reg          cordic_axis;
+    reg          cordic_direction;
     reg          cordic_x_negative;
     reg  [84:0]  cordic_x_magnitude;
     reg          cordic_y_negative;
@@ -268,89 +263,136 @@ module hillas_solve (
     );
 
     // ------------------------------------------------------------------------
+    // Schedule decode, one step ahead
+    // ------------------------------------------------------------------------
+
+    // Every control is decoded from the next step and registered, so the wide
+    // operand muxes and unit starts see flop outputs instead of a compare of
+    // the step counter in front of their adders.
+    wire [9:0] step_ahead    = take ? 10'd0 : step + 10'd1;
+    wire       running_ahead = take | running;
+
+    // The next step is passed in, so that no front end takes these for
+    // constant functions
+    function automatic reaches (input [9:0] next_step, input next_running, input [9:0] target);
+        begin
+            reaches = next_running && (next_step == target);
+        end
+    endfunction
+
+    function automatic spans (input [9:0] next_step, input next_running, input [9:0] first);
+        begin
+            spans = reaches(next_step, next_running, first)
+                  | reaches(next_step, next_running, first + 10'd1)
+                  | reaches(next_step, next_running, first + 10'd2);
+        end
+    endfunction
+
+    function automatic starts_part (input [9:0] next_step, input next_running, input [9:0] part);
+        begin
+            starts_part = reaches(next_step, next_running, STEP_TRIPLE + part)
+                        | reaches(next_step, next_running, STEP_SUM + part)
+                        | reaches(next_step, next_running, STEP_DIFFERENCE + part)
+                        | reaches(next_step, next_running, STEP_ABS_E + part)
+                        | reaches(next_step, next_running, STEP_ABS_CUV + part)
+                        | reaches(next_step, next_running, STEP_MAJOR + part)
+                        | reaches(next_step, next_running, STEP_MINOR + part);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Multiplier schedule
     // ------------------------------------------------------------------------
 
+    reg          start_ahead;
+    reg  [2:0]   factor_ahead;
+    reg  [5:0]   digits_ahead;
+    reg          accumulate_ahead;
+    reg          subtract_ahead;
+    reg          triple_ahead;
+    reg  [7:0]   source_ahead;
+    reg  [7:0]   multiplicand_source;
+
     always @* begin
-        multiply_start      = 1'b0;
-        factor_next         = factor_select;
-        multiply_digits     = 6'd0;
-        multiply_accumulate = 1'b0;
-        multiply_subtract   = 1'b0;
-        multiply_triple     = 1'b0;
-        multiplicand_next   = multiplicand_select;
-        if (running) begin
-            case (step)
+        start_ahead      = 1'b0;
+        factor_ahead     = factor_select;
+        digits_ahead     = 6'd0;
+        accumulate_ahead = 1'b0;
+        subtract_ahead   = 1'b0;
+        triple_ahead     = 1'b0;
+        source_ahead     = 8'd0;
+        if (running_ahead) begin
+            case (step_ahead)
                 STEP_SU_SU: begin
-                    multiply_start    = 1'b1;
-                    factor_next       = FACTOR_SU;
-                    multiply_digits   = CENTRAL_DIGITS[5:0];
-                    multiplicand_next = SOURCE_SU;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_SU;
+                    digits_ahead                = CENTRAL_DIGITS[5:0];
+                    source_ahead[SOURCE_SU]     = 1'b1;
                 end
                 STEP_CUU: begin
-                    multiply_start      = 1'b1;
-                    factor_next         = FACTOR_SQ;
-                    multiply_digits     = CENTRAL_DIGITS[5:0];
-                    multiply_accumulate = 1'b1;
-                    multiply_subtract   = 1'b1;
-                    multiplicand_next   = SOURCE_SUU;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_SQ;
+                    digits_ahead                = CENTRAL_DIGITS[5:0];
+                    accumulate_ahead            = 1'b1;
+                    subtract_ahead              = 1'b1;
+                    source_ahead[SOURCE_SUU]    = 1'b1;
                 end
                 STEP_SV_SV: begin
-                    multiply_start    = 1'b1;
-                    factor_next       = FACTOR_SV;
-                    multiply_digits   = CENTRAL_DIGITS[5:0];
-                    multiplicand_next = SOURCE_SV;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_SV;
+                    digits_ahead                = CENTRAL_DIGITS[5:0];
+                    source_ahead[SOURCE_SV]     = 1'b1;
                 end
                 STEP_CVV: begin
-                    multiply_start      = 1'b1;
-                    factor_next         = FACTOR_SQ;
-                    multiply_digits     = CENTRAL_DIGITS[5:0];
-                    multiply_accumulate = 1'b1;
-                    multiply_subtract   = 1'b1;
-                    multiplicand_next   = SOURCE_SVV;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_SQ;
+                    digits_ahead                = CENTRAL_DIGITS[5:0];
+                    accumulate_ahead            = 1'b1;
+                    subtract_ahead              = 1'b1;
+                    source_ahead[SOURCE_SVV]    = 1'b1;
                 end
                 STEP_SU_SV: begin
-                    multiply_start    = 1'b1;
-                    factor_next       = FACTOR_SV;
-                    multiply_digits   = CENTRAL_DIGITS[5:0];
-                    multiplicand_next = SOURCE_SU;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_SV;
+                    digits_ahead                = CENTRAL_DIGITS[5:0];
+                    source_ahead[SOURCE_SU]     = 1'b1;
                 end
                 STEP_CUV: begin
-                    multiply_start      = 1'b1;
-                    factor_next         = FACTOR_SQ;
-                    multiply_digits     = CENTRAL_DIGITS[5:0];
-                    multiply_accumulate = 1'b1;
-                    multiply_subtract   = 1'b1;
-                    multiplicand_next   = SOURCE_SUV;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_SQ;
+                    digits_ahead                = CENTRAL_DIGITS[5:0];
+                    accumulate_ahead            = 1'b1;
+                    subtract_ahead              = 1'b1;
+                    source_ahead[SOURCE_SUV]    = 1'b1;
                 end
                 STEP_E_SQUARE: begin
-                    multiply_start    = 1'b1;
-                    factor_next       = FACTOR_E;
-                    multiply_digits   = SQUARE_DIGITS[5:0];
-                    multiplicand_next = SOURCE_E;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_E;
+                    digits_ahead                = SQUARE_DIGITS[5:0];
+                    source_ahead[SOURCE_E]      = 1'b1;
                 end
                 // 12 Cuv^2 as (2 Cuv) x (6 Cuv), added to the held square
                 STEP_DISCRIMINANT: begin
-                    multiply_start      = 1'b1;
-                    multiply_digits     = SQUARE_DIGITS[5:0];
-                    multiply_accumulate = 1'b1;
-                    multiply_triple     = 1'b1;
-                    multiplicand_next   = SOURCE_CUV_DOUBLE;
+                    start_ahead                     = 1'b1;
+                    digits_ahead                    = SQUARE_DIGITS[5:0];
+                    accumulate_ahead                = 1'b1;
+                    triple_ahead                    = 1'b1;
+                    source_ahead[SOURCE_CUV_DOUBLE] = 1'b1;
                 end
                 STEP_SV_K3: begin
-                    multiply_start    = 1'b1;
-                    factor_next       = FACTOR_K3;
-                    multiply_digits   = SV_K3_DIGITS[5:0];
-                    multiplicand_next = SOURCE_SV;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_K3;
+                    digits_ahead                = SV_K3_DIGITS[5:0];
+                    source_ahead[SOURCE_SV]     = 1'b1;
                 end
                 STEP_AXIS_Y: begin
-                    multiply_start    = 1'b1;
-                    factor_next       = FACTOR_K3_DOUBLE;
-                    multiply_digits   = AXIS_Y_DIGITS[5:0];
-                    multiplicand_next = SOURCE_CUV;
+                    start_ahead                 = 1'b1;
+                    factor_ahead                = FACTOR_K3_DOUBLE;
+                    digits_ahead                = AXIS_Y_DIGITS[5:0];
+                    source_ahead[SOURCE_CUV]    = 1'b1;
                 end
                 default: begin
-                    multiply_start = 1'b0;
+                    start_ahead = 1'b0;
                 end
             endcase
         end
@@ -367,50 +409,79 @@ module hillas_solve (
         endcase
     end
 
-    always @* begin
-        case (multiplicand_select)
-            SOURCE_SU:         multiplicand = {32'd0, su};
-            SOURCE_SV:         multiplicand = {32'd0, sv};
-            SOURCE_SUU:        multiplicand = {32'd0, suu};
-            SOURCE_SVV:        multiplicand = {32'd0, svv};
-            SOURCE_SUV:        multiplicand = {32'd0, suv};
-            SOURCE_E:          multiplicand = work2;
-            SOURCE_CUV:        multiplicand = work0;
-            default:           multiplicand = {work0[70:0], 1'b0};
-        endcase
+    // The multiplicand is taken into a register in the start cycle, because
+    // the multiplier reads it from the next cycle on and its sources hold
+    // until the product is read
+    wire [71:0] multiplicand_selected =
+          ({72{multiplicand_source[SOURCE_SU]}}         & {32'd0, su})
+        | ({72{multiplicand_source[SOURCE_SV]}}         & {32'd0, sv})
+        | ({72{multiplicand_source[SOURCE_SUU]}}        & {32'd0, suu})
+        | ({72{multiplicand_source[SOURCE_SVV]}}        & {32'd0, svv})
+        | ({72{multiplicand_source[SOURCE_SUV]}}        & {32'd0, suv})
+        | ({72{multiplicand_source[SOURCE_E]}}          & work2)
+        | ({72{multiplicand_source[SOURCE_CUV]}}        & work0)
+        | ({72{multiplicand_source[SOURCE_CUV_DOUBLE]}} & {work0[70:0], 1'b0});
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiply_start      <= 1'b0;
+            factor_select       <= FACTOR_SU;
+            multiply_digits     <= 6'd0;
+            multiply_accumulate <= 1'b0;
+            multiply_subtract   <= 1'b0;
+            multiply_triple     <= 1'b0;
+            multiplicand_source <= 8'd0;
+            multiplicand        <= 72'd0;
+        end else begin
+            multiply_start      <= start_ahead;
+            factor_select       <= factor_ahead;
+            multiply_digits     <= digits_ahead;
+            multiply_accumulate <= accumulate_ahead;
+            multiply_subtract   <= subtract_ahead;
+            multiply_triple     <= triple_ahead;
+            multiplicand_source <= source_ahead;
+            if (multiply_start) begin
+                multiplicand <= multiplicand_selected;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
     // Divider schedule
     // ------------------------------------------------------------------------
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_start     <= 1'b0;
+            divide_cog_x     <= 1'b0;
+            divide_cog_y     <= 1'b0;
+            divide_two_stage <= 1'b0;
+        end else begin
+            divide_start     <= reaches(step_ahead, running_ahead, STEP_COG_X)
+                              | reaches(step_ahead, running_ahead, STEP_COG_Y)
+                              | reaches(step_ahead, running_ahead, STEP_LENGTH_DIV)
+                              | reaches(step_ahead, running_ahead, STEP_WIDTH_DIV);
+            divide_cog_x     <= reaches(step_ahead, running_ahead, STEP_COG_X);
+            divide_cog_y     <= reaches(step_ahead, running_ahead, STEP_COG_Y);
+            divide_two_stage <= reaches(step_ahead, running_ahead, STEP_LENGTH_DIV)
+                              | reaches(step_ahead, running_ahead, STEP_WIDTH_DIV);
+        end
+    end
+
     // The divisor is always Sq. Sq x 2^9 is divided as floor(floor(a / 2^9) / Sq)
     // with the dropped bits kept as sticky, and Sq^2 as two divisions by Sq.
     always @* begin
-        divide_start     = 1'b0;
-        divide_two_stage = 1'b0;
-        dividend         = 81'd0;
-        divide_sticky    = 1'b0;
-        if (running) begin
-            case (step)
-                STEP_COG_X: begin
-                    divide_start = 1'b1;
-                    dividend     = {33'd0, su, 8'd0};
-                end
-                STEP_COG_Y: begin
-                    divide_start  = 1'b1;
-                    dividend      = {32'd0, product[56:8]};
-                    divide_sticky = |product[7:0];
-                end
-                STEP_LENGTH_DIV, STEP_WIDTH_DIV: begin
-                    divide_start     = 1'b1;
-                    divide_two_stage = 1'b1;
-                    dividend         = {work0[66:0], 14'd0};
-                end
-                default: begin
-                    divide_start = 1'b0;
-                end
-            endcase
+        dividend      = 81'd0;
+        divide_sticky = 1'b0;
+        if (divide_cog_x) begin
+            dividend = {33'd0, su, 8'd0};
+        end
+        if (divide_cog_y) begin
+            dividend      = {32'd0, product[56:8]};
+            divide_sticky = |product[7:0];
+        end
+        if (divide_two_stage) begin
+            dividend = {work0[66:0], 14'd0};
         end
     end
 
@@ -418,28 +489,35 @@ module hillas_solve (
     // Square root schedule
     // ------------------------------------------------------------------------
 
-    always @* begin
-        root_start = 1'b0;
-        root_short = 1'b0;
-        if (running) begin
-            case (step)
-                STEP_ROOT: begin
-                    root_start = 1'b1;
-                end
-                STEP_LENGTH_ROOT, STEP_WIDTH_ROOT: begin
-                    root_start = 1'b1;
-                    root_short = 1'b1;
-                end
-                default: begin
-                    root_start = 1'b0;
-                end
-            endcase
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            root_start <= 1'b0;
+            root_short <= 1'b0;
+        end else begin
+            root_start <= reaches(step_ahead, running_ahead, STEP_ROOT)
+                        | reaches(step_ahead, running_ahead, STEP_LENGTH_ROOT)
+                        | reaches(step_ahead, running_ahead, STEP_WIDTH_ROOT);
+            root_short <= reaches(step_ahead, running_ahead, STEP_LENGTH_ROOT)
+                        | reaches(step_ahead, running_ahead, STEP_WIDTH_ROOT);
         end
     end
 
     // ------------------------------------------------------------------------
     // CORDIC schedule
     // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cordic_start     <= 1'b0;
+            cordic_axis      <= 1'b0;
+            cordic_direction <= 1'b0;
+        end else begin
+            cordic_start     <= reaches(step_ahead, running_ahead, STEP_AXIS)
+                              | reaches(step_ahead, running_ahead, STEP_DIRECTION);
+            cordic_axis      <= reaches(step_ahead, running_ahead, STEP_AXIS);
+            cordic_direction <= reaches(step_ahead, running_ahead, STEP_DIRECTION);
+        end
+    end
 
     wire [16:0] offset_x = {1'b0, cog_x} - {1'b0, center_x};
     wire [16:0] offset_y = {1'b0, cog_y} - {1'b0, center_y};
@@ -448,109 +526,144 @@ module hillas_solve (
     wire        on_center = (offset_x == 17'd0) && (offset_y == 17'd0);
 
     always @* begin
-        cordic_start       = 1'b0;
         cordic_x_negative  = 1'b0;
         cordic_x_magnitude = 85'd0;
         cordic_y_negative  = 1'b0;
         cordic_y_magnitude = 85'd0;
-        if (running) begin
-            case (step)
-                STEP_AXIS: begin
-                    cordic_start       = 1'b1;
-                    cordic_x_negative  = e_negative;
-                    cordic_x_magnitude = {work2[68:0], 16'd0};
-                    cordic_y_negative  = cuv_negative;
-                    cordic_y_magnitude = product[84:0];
-                end
-                STEP_DIRECTION: begin
-                    cordic_start       = 1'b1;
-                    cordic_x_negative  = offset_x[16];
-                    cordic_x_magnitude = {68'd0, offset_x_magnitude};
-                    cordic_y_negative  = offset_y[16];
-                    cordic_y_magnitude = {68'd0, offset_y_magnitude};
-                end
-                default: begin
-                    cordic_start = 1'b0;
-                end
-            endcase
+        if (cordic_axis) begin
+            cordic_x_negative  = e_negative;
+            cordic_x_magnitude = {work2[68:0], 16'd0};
+            cordic_y_negative  = cuv_negative;
+            cordic_y_magnitude = product[84:0];
+        end
+        if (cordic_direction) begin
+            cordic_x_negative  = offset_x[16];
+            cordic_x_magnitude = {68'd0, offset_x_magnitude};
+            cordic_y_negative  = offset_y[16];
+            cordic_y_magnitude = {68'd0, offset_y_magnitude};
         end
     end
 
     // ------------------------------------------------------------------------
-    // Wide add in two 36-bit halves
+    // Wide add in three 24-bit parts
     // ------------------------------------------------------------------------
 
-    reg  [71:0] wide_a;
-    reg  [71:0] wide_b;
-    reg         wide_invert;
-    reg         wide_carry_in;
-    reg         wide_high;
-    reg  [1:0]  wide_target;
+    // Each operation holds its flag for all three parts
+    reg         wide_triple;
+    reg         wide_sum_op;
+    reg         wide_difference;
+    reg         wide_abs_e;
+    reg         wide_abs_cuv;
+    reg         wide_major;
+    reg         wide_minor;
+    reg         wide_first;
+    reg         wide_second;
+    reg         wide_third;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wide_triple     <= 1'b0;
+            wide_sum_op     <= 1'b0;
+            wide_difference <= 1'b0;
+            wide_abs_e      <= 1'b0;
+            wide_abs_cuv    <= 1'b0;
+            wide_major      <= 1'b0;
+            wide_minor      <= 1'b0;
+            wide_first      <= 1'b0;
+            wide_second     <= 1'b0;
+            wide_third      <= 1'b0;
+        end else begin
+            wide_triple     <= spans(step_ahead, running_ahead, STEP_TRIPLE);
+            wide_sum_op     <= spans(step_ahead, running_ahead, STEP_SUM);
+            wide_difference <= spans(step_ahead, running_ahead, STEP_DIFFERENCE);
+            wide_abs_e      <= spans(step_ahead, running_ahead, STEP_ABS_E);
+            wide_abs_cuv    <= spans(step_ahead, running_ahead, STEP_ABS_CUV);
+            wide_major      <= spans(step_ahead, running_ahead, STEP_MAJOR);
+            wide_minor      <= spans(step_ahead, running_ahead, STEP_MINOR);
+            wide_first      <= starts_part(step_ahead, running_ahead, 10'd0);
+            wide_second     <= starts_part(step_ahead, running_ahead, 10'd1);
+            wide_third      <= starts_part(step_ahead, running_ahead, 10'd2);
+        end
+    end
 
     wire [71:0] root_word = {2'b00, root};
 
-    always @* begin
-        wide_a        = 72'd0;
-        wide_b        = 72'd0;
-        wide_invert   = 1'b0;
-        wide_carry_in = 1'b0;
-        wide_high     = 1'b0;
-        wide_target   = TARGET_NONE;
-        if (running) begin
-            if (step == STEP_TRIPLE || step == STEP_TRIPLE + 10'd1) begin
-                wide_a      = work1;
-                wide_b      = {work1[70:0], 1'b0};
-                wide_high   = (step == STEP_TRIPLE + 10'd1);
-                wide_target = TARGET_WORK2;
-            end else if (step == STEP_SUM || step == STEP_SUM + 10'd1) begin
-                wide_a      = work0;
-                wide_b      = work2;
-                wide_high   = (step == STEP_SUM + 10'd1);
-                wide_target = TARGET_WORK1;
-            end else if (step == STEP_DIFFERENCE || step == STEP_DIFFERENCE + 10'd1) begin
-                wide_a        = work0;
-                wide_b        = work2;
-                wide_invert   = 1'b1;
-                wide_carry_in = 1'b1;
-                wide_high     = (step == STEP_DIFFERENCE + 10'd1);
-                wide_target   = TARGET_WORK2;
-            end else if (step == STEP_ABS_E || step == STEP_ABS_E + 10'd1) begin
-                wide_b        = work2;
-                wide_invert   = work2[71];
-                wide_carry_in = work2[71];
-                wide_high     = (step == STEP_ABS_E + 10'd1);
-                wide_target   = TARGET_WORK2;
-            end else if (step == STEP_ABS_CUV || step == STEP_ABS_CUV + 10'd1) begin
-                wide_b        = work0;
-                wide_invert   = work0[71];
-                wide_carry_in = work0[71];
-                wide_high     = (step == STEP_ABS_CUV + 10'd1);
-                wide_target   = TARGET_WORK0;
-            end else if (step == STEP_MAJOR || step == STEP_MAJOR + 10'd1) begin
-                wide_a        = work1;
-                wide_b        = root_word;
-                wide_carry_in = root_round_up;
-                wide_high     = (step == STEP_MAJOR + 10'd1);
-                wide_target   = TARGET_WORK0;
-            end else if (step == STEP_MINOR || step == STEP_MINOR + 10'd1) begin
-                wide_a        = work1;
-                wide_b        = root_word;
-                wide_invert   = 1'b1;
-                wide_carry_in = ~root_round_up;
-                wide_high     = (step == STEP_MINOR + 10'd1);
-                wide_target   = TARGET_WORK0;
-            end
-        end
-    end
+    wire        wide_to_work0 = wide_abs_cuv | wide_major | wide_minor;
+    wire        wide_to_work1 = wide_sum_op;
+    wire        wide_to_work2 = wide_triple | wide_difference | wide_abs_e;
+    wire        e_invert      = wide_abs_e & work2[71];
+    wire        cuv_invert    = wide_abs_cuv & work0[71];
 
-    // One 36-bit adder serves the lower half, then the upper half. The lower
-    // half is written first and the upper cycle reads only upper source bits,
+    wire [71:0] wide_a = ({72{wide_triple | wide_major | wide_minor}} & work1)
+                       | ({72{wide_sum_op | wide_difference}} & work0);
+    wire [71:0] wide_b = ({72{wide_triple}} & {work1[70:0], 1'b0})
+                       | ({72{wide_sum_op | wide_difference | wide_abs_e}} & work2)
+                       | ({72{wide_abs_cuv}} & work0)
+                       | ({72{wide_major | wide_minor}} & root_word);
+    wire        wide_invert   = wide_difference | wide_minor | e_invert | cuv_invert;
+    wire        wide_carry_in = wide_difference | e_invert | cuv_invert
+                              | (wide_major & root_round_up) | (wide_minor & ~root_round_up);
+
+    // One 24-bit adder serves the three parts from the lowest up. Each part
+    // reads only its own bits of the sources and is written before the next,
     // so a target may also be an unshifted source, but never a shifted one.
     wire [71:0] wide_operand = wide_b ^ {72{wide_invert}};
-    wire [35:0] wide_a_half = wide_high ? wide_a[71:36] : wide_a[35:0];
-    wire [35:0] wide_b_half = wide_high ? wide_operand[71:36] : wide_operand[35:0];
-    wire        wide_carry_half = wide_high ? wide_carry : wide_carry_in;
-    wire [36:0] wide_sum = {1'b0, wide_a_half} + {1'b0, wide_b_half} + {36'd0, wide_carry_half};
+    wire [23:0] wide_a_part = ({24{wide_first}}  & wide_a[23:0])
+                            | ({24{wide_second}} & wide_a[47:24])
+                            | ({24{wide_third}}  & wide_a[71:48]);
+    wire [23:0] wide_b_part = ({24{wide_first}}  & wide_operand[23:0])
+                            | ({24{wide_second}} & wide_operand[47:24])
+                            | ({24{wide_third}}  & wide_operand[71:48]);
+    wire        wide_carry_part = wide_first ? wide_carry_in : wide_carry;
+    wire [24:0] wide_sum = {1'b0, wide_a_part} + {1'b0, wide_b_part} + {24'd0, wide_carry_part};
+
+    // ------------------------------------------------------------------------
+    // Step flags for the datapath registers
+    // ------------------------------------------------------------------------
+
+    reg at_load_work0;
+    reg at_load_work1;
+    reg at_axis_flag;
+    reg at_clamp;
+    reg at_cog_x_done;
+    reg at_cog_y_done;
+    reg at_psi;
+    reg at_theta;
+    reg at_alpha;
+    reg at_length_done;
+    reg at_width_done;
+    reg at_done;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            at_load_work0  <= 1'b0;
+            at_load_work1  <= 1'b0;
+            at_axis_flag   <= 1'b0;
+            at_clamp       <= 1'b0;
+            at_cog_x_done  <= 1'b0;
+            at_cog_y_done  <= 1'b0;
+            at_psi         <= 1'b0;
+            at_theta       <= 1'b0;
+            at_alpha       <= 1'b0;
+            at_length_done <= 1'b0;
+            at_width_done  <= 1'b0;
+            at_done        <= 1'b0;
+        end else begin
+            at_load_work0  <= reaches(step_ahead, running_ahead, STEP_LOAD_CUU)
+                            | reaches(step_ahead, running_ahead, STEP_LOAD_CUV);
+            at_load_work1  <= reaches(step_ahead, running_ahead, STEP_LOAD_CVV);
+            at_axis_flag   <= reaches(step_ahead, running_ahead, STEP_AXIS_FLAG);
+            at_clamp       <= reaches(step_ahead, running_ahead, STEP_CLAMP);
+            at_cog_x_done  <= reaches(step_ahead, running_ahead, STEP_COG_X_DONE);
+            at_cog_y_done  <= reaches(step_ahead, running_ahead, STEP_COG_Y_DONE);
+            at_psi         <= reaches(step_ahead, running_ahead, STEP_PSI);
+            at_theta       <= reaches(step_ahead, running_ahead, STEP_THETA);
+            at_alpha       <= reaches(step_ahead, running_ahead, STEP_ALPHA);
+            at_length_done <= reaches(step_ahead, running_ahead, STEP_LENGTH_DONE);
+            at_width_done  <= reaches(step_ahead, running_ahead, STEP_WIDTH_DONE);
+            at_done        <= reaches(step_ahead, running_ahead, STEP_DONE);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Orientation and alpha rounding
@@ -591,8 +704,6 @@ module hillas_solve (
             wide_carry          <= 1'b0;
             e_negative          <= 1'b0;
             cuv_negative        <= 1'b0;
-            multiplicand_select <= SOURCE_SU;
-            factor_select       <= FACTOR_SU;
             angle_difference    <= 15'd0;
             result_valid        <= 1'b0;
             empty               <= 1'b0;
@@ -606,8 +717,6 @@ module hillas_solve (
             alpha               <= 16'd0;
         end else begin
             alive               <= 1'b1;
-            multiplicand_select <= multiplicand_next;
-            factor_select       <= factor_next;
 
             // Handshakes
             if (take) begin
@@ -629,85 +738,103 @@ module hillas_solve (
                 result_valid <= 1'b0;
             end
 
-            // Wide add halves
-            if (wide_target != TARGET_NONE) begin
-                if (wide_high) begin
-                    case (wide_target)
-                        TARGET_WORK0: work0[71:36] <= wide_sum[35:0];
-                        TARGET_WORK1: work1[71:36] <= wide_sum[35:0];
-                        default:      work2[71:36] <= wide_sum[35:0];
-                    endcase
-                end else begin
-                    wide_carry <= wide_sum[36];
-                    case (wide_target)
-                        TARGET_WORK0: work0[35:0] <= wide_sum[35:0];
-                        TARGET_WORK1: work1[35:0] <= wide_sum[35:0];
-                        default:      work2[35:0] <= wide_sum[35:0];
-                    endcase
+            // Wide add parts
+            if (wide_first || wide_second || wide_third) begin
+                wide_carry <= wide_sum[24];
+            end
+            if (wide_first) begin
+                if (wide_to_work0) begin
+                    work0[23:0] <= wide_sum[23:0];
+                end
+                if (wide_to_work1) begin
+                    work1[23:0] <= wide_sum[23:0];
+                end
+                if (wide_to_work2) begin
+                    work2[23:0] <= wide_sum[23:0];
+                end
+            end
+            if (wide_second) begin
+                if (wide_to_work0) begin
+                    work0[47:24] <= wide_sum[23:0];
+                end
+                if (wide_to_work1) begin
+                    work1[47:24] <= wide_sum[23:0];
+                end
+                if (wide_to_work2) begin
+                    work2[47:24] <= wide_sum[23:0];
+                end
+            end
+            if (wide_third) begin
+                if (wide_to_work0) begin
+                    work0[71:48] <= wide_sum[23:0];
+                end
+                if (wide_to_work1) begin
+                    work1[71:48] <= wide_sum[23:0];
+                end
+                if (wide_to_work2) begin
+                    work2[71:48] <= wide_sum[23:0];
                 end
             end
 
-            if (running) begin
-                // Central moments from the multiplier
-                if (step == STEP_LOAD_CUU || step == STEP_LOAD_CUV) begin
-                    work0 <= {{4{product[67]}}, product[67:0]};
-                end
-                if (step == STEP_LOAD_CVV) begin
-                    work1 <= {{4{product[67]}}, product[67:0]};
-                end
-                if (step == STEP_ABS_E) begin
-                    e_negative <= work2[71];
-                end
-                if (step == STEP_ABS_CUV) begin
-                    cuv_negative <= work0[71];
-                end
-                if (step == STEP_AXIS_FLAG) begin
-                    axis_undefined <= (work2 == 72'd0) && (work0 == 72'd0);
-                end
-                if (step == STEP_CLAMP && work0[71]) begin
-                    work0 <= 72'd0;
-                end
+            // Central moments from the multiplier
+            if (at_load_work0) begin
+                work0 <= {{4{product[67]}}, product[67:0]};
+            end
+            if (at_load_work1) begin
+                work1 <= {{4{product[67]}}, product[67:0]};
+            end
+            if (wide_abs_e && wide_first) begin
+                e_negative <= work2[71];
+            end
+            if (wide_abs_cuv && wide_first) begin
+                cuv_negative <= work0[71];
+            end
+            if (at_axis_flag) begin
+                axis_undefined <= (work2 == 72'd0) && (work0 == 72'd0);
+            end
+            if (at_clamp && work0[71]) begin
+                work0 <= 72'd0;
+            end
 
-                // Results
-                if (step == STEP_COG_X_DONE) begin
-                    cog_x <= quotient[15:0];
-                end
-                if (step == STEP_COG_Y_DONE) begin
-                    cog_y <= quotient[15:0];
-                end
-                if (step == STEP_PSI) begin
-                    psi <= axis_undefined ? 16'd0 : psi_wrapped;
-                end
-                if (step == STEP_DIRECTION) begin
-                    alpha_undefined <= axis_undefined | on_center;
-                end
-                if (step == STEP_THETA) begin
-                    angle_difference <= theta_low - psi[14:0];
-                end
-                if (step == STEP_ALPHA) begin
-                    alpha <= alpha_undefined ? 16'd0 : {1'b0, alpha_folded};
-                end
-                if (step == STEP_LENGTH_DONE) begin
-                    length <= root[15:0] + {15'd0, root_round_up};
-                end
-                if (step == STEP_WIDTH_DONE) begin
-                    width <= root[15:0] + {15'd0, root_round_up};
-                end
+            // Results
+            if (at_cog_x_done) begin
+                cog_x <= quotient[15:0];
+            end
+            if (at_cog_y_done) begin
+                cog_y <= quotient[15:0];
+            end
+            if (at_psi) begin
+                psi <= axis_undefined ? 16'd0 : psi_wrapped;
+            end
+            if (cordic_direction) begin
+                alpha_undefined <= axis_undefined | on_center;
+            end
+            if (at_theta) begin
+                angle_difference <= theta_low - psi[14:0];
+            end
+            if (at_alpha) begin
+                alpha <= alpha_undefined ? 16'd0 : {1'b0, alpha_folded};
+            end
+            if (at_length_done) begin
+                length <= root[15:0] + {15'd0, root_round_up};
+            end
+            if (at_width_done) begin
+                width <= root[15:0] + {15'd0, root_round_up};
+            end
 
-                // Finish, with every field of an empty event cleared
-                if (step == STEP_DONE) begin
-                    running      <= 1'b0;
-                    result_valid <= 1'b1;
-                    if (empty) begin
-                        cog_x           <= 16'd0;
-                        cog_y           <= 16'd0;
-                        length          <= 16'd0;
-                        width           <= 16'd0;
-                        psi             <= 16'd0;
-                        alpha           <= 16'd0;
-                        axis_undefined  <= 1'b1;
-                        alpha_undefined <= 1'b1;
-                    end
+            // Finish, with every field of an empty event cleared
+            if (at_done) begin
+                running      <= 1'b0;
+                result_valid <= 1'b1;
+                if (empty) begin
+                    cog_x           <= 16'd0;
+                    cog_y           <= 16'd0;
+                    length          <= 16'd0;
+                    width           <= 16'd0;
+                    psi             <= 16'd0;
+                    alpha           <= 16'd0;
+                    axis_undefined  <= 1'b1;
+                    alpha_undefined <= 1'b1;
                 end
             end
         end
