@@ -13,10 +13,11 @@ the design as built, and the test or run that covers it.
 
 The tests are runs of the top-level testbench: ``test=workload``,
 ``test=traffic`` with seeds 1 and 2, ``test=registers`` with seed 1 and
-``test=resets`` with seed 1. Every one of them still fails on faults of the RTL,
-so no finding is yet shown met by a test, and each is marked "fails, listed".
-A run marked planned has not been made. Figures from placement rest on ideal
-clocks and come from the run record *First placement of the tile and the top*.
+``test=resets`` with seed 1. All five pass on the RTL (run record *Top-level
+bench on the integrated RTL*), so a finding marked "passes" is shown met by
+that run. A run marked planned has not been made. Figures from placement rest
+on ideal clocks and come from the run record *First placement of the tile and
+the top*.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ clocks and come from the run record *First placement of the tile and the top*.
      - Built as fixed. Own-tile queue depths 8 to 22 by stage, the full state
        registered in every stage.
      - ``test=workload``, flat-field and large-shower events at 640 cycles an
-       event (fails, listed).
+       event (passes).
    * - R2
      - ``hillas_tready`` low for 3,000 cycles with ``pix_tready`` high. The
        fourth event's sums arrive on a chain that cannot wait.
@@ -46,7 +47,7 @@ clocks and come from the run record *First placement of the tile and the top*.
        are fewer than the record slots (three, see S1).
      - Built as fixed in the framer.
      - ``test=traffic`` seeds 1 and 2, backpressure on ``hillas_*``, on
-       ``pix_*`` and on both (fails, listed).
+       ``pix_*`` and on both (passes).
    * - R3
      - Rows 37 to 39 are decided together behind a one-wide collector, so
        records are lost or the cuts stall and lockstep breaks.
@@ -55,7 +56,7 @@ clocks and come from the run record *First placement of the tile and the top*.
        the input withheld at a row boundary while a tile lacks room.
      - Built as fixed, with a queue of 42 entries.
      - ``test=workload`` and ``test=traffic`` seeds 1 and 2, dense last rows
-       with and without ``pix_tready`` backpressure (fails, listed).
+       with and without ``pix_tready`` backpressure (passes).
    * - R4
      - The top was sized at 16 um2 a cell. At 20 um2 its cells and SRAMs fill
        57 % of the planned area against 52 %.
@@ -114,7 +115,7 @@ clocks and come from the run record *First placement of the tile and the top*.
      - Built as fixed. The calibration bus is decoded from the core side's
        synchronously cleared registers.
      - ``test=resets`` seed 1 and ``test=registers`` seed 1, each reset in
-       each cycle of an access (fails, listed).
+       each cycle of an access (passes).
    * - R10
      - No survivor gives 0/0, one survivor a zero CORDIC vector, two equal
        neighbours a negative width squared.
@@ -122,7 +123,7 @@ clocks and come from the run record *First placement of the tile and the top*.
      - Exact integer central moments and discriminant, width squared clamped
        at zero, every field defined.
      - Built as fixed. The clamp never acts for image moments.
-     - ``test=workload``, degenerate-moment events (fails, listed).
+     - ``test=workload``, degenerate-moment events (passes).
    * - R11
      - A core reset at beat 301 puts the source's ``wave_tlast`` on beat 340,
        and no later event can be framed.
@@ -131,7 +132,7 @@ clocks and come from the run record *First placement of the tile and the top*.
        through the next one, and both flag the record.
      - Built as fixed.
      - ``test=resets`` seed 1, framing errors and a core reset in mid-event
-       (fails, listed).
+       (passes).
    * - S1
      - ``hillas_tready`` low with events A to D. Counting the tiles as a slot
        lets D in, and D's sums overwrite C's.
@@ -140,7 +141,7 @@ clocks and come from the run record *First placement of the tile and the top*.
        register, the solve holding its result and the record register.
      - Built as fixed.
      - ``test=traffic`` seeds 1 and 2, long ``hillas_tready`` backpressure
-       (fails, listed).
+       (passes).
    * - S2
      - An asynchronous core reset drops the accept term mid-cycle while an
        SRAM's address, data and enables load, and a corrupted word is written.
@@ -149,7 +150,7 @@ clocks and come from the run record *First placement of the tile and the top*.
        and releases on clock edges (two flops without reset).
      - Built as fixed.
      - ``test=resets`` seed 1, core reset in each cycle of a calibration
-       write (fails, listed).
+       write (passes).
    * - S3
      - A core-only reset loses the acknowledge while the user waits, and the
        register port hangs.
@@ -160,7 +161,7 @@ clocks and come from the run record *First placement of the tile and the top*.
        repeated after release. A write overlapping the reset leaves its
        register at the reset or the written value.
      - ``test=resets`` seed 1, core reset in each cycle of an access
-       (fails, listed).
+       (passes).
    * - S4
      - The port budgets do not say which clock arrival they count from.
      - medium
@@ -205,10 +206,15 @@ stated.
        fast corner: -0.520 ns with ideal clocks.
      - medium
      - Hold repair after the clock tree.
-     - First placement (run, fails). Hold after the tree (planned).
+     - Top clock trunk (run, hold +0.040 ns after the tree, +0.047 ns at
+       global route).
    * - D4
-     - Setup of the top on global-route parasitics: -0.855 ns, TNS -79.5 ns,
-       with ideal clocks. The tile gives -0.018 ns.
+     - Setup on routed parasitics. The routed tile missed by 1.630 ns at
+       sign-off on the survivor queue's read select, and the top by 0.902 ns
+       at global route on the solve's step decode and on ``pix_tready``.
      - high
-     - None yet.
-     - First placement (run, fails).
+     - The queue reads through a one-hot select into a prefetched head
+       register. The solve decodes its controls a step ahead, and the output
+       buffer's ready drives only precomputed selects.
+     - Tile rebuilt from the new RTL: -0.043 ns at global route (was
+       -0.359 ns). The top's rebuild and both sign-off runs are still open.

@@ -40,7 +40,7 @@ Survivor stream                32-bit AXI4-Stream
 SRAMs                          eight of 256 x 32 bits
 Placed cells, planned          15,000 a tile, 16,000 in the top's own logic
 Placed cells, first placement  28,062 a tile, 60,470 in the top's own logic
-Solve latency                  541 cycles (section 4.9)
+Solve latency                  542 cycles (section 4.9)
 Chain latency                  7 cycles (limit 8, section 12.4)
 =============================  ==========================================
 
@@ -408,7 +408,7 @@ Centre of gravity on camera centre    alpha = 0 and alpha_undefined set, psi
 4.9 Solve timing
 ----------------
 
-The solve raises its result valid 541 cycles after the edge that takes an
+The solve raises its result valid 542 cycles after the edge that takes an
 event's sums, for every input, within the limit of 600. It is not ready while
 its reset is asserted and in the cycle after. Its units are iterative and every
 path inside them is one cycle, with no multicycle exception. About 11,600 of
