@@ -1,6 +1,6 @@
-=============
+==============
 Runs of record
-=============
+==============
 
 Each run that decided something is listed below, with the stage it reached.
 Setup is at the slow corner (1.08 V, 125 C) with 5 % derates and 220 ps of

@@ -1,6 +1,6 @@
-==================================
+==============================
 Top rebuilt on the retimed RTL
-==================================
+==============================
 
 The top's first pass stopped at global route with setup at -0.902 ns (TNS
 -59.0 ns). Its worst paths were the solve's step-counter decodes feeding
