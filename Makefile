@@ -145,6 +145,7 @@ $(TILE)/6_final.odb: $(TILE)/5_2_route.odb $(STAMPS)/tile_6_final_odb.sha
 	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
 	test -f $@
 $(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/clock_insertion.txt: $(TILE)/6_final.odb
+	@test -f $@
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def
 	$(call stream_gds,$(TILE),hillas_tile,,)
@@ -218,6 +219,7 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(STAMPS)/top_6_final_odb.sha
 	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
 	test -f $@
 $(TOP)/6_final.def: $(TOP)/6_final.odb
+	@test -f $@
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds
 	$(call stream_gds,$(TOP),hillas_top,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CURDIR)/$(TILE)/hillas_tile.lef,$(SRAM_GDS) $(TILE)/6_final.gds)

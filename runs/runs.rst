@@ -18,11 +18,13 @@ Tile routing                    tile    global route     -0.359     -1.69      -
 Tile routing, sign-off          tile    GDS, sign-off    -1.630     -22.95     +0.035     0         0      -
 Top clock trunk                 top     clock tree       -0.795     -61.2      +0.040     -         -      1,185,690
 Top clock trunk                 top     global route     -0.902     -59.0      +0.047     0         -      -
+Tile rebuild                    tile    global route     -0.043     -0.120     +0.050     0         -      570,576
+Tile rebuild, sign-off          tile    GDS, sign-off    -0.406     -1.086     -0.021     0         0      572,309
 Top rebuild                     top     placement        +0.114     0          -0.522     0         -      -
 Top rebuild                     top     global route     +0.051     0          +0.038     0         -      1,192,790
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
-routing and sign-off* and *Top clock trunk and strip tree* and *Top rebuilt on the retimed RTL*. The tile's
+routing and sign-off* and *Top clock trunk and strip tree* *Top rebuilt on the retimed RTL* and *Tile rebuild after the read path change*. The tile's
 sign-off row is the whole ``signoff run`` on the routed tile of commit
 e575297; the flow's own extraction read -0.990 ns on the same layout.

@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 split_clock_fanout 8
-repair_design -slew_margin 10 -cap_margin 10
+# The slew margin of 30 % covers the load of the antenna diodes placed after
+# this repair and the difference to sign-off's extraction (2.564 against
+# 2.507 ns on a diode net at a margin of 10 %).
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.6 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -63,7 +66,26 @@ detailed_route \
     -output_drc $reports/6_final_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-puts "ROUTE antenna violations [check_antennas -report_file $reports/6_final_antenna.rpt]"
+
+# ----------------------------------------------------------------------------
+# Antennas after the repair route
+# ----------------------------------------------------------------------------
+# Rerouted nets can break the ratio again, so diodes are added and the
+# changed nets routed once more, for at most three rounds, before the fill.
+set violations [check_antennas -report_file $reports/6_final_antenna.rpt]
+puts "ROUTE antenna violations $violations"
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    detailed_route \
+        -output_drc $reports/6_final_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    set violations [check_antennas -report_file $reports/6_final_antenna.rpt]
+    puts "ROUTE antenna violations $violations after round $round"
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
@@ -95,5 +117,8 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+puts "ROUTE slew violations [sta::max_slew_violation_count]"
+puts "ROUTE capacitance violations [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators > $reports/6_final_electrical.rpt
 report_cell_figures 6_final
 report_design_area

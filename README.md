@@ -16,10 +16,10 @@ and the solve (`hillas_top`).
 
 The design is **not signed off**. Both levels are synthesized and placed at full size on the designed
 floorplan with scan flops, stitched chains and clock gates. The tile is routed to GDS with its LEF and three Liberty
-views, and its first whole `signoff run` ended SIGNOFF FAIL on setup, antenna and slew (listed in
-`signoff/pending`); the RTL change it called for (the survivor queue's read select) is in, and the tile's layout has
-not yet been rebuilt from it. The top has its clock trunk and global route but no detailed route, GDS or sign-off run.
-The RTL is not frozen yet.
+views, and its whole `signoff run` ends SIGNOFF FAIL on setup (-0.406 ns), hold (-0.021 ns on two scan paths), port
+clock skew, five slew pins and mutants, each listed in `signoff/pending`; drc, lvs, routing, antenna, gatesim,
+equivalence, rtl, ir and crossings pass. The top reaches global route with setup +0.051 ns and no overflow; its
+detailed route, GDS and sign-off run are not done. The RTL is not frozen yet.
 
 The cell counts are well above the plan's estimates: about 28,000 placed cells a tile against 15,000, and about
 60,000 in the top's own logic against 16,000, which is also above the 32,000 ceiling. `LANES` is 6: at three lanes
@@ -33,22 +33,23 @@ figures come from `signoff run signoff/hillas_top.toml --only design,bench` on t
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, tile | 7.2727 ns, 5 % OCV, 220 ps | setup -1.630 ns (survivor queue read, since restructured) | tile sign-off, commit e575297 |
-| Core clock, slow corner, top | 7.2727 ns | -0.902 ns at global route | top clock trunk, e575297 |
-| Hold, fast corner | met | tile +0.035 ns routed; top +0.047 ns at global route | same runs |
+| Core clock, slow corner, tile | 7.2727 ns, 5 % OCV, 220 ps | setup -0.406 ns (TNS -1.09, survivor queue head select) | tile sign-off, *Tile rebuild* |
+| Core clock, slow corner, top | 7.2727 ns | +0.051 ns at global route | *Top rebuilt on the retimed RTL* |
+| Hold, fast corner | met | tile -0.021 ns (2 scan paths); top +0.038 ns at global route | same runs |
 | Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
 | Bench | every run passes | 5 of 5 runs pass | bench |
 | Coverage | 90 % lines and branches | 99.7 % lines, 99.7 % branches | `--only coverage` |
-| Mutants | 85 % of 30, 70 % of 20 in control | 73 % (22 of 30), control passes | `--only mutants` |
-| Utilization | 58 % tile, 52 % top's own area | 57.6 %, 51.5 % | first placement |
+| Mutants | 85 % of 30, 70 % of 20 in control | top 83.3 % (25 of 30), tile 80 %; control passes | `--only mutants`, tile sign-off |
+| Utilization | 58 % tile, 52 % top's own area | 58 %, 51.5 % (placement) | *Tile rebuild*, first placement |
 | Channels between tiles | at most 25 um | 20.16 um | first placement |
-| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.53 ns latest, skew 0.30 ns (slow) | tile routing |
-| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.23 ns latest, skew about 0.9 ns with tile flops | top clock trunk |
-| Static IR drop | 1.5 % a level | tile 0.05 %; top not run | tile sign-off |
+| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.878 ns latest, skew 0.579 ns (slow) | *Tile rebuild* |
+| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.20 ns latest, strip skew 0.71 ns, about 0.9 ns with tile flops | *Top rebuilt on the retimed RTL* |
+| Static IR drop | 1.5 % a level | tile passes sign-off's ir; top not run | tile sign-off |
 | Chain latency | at most 8 cycles | 7 cycles (RTL schedule) | specification |
+| DRC, LVS | clean | tile clean; top not run | tile sign-off |
+| Power | | tile 24.2 mW on the workload | tile sign-off |
 | Flat timing against the tile's models | within 100 ps | not run | - |
-| DRC, LVS | clean | tile clean on its first routed layout; top not run | tile sign-off |
-| Cells | tile 15,000, top 16,000 planned | tile 28,062, top 60,470 placed | first placement |
+| Cells | tile 15,000, top 16,000 planned | tile 28,482 placed, top 58,642 at global route | *Tile rebuild*, *Top rebuilt on the retimed RTL* |
 
 ## Documents
 
