@@ -216,5 +216,7 @@ stated.
      - The queue reads through a one-hot select into a prefetched head
        register. The solve decodes its controls a step ahead, and the output
        buffer's ready drives only precomputed selects.
-     - Tile rebuilt from the new RTL: -0.043 ns at global route (was
-       -0.359 ns). The top's rebuild and both sign-off runs are still open.
+     - Tile rebuilt from the new RTL and signed off again: -0.406 ns at
+       sign-off (was -1.630 ns), on the new head select (run record *Tile
+       rebuild after the read path change*). Top rebuilt: +0.051 ns at
+       global route (was -0.902 ns). The top's sign-off run is still open.
