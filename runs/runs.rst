@@ -22,6 +22,7 @@ Tile rebuild                    tile    global route     -0.043     -0.120     +
 Tile rebuild, sign-off          tile    GDS, sign-off    -0.406     -1.086     -0.021     0         0      572,309
 Top rebuild                     top     placement        +0.114     0          -0.522     0         -      -
 Top rebuild                     top     global route     +0.051     0          +0.038     0         -      1,192,790
+Top rebuild                     top     detailed route   -          -          -          0         0      -
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,

@@ -37,6 +37,14 @@ Cells at global route     58,280          58,642
 
 The register skew counts the strip's own registers. Skew over the whole block
 with the tiles' flops is still about 0.9 ns against 0.8 ns, and the trunk's
-tile pins differ by 35 ps at the slow corner. Detailed routing was started
-from this database; the routed figures, the GDS and the top's sign-off run
-are not part of this record.
+tile pins differ by 35 ps at the slow corner. Detailed routing then ran from this database with ``make route-top
+THREADS=6``, in 31 minutes. The router reached zero violations, and its
+antenna repair left one net::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    ROUTE antenna violations 24
+    ROUTE antenna violations 1
+
+The final stage (repair on extracted parasitics and antenna rounds), the GDS
+and the top's sign-off run were started after this record and are not part
+of it.
