@@ -45,6 +45,13 @@ antenna repair left one net::
     ROUTE antenna violations 24
     ROUTE antenna violations 1
 
-The final stage (repair on extracted parasitics and antenna rounds), the GDS
-and the top's sign-off run were started after this record and are not part
-of it.
+The final stage (``make gds-top``) then stopped in its clock fanout split,
+before any repair, so the top has no final database, GDS or sign-off run::
+
+    worst slack min -0.099
+    Error: final.tcl, 33 invalid command name "NULL"
+
+The split was written and run only on the tile; at the top it meets a
+clock net that the trunk script built, and the error comes from a database
+call on a net or rule that does not exist there. It is the next fix, ahead
+of the top's sign-off run.

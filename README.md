@@ -19,7 +19,8 @@ floorplan with scan flops, stitched chains and clock gates. The tile is routed t
 views, and its whole `signoff run` ends SIGNOFF FAIL on setup (-0.406 ns), hold (-0.021 ns on two scan paths), port
 clock skew, five slew pins and mutants, each listed in `signoff/pending`; drc, lvs, routing, antenna, gatesim,
 equivalence, rtl, ir and crossings pass. The top reaches global route with setup +0.051 ns and no overflow, and its
-detailed route ends with no violation and one antenna net; its final repair, GDS and sign-off run are not done. The RTL is not frozen yet.
+detailed route ends with no violation and one antenna net; its final stage stopped on a script error in the clock
+fanout split, so the top has no GDS or sign-off run yet. The RTL is not frozen yet.
 
 The cell counts are well above the plan's estimates: about 28,000 placed cells a tile against 15,000, and about
 60,000 in the top's own logic against 16,000, which is also above the 32,000 ceiling. `LANES` is 6: at three lanes
