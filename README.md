@@ -29,8 +29,10 @@ and six keeps the planned 640-cycle event.
 
 ## Targets and results
 
-Each figure names the run that made it; the run records are in `runs/` (table in *Runs of record*). Bench
-figures come from `signoff run signoff/hillas_top.toml --only design,bench` on the RTL.
+Each figure names the run that made it; the run records are in `runs/` (table in *Runs of record*). Bench,
+coverage and mutant figures come from `signoff run signoff/hillas_top.toml --only ...` on the RTL of commit 404a388.
+The tile's layout and sign-off (*Tile rebuild*) were made from the RTL of commit d4c53c3, which the tile's files
+have not changed since; the top's rebuild from the RTL of commit 404a388; the first placement from commit 537da95.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
