@@ -17,7 +17,7 @@ and the solve (`hillas_top`).
 The design is **not signed off**. Both levels are synthesized and placed at full size on the designed
 floorplan with scan flops, stitched chains and clock gates. The tile is routed to GDS with its LEF and three Liberty
 views, and its whole `signoff run` ends SIGNOFF FAIL on setup (-0.406 ns), hold (-0.021 ns on two scan paths), port
-clock skew, five slew pins and mutants, each listed in `signoff/pending`; drc, lvs, routing, antenna, gatesim,
+clock skew, five slew pins and its own mutant draw (80 %), each listed in `signoff/pending`; drc, lvs, routing, antenna, gatesim,
 equivalence, rtl, ir and crossings pass. The top reaches global route with setup +0.051 ns and no overflow, and its
 detailed route ends with no violation and one antenna net; its final stage stopped on a script error in the clock
 fanout split, so the top has no GDS or sign-off run yet. The RTL is not frozen yet.
@@ -42,7 +42,7 @@ have not changed since; the top's rebuild from the RTL of commit 404a388; the fi
 | Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
 | Bench | every run passes | 5 of 5 runs pass | bench |
 | Coverage | 90 % lines and branches | 99.7 % lines, 99.7 % branches | `--only coverage` |
-| Mutants | 85 % of 30, 70 % of 20 in control | top 83.3 % (25 of 30), tile 80 %; control passes | `--only mutants`, tile sign-off |
+| Mutants | 85 % of 30, 70 % of 20 in control | top 26 of 30 and 15 of 20 (passes); tile 80 % (misses) | `--only mutants`, tile sign-off |
 | Utilization | 58 % tile, 52 % top's own area | 58 %, 51.5 % (placement) | *Tile rebuild*, first placement |
 | Channels between tiles | at most 25 um | 20.16 um | first placement |
 | Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.878 ns latest, skew 0.579 ns (slow) | *Tile rebuild* |
