@@ -41,16 +41,16 @@ RTL=$(python3 -c "import json; print(' '.join(json.load(open('designs/hillas_top
 # Compile
 # The cell models' edge-sensitive ifnone paths draw a "sorry" from Icarus and
 # are dropped, which is harmless because the run has no delays.
-iverilog -g2005 -DFUNCTIONAL -Irtl -s fourstate_tb -o "$BUILD_DIR/fourstate.vvp" \
-    $MODELS $RTL tb/fourstate_tb.v > "$BUILD_DIR/fourstate_compile.log" 2>&1 \
-    || { grep -v "sorry: ifnone" "$BUILD_DIR/fourstate_compile.log" | head -20; fail "compile failed"; }
+iverilog -g2005 -DFUNCTIONAL -Irtl -s fourstate_tb -o "$BUILD_DIR/fourstate_$MODE.vvp" \
+    $MODELS $RTL tb/fourstate_tb.v > "$BUILD_DIR/fourstate_${MODE}_compile.log" 2>&1 \
+    || { grep -v "sorry: ifnone" "$BUILD_DIR/fourstate_${MODE}_compile.log" | head -20; fail "compile failed"; }
 
 # Simulate
 PLUSARGS="+cycles=$CYCLES"
 if [ "$MODE" = bad ]; then
     PLUSARGS="$PLUSARGS +no_reset"
 fi
-timeout "$TIME_LIMIT" vvp -n "$BUILD_DIR/fourstate.vvp" $PLUSARGS > "$LOG" 2>&1
+timeout "$TIME_LIMIT" vvp -n "$BUILD_DIR/fourstate_$MODE.vvp" $PLUSARGS > "$LOG" 2>&1
 status=$?
 grep -E "^(UNKNOWN|FOURSTATE)" "$LOG" | head -12
 if [ $status -eq 124 ]; then
