@@ -10,6 +10,7 @@ proc split_clock_fanout {limit} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_8]
     set added  0
+    set index  0
     set pass   0
     while {$pass < 4} {
         incr pass
@@ -49,8 +50,15 @@ proc split_clock_fanout {limit} {
                     incr sum_x [lindex $entry 0]
                     incr sum_y [lindex $entry 1]
                 }
+                # Names from an earlier split on the same database are
+                # skipped, so that a second split never collides with them.
                 incr added
-                set name clkfanout_$added
+                incr index
+                set name clkfanout_$index
+                while {[$block findInst $name] ne "NULL"} {
+                    incr index
+                    set name clkfanout_$index
+                }
                 set inst [odb::dbInst_create $block $master $name]
                 $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
                 $inst setPlacementStatus PLACED
