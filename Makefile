@@ -37,7 +37,7 @@ define stream_gds
 endef
 
 -include model/cases.mk
--include scripts/checks.mk
+-include $(wildcard scripts/*.mk)
 
 # ----------------------------------------------------------------------------
 # Source stamps
@@ -58,13 +58,13 @@ $(eval $(call source_stamp,tile_1_2_yosys_v,$(TILE_RTL) flow/hillas_tile/config.
 $(eval $(call source_stamp,tile_2_floorplan_odb,flow/scripts/floorplan_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_3_pdn_odb,flow/scripts/pdn_tile.tcl $(STAGE_TCL)))
 $(eval $(call source_stamp,tile_3_place_odb,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_4_cts_odb,flow/scripts/cts_tile.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_4_cts_odb,flow/scripts/cts_tile.tcl flow/scripts/cts_tile_repair.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,top_1_2_yosys_v,$(RTL) flow/hillas_top/config.mk))
 $(eval $(call source_stamp,top_2_floorplan_odb,flow/scripts/floorplan_top.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_3_pdn_odb,flow/scripts/pdn_top.tcl $(STAGE_TCL)))
@@ -78,7 +78,7 @@ FORCE:
 
 .PHONY: FORCE synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile \
         synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
-        tile top signoff signoff-tile signoff-top \
+        tile top signoff signoff-tile signoff-top own-checks handoff \
         ci ci-flow ci-function ci-tile ci-top check-floorplan check-floorplan-bad early-tile early-top images
 
 # ----------------------------------------------------------------------------
@@ -121,8 +121,10 @@ $(TILE)/3_place.odb: $(TILE)/3_pdn.odb $(STAMPS)/tile_3_place_odb.sha
 	    | tee $(TILE)/logs/3_place_report.log | grep -E '^(FIGURES|worst|tns|Design)'
 
 $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(STAMPS)/tile_4_cts_odb.sha
-	rm -f $@
-	$(OPENROAD) flow/scripts/cts_tile.tcl 2>&1 | tee $(TILE)/logs/4_cts.log | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
+	rm -f $@ $(TILE)/4_cts_tree.odb
+	$(OPENROAD) flow/scripts/cts_tile.tcl 2>&1 | tee $(TILE)/logs/4_cts_tree.log | grep -E '^(CLOCK|Error)' || true
+	test -f $(TILE)/4_cts_tree.odb
+	$(OPENROAD) flow/scripts/cts_tile_repair.tcl 2>&1 | tee $(TILE)/logs/4_cts.log | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
 	test -f $@
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(STAMPS)/tile_5_1_grt_odb.sha
@@ -235,9 +237,38 @@ signoff-tile: tile
 signoff-top: top
 	signoff run signoff/hillas_top.toml
 
+# Every level and check runs even after a failure, and the target fails at
+# the end if any of them failed.
+OWN_CHECKS := check-floorplan check-floorplan-bad fourstate fourstate-bad chain-latency chain-latency-bad \
+              tm2-spacing tm2-spacing-bad ir-sum ir-sum-bad flat-timing flat-timing-bad \
+              clock-latency clock-latency-bad scan-flush scan-flush-bad
+
+own-checks: $(OWN_CHECKS)
+
 signoff:
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+handoff: tile top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/hillas_tile $(HANDOFF)/hillas_top
+	cp $(TILE)/6_final.gds $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_typ.lib \
+	    $(TILE)/hillas_tile_fast.lib $(TILE)/6_final.v $(HANDOFF)/hillas_tile/
+	cp $(TILE)/6_final_slow.spef $(TILE)/6_final_typ.spef $(TILE)/6_final_fast.spef $(HANDOFF)/hillas_tile/
+	cp constraints/hillas_tile.func.sdc constraints/hillas_tile.shift.sdc $(HANDOFF)/hillas_tile/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final_slow.spef $(TOP)/6_final_typ.spef \
+	    $(TOP)/6_final_fast.spef $(HANDOFF)/hillas_top/
+	cp constraints/hillas_top.func.sdc constraints/hillas_top.shift.sdc $(HANDOFF)/hillas_top/
+	cd $(HANDOFF) && sha1sum */* > manifest.sha1
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -273,9 +304,9 @@ ci:
 	$(MAKE) -j 3 ci-function ci-tile ci-top THREADS=$(CI_THREADS)
 
 ci-function:
-	signoff run signoff/hillas_tile.toml --only lock,design,bench --out build/signoff/ci_tile
-	signoff run signoff/hillas_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out build/signoff/ci_top
-	$(MAKE) fourstate fourstate-bad
+	signoff run signoff/hillas_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_tile
+	signoff run signoff/hillas_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_top
+	$(MAKE) fourstate fourstate-bad chain-latency chain-latency-bad tm2-spacing-bad ir-sum-bad
 
 ci-tile: ci-flow
 	$(MAKE) early-tile

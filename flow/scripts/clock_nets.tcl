@@ -80,3 +80,229 @@ proc split_clock_fanout {limit} {
     }
     puts "CLOCK fanout buffers added $added"
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# The survivor queue's entries are placed bit by bit, so every entry's clock
+# gate drives registers spread over the whole queue. The tree builder gives
+# such a branch three buffer levels on long wires and underrates their delay,
+# and the entries arrived up to 0.4 ns after the other registers. Each wide
+# gated branch is rebuilt as the gate and one strong buffer at the centre of
+# its registers, feeding one buffer for each group of at most eight
+# registers at the group's centre.
+proc clock_sinks_below {net} {
+    set sinks {}
+    set buffers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] && [[$inst getMaster] getType] ne "BLOCK"} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $sinks $buffers]
+}
+
+proc split_by_position {entries limit} {
+    if {[llength $entries] <= $limit} {
+        return [list $entries]
+    }
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_position [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_position [lrange $sorted $half end] $limit]]
+}
+
+proc rebuild_gated_branches {pattern limit} {
+    set block [ord::get_db_block]
+    set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+    set group_master [[ord::get_db] findMaster sg13g2_buf_8]
+    set rebuilt 0
+    set added 0
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $pattern [$inst getName]]} {
+            lappend gates $inst
+        }
+    }
+    foreach gate $gates {
+        set root [[$gate findITerm GCLK] getNet]
+        lassign [clock_sinks_below $root] sinks buffers
+        if {[llength $sinks] <= $limit} {
+            continue
+        }
+
+        # Old branch
+        # Every pin is disconnected before its buffer and net are destroyed,
+        # because the timing graph kept stale pins otherwise and the next
+        # repair stopped on them.
+        set entries {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend entries [list $x $y $iterm]
+            $iterm disconnect
+        }
+        set nets {}
+        foreach buffer $buffers {
+            foreach iterm [$buffer getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    if {$net ne $root} {
+                        dict set nets [$net getName] $net
+                    }
+                    $iterm disconnect
+                }
+            }
+        }
+        foreach buffer $buffers {
+            odb::dbInst_destroy $buffer
+        }
+        dict for {name net} $nets {
+            odb::dbNet_destroy $net
+        }
+
+        # Gate and trunk buffer at the registers' centre
+        set sum_x 0
+        set sum_y 0
+        foreach entry $entries {
+            incr sum_x [lindex $entry 0]
+            incr sum_y [lindex $entry 1]
+        }
+        set centre_x [expr {$sum_x / [llength $entries]}]
+        set centre_y [expr {$sum_y / [llength $entries]}]
+        $gate setLocation $centre_x $centre_y
+        set name [$gate getName]
+        set base [string map {\\ {} . _ [ _ ] _} $name]
+        set trunk [odb::dbInst_create $block $trunk_master ${base}_trunk]
+        $trunk setLocation $centre_x $centre_y
+        $trunk setPlacementStatus PLACED
+        [$trunk findITerm A] connect $root
+        set trunk_net [odb::dbNet_create $block ${base}_trunk_net]
+        $trunk_net setSigType CLOCK
+        [$trunk findITerm X] connect $trunk_net
+        incr added
+
+        # Group buffers
+        set index 0
+        foreach group [split_by_position $entries $limit] {
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                incr sum_x [lindex $entry 0]
+                incr sum_y [lindex $entry 1]
+            }
+            incr index
+            set buffer [odb::dbInst_create $block $group_master ${base}_group_$index]
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $trunk_net
+            set group_net [odb::dbNet_create $block ${base}_group_${index}_net]
+            $group_net setSigType CLOCK
+            [$buffer findITerm X] connect $group_net
+            foreach entry $group {
+                [lindex $entry 2] connect $group_net
+            }
+            incr added
+        }
+        incr rebuilt
+    }
+    puts "CLOCK gated branches rebuilt $rebuilt with $added buffers"
+}
+
+# Each gate is placed at the centre of its registers before the tree is
+# built, so that the tree reaches the gate where its branch will start.
+proc place_gates_at_sinks {pattern} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match $pattern [$gate getName]]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count} {
+            $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            incr moved
+        }
+    }
+    puts "CLOCK gates placed at their registers $moved"
+}
+
+# The tree builder pads some gates' clock inputs with delay buffers. Where
+# such a gate's registers already arrive after the mean, the pad goes.
+proc remove_gate_pads {pattern margin} {
+    set block [ord::get_db_block]
+    lassign [::clock_arrival::measure clk] name pins means
+    set corner [lindex [dict keys $means] 0]
+    set mean [dict get $means $corner]
+    set arrival {}
+    dict for {pin corners} $pins {
+        dict set arrival [get_full_name $pin] [dict get $corners $corner]
+    }
+    set removed 0
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match $pattern [$gate getName]]} {
+            continue
+        }
+        lassign [clock_sinks_below [[$gate findITerm GCLK] getNet]] sinks buffers
+        set times {}
+        foreach iterm $sinks {
+            set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $arrival $pin]} {
+                lappend times [dict get $arrival $pin]
+            }
+        }
+        if {![llength $times] || [tcl::mathop::+ {*}$times] / [llength $times] < $mean + $margin} {
+            continue
+        }
+        set clock_input [$gate findITerm CLK]
+        set pad_net [$clock_input getNet]
+        set driver [$pad_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set pad [$driver getInst]
+        if {![string match delaybuf_* [$pad getName]] || [llength [$pad_net getITerms]] != 2} {
+            continue
+        }
+        set feed [[$pad findITerm A] getNet]
+        $clock_input disconnect
+        [$pad findITerm A] disconnect
+        [$pad findITerm X] disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        $clock_input connect $feed
+        incr removed
+    }
+    puts "CLOCK gate pads removed $removed"
+}

@@ -7,7 +7,7 @@ source flow/scripts/hillas_open.tcl
 source flow/scripts/clock_nets.tcl
 set level $::env(LEVEL)
 open_stage $level 5_2_route
-read_spef $build_dir/$level/5_2_route.spef
+read_routed_parasitics $build_dir/$level/5_2_route.spef
 set reports $build_dir/$level/reports
 file mkdir $reports
 
@@ -15,60 +15,82 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair rounds
 # ----------------------------------------------------------------------------
-# Global route underrates the load of the widest nets, so paths are repaired
-# again on the routed wires. The margin of 0.6 ns covers the difference
-# between this extraction and sign-off's slow corner (-0.89 against -1.46 ns
-# on the tile's worst path). Cells that change or move lose their wires and
-# are routed again; all others keep theirs.
+# Cells that change or move lose their wires and are routed again, all
+# others keep theirs. New nets have no parasitics until the next extraction,
+# so the first round buffers with margin and the second only sizes cells and
+# adds hold buffers, on parasitics extracted after the first round's route.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+
+proc snapshot_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
 }
 
+proc reroute_changed {before reports label} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO $label nets rerouted [dict size $touched]"
+    # The routed wires fill the top's strip, so the patch is left to the
+    # detailed router where global routing still sees overflow.
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/6_final_${label}_congestion.rpt
+    detailed_route \
+        -output_drc $reports/6_final_${label}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+
+# Round one: buffering and sizing on the routed wires. The slew margin of
+# 30 % covers the antenna diodes placed after this repair.
+set before [snapshot_cells]
 remove_fillers
 global_route -start_incremental
 split_clock_fanout 8
-# The slew margin of 30 % covers the load of the antenna diodes placed after
-# this repair and the difference to sign-off's extraction (2.564 against
-# 2.507 ns on a diode net at a margin of 10 %).
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.6 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 detailed_placement
 check_placement -verbose
+reroute_changed $before $reports round1
 
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO nets rerouted [dict size $touched]"
-global_route -end_incremental
-detailed_route \
-    -output_drc $reports/6_final_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# Round two: sizing and hold on fresh extraction
+extract_routed $build_dir/$level/6_round1.spef
+read_routed_parasitics $build_dir/$level/6_round1.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set before [snapshot_cells]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin 0.04 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+reroute_changed $before $reports round2
 
 # ----------------------------------------------------------------------------
-# Antennas after the repair route
+# Antennas after the repair routes
 # ----------------------------------------------------------------------------
 # Rerouted nets can break the ratio again, so diodes are added and the
 # changed nets routed once more, for at most three rounds, before the fill.
@@ -101,7 +123,7 @@ write_def $build_dir/$level/6_final.def
 write_verilog $build_dir/$level/6_final.v
 
 extract_routed $build_dir/$level/6_final.spef
-read_spef $build_dir/$level/6_final.spef
+read_routed_parasitics $build_dir/$level/6_final.spef
 report_clock_arrivals clk
 
 # The tile's mean insertion at each corner, which the top's tree is balanced to

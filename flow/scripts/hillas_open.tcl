@@ -41,6 +41,7 @@ proc read_timing_views {level {corners {slow fast}}} {
     set sram(slow)    $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
     set sram(fast)    $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
     set sram(typ)     $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+    set ::hillas_corners $corners
     define_corners {*}$corners
     foreach corner $corners {
         read_liberty -corner $corner $stdcell($corner)
@@ -60,6 +61,7 @@ proc read_constraints {level {purpose flow}} {
     set ::scan_enable_free 1
     read_sdc_strict constraints/$level.func.sdc
     source $platform_dir/setRC.tcl
+    set_corner_rc
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
     # Scan enable switches only in shift, at 40 ns with a 10 ns budget, so
@@ -159,5 +161,61 @@ proc extract_routed {spef} {
     }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
+    foreach corner {slow fast typ} {
+        write_corner_spef $spef $corner
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Corner parasitics
+# ----------------------------------------------------------------------------
+# Sign-off extracts the slow corner with 12 % more wire capacitance and the
+# fast corner with 12 % less, at unchanged resistance. Every estimate and
+# every extracted view in the flow is scaled alike, so that repair aims at
+# the sign-off figures.
+set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
+
+proc set_corner_rc {} {
+    global platform_dir corner_capacitance
+    set file [open $platform_dir/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach corner $::hillas_corners {
+        set scale [dict get $corner_capacitance $corner]
+        foreach line $lines {
+            set words [regexp -inline -all {\S+} $line]
+            set command [lindex $words 0]
+            if {$command ni {set_layer_rc set_wire_rc} || "-capacitance" ni $words} {
+                continue
+            }
+            set index [expr {[lsearch -exact $words -capacitance] + 1}]
+            lset words $index [expr {[lindex $words $index] * $scale}]
+            $command {*}[lrange $words 1 end] -corner $corner
+        }
+    }
+}
+
+proc corner_spef {spef corner} {
+    return "[file rootname $spef]_$corner.spef"
+}
+
+proc write_corner_spef {spef corner} {
+    global corner_capacitance
+    set unit [dict get $corner_capacitance $corner]
+    set scaled [corner_spef $spef $corner]
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $unit PF/" $spef > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $unit PF" $scaled}]} {
+        error "$scaled has no capacitance unit of $unit PF"
+    }
+}
+
+proc read_routed_parasitics {spef} {
+    foreach corner $::hillas_corners {
+        set scaled [corner_spef $spef $corner]
+        if {![file exists $scaled]} {
+            write_corner_spef $spef $corner
+        }
+        read_spef -corner $corner $scaled
+    }
 }
 

@@ -17,7 +17,7 @@ read_db $build_dir/$level/6_final.odb
 set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints $level view
-read_spef $build_dir/$level/6_final.spef
+read_routed_parasitics $build_dir/$level/6_final.spef
 
 write_timing_model -library_name hillas_tile_$corner -cell_name hillas_tile \
     $build_dir/$level/hillas_tile_$corner.lib
