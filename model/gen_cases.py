@@ -224,6 +224,66 @@ def halo_event(table, key, phase):
     return EventShape(key, quiet, overrides)
 
 
+# Pixels of rows 38 and 39 on each side of a stripe edge, (row, side, charge):
+# side 0 is the column west of the edge and side 1 the column east of it.
+# Pattern 0 has a core pixel in row 38 and none in row 39 beside it, pattern 1
+# the reverse, and pattern 2 mirrors pattern 0 across the edge.
+HALO_END_PATTERNS = [
+    [(38, 0, 800), (38, 1, 3000), (39, 0, 800)],
+    [(38, 0, 800), (38, 1, 800), (39, 1, 3000)],
+    [(38, 0, 3000), (38, 1, 800)],
+]
+
+HALO_END_THRESHOLDS = Thresholds(1500, 400, 0, 0)
+
+# Boundary pixels that must survive (True) or not (False) in each pattern
+HALO_END_SURVIVE = [
+    [((38, 0), True), ((39, 0), True)],
+    [((38, 0), False), ((38, 1), True)],
+    [((38, 1), True)],
+]
+
+
+def halo_end_event(table, key, phase):
+    """Halo core flags of rows 38 and 39, decided after the last row.
+
+    A boundary pixel in the last two rows survives only through a core pixel
+    across the edge, and the core pixels of rows 38 and 39 beside the edge
+    differ, so a core flag taken from the wrong row changes a survivor.
+    """
+    overrides = {}
+    quiet = PixelShape(220, 0, 0, 0, 0)
+    expected = []
+    for edge_index, edge in enumerate(range(6, 36, 6)):
+        pattern = (phase + edge_index) % len(HALO_END_PATTERNS)
+        peak = 1 + (3 * edge_index + phase) % 10
+
+        # An edge with a disabled pixel in its pattern stays quiet
+        pixels = [index(row, edge - 1 + side)
+                  for row, side, _ in HALO_END_PATTERNS[pattern]]
+        if not all(enabled(table, pixel) for pixel in pixels):
+            continue
+        for row, side, charge in HALO_END_PATTERNS[pattern]:
+            pixel = index(row, edge - 1 + side)
+            overrides[pixel] = PixelShape(
+                220, amplitude_for(table, pixel, charge), peak, 4, 0)
+        for (row, side), survive in HALO_END_SURVIVE[pattern]:
+            expected.append((index(row, edge - 1 + side), survive))
+    shape = EventShape(key, quiet, overrides)
+
+    # The boundary pixels must decide as planned
+    charge = [0] * PIXELS
+    time = [0] * PIXELS
+    on = [0] * PIXELS
+    for pixel in range(PIXELS):
+        charge[pixel], time[pixel], on[pixel] = hm.pixel_charge(
+            shape.samples(pixel), pixel_word(table, pixel))
+    survive, _ = hm.cut(charge, time, on, HALO_END_THRESHOLDS)
+    for pixel, wanted in expected:
+        assert survive[pixel] == wanted, (key, pixel)
+    return shape
+
+
 def cordic_trace(x_in, y_in, step=None, term=0, delta=0):
     """The model's CORDIC angle, with one shifted term moved by delta.
 
@@ -572,6 +632,15 @@ def case_workload():
                 table)
     for shape, thresholds in standard_events(rng, table, 0x1000):
         case.add(shape, thresholds)
+    assert len(case.packets) == WORKLOAD_FIRST_BURST
+
+    # Second burst, which the testbench starts an odd number of cycles after
+    # the first
+    case.add(flat_event(0x1100), None)
+    case.add(halo_end_event(table, 0x1101, 0), HALO_END_THRESHOLDS)
+    case.add(halo_end_event(table, 0x1102, 1), HALO_END_THRESHOLDS)
+    case.add(halo_end_event(table, 0x1103, 2), HALO_END_THRESHOLDS)
+    case.add(flat_event(0x1104, 600), None)
     return case
 
 
@@ -581,6 +650,7 @@ def random_thresholds(rng):
 
 
 # Packets that the testbench sends in each phase of a run
+WORKLOAD_FIRST_BURST = 15
 TRAFFIC_BACKPRESSURE_PACKETS = 14
 REGISTERS_CAL_PACKETS = 10
 REGISTERS_PLAIN_END = 16

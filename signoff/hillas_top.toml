@@ -59,6 +59,37 @@ output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# Record bits that the record format fixes at zero
+[[allow]]
+what   = "constant_output"
+names  = ["hillas_tdata[27]", "hillas_tdata[28]", "hillas_tdata[29]", "hillas_tdata[30]", "hillas_tdata[31]",
+          "hillas_tdata[158]", "hillas_tdata[159]", "hillas_tdata[160]", "hillas_tdata[161]",
+          "hillas_tdata[162]", "hillas_tdata[163]", "hillas_tdata[164]", "hillas_tdata[165]",
+          "hillas_tdata[166]", "hillas_tdata[167]", "hillas_tdata[168]", "hillas_tdata[169]",
+          "hillas_tdata[170]", "hillas_tdata[171]", "hillas_tdata[172]", "hillas_tdata[173]",
+          "hillas_tdata[174]", "hillas_tdata[175]", "hillas_tdata[176]", "hillas_tdata[177]",
+          "hillas_tdata[178]", "hillas_tdata[179]", "hillas_tdata[180]", "hillas_tdata[181]",
+          "hillas_tdata[182]", "hillas_tdata[183]", "hillas_tdata[184]", "hillas_tdata[185]",
+          "hillas_tdata[186]", "hillas_tdata[187]", "hillas_tdata[188]", "hillas_tdata[189]",
+          "hillas_tdata[190]", "hillas_tdata[191]", "hillas_tdata[192]", "hillas_tdata[193]",
+          "hillas_tdata[194]", "hillas_tdata[195]", "hillas_tdata[196]", "hillas_tdata[197]",
+          "hillas_tdata[198]", "hillas_tdata[199]", "hillas_tdata[200]", "hillas_tdata[201]",
+          "hillas_tdata[202]", "hillas_tdata[203]", "hillas_tdata[204]", "hillas_tdata[205]",
+          "hillas_tdata[206]", "hillas_tdata[207]", "hillas_tdata[208]", "hillas_tdata[209]",
+          "hillas_tdata[210]", "hillas_tdata[211]", "hillas_tdata[212]", "hillas_tdata[213]",
+          "hillas_tdata[214]", "hillas_tdata[215]", "hillas_tdata[216]", "hillas_tdata[217]",
+          "hillas_tdata[218]", "hillas_tdata[219]", "hillas_tdata[220]", "hillas_tdata[221]",
+          "hillas_tdata[222]", "hillas_tdata[223]", "hillas_tdata[224]", "hillas_tdata[225]",
+          "hillas_tdata[226]", "hillas_tdata[227]", "hillas_tdata[228]", "hillas_tdata[229]",
+          "hillas_tdata[230]", "hillas_tdata[231]", "hillas_tdata[232]", "hillas_tdata[233]",
+          "hillas_tdata[234]", "hillas_tdata[235]", "hillas_tdata[236]", "hillas_tdata[237]",
+          "hillas_tdata[238]", "hillas_tdata[239]", "hillas_tdata[240]", "hillas_tdata[241]",
+          "hillas_tdata[242]", "hillas_tdata[243]", "hillas_tdata[244]", "hillas_tdata[245]",
+          "hillas_tdata[246]", "hillas_tdata[247]", "hillas_tdata[248]", "hillas_tdata[249]",
+          "hillas_tdata[250]", "hillas_tdata[251]", "hillas_tdata[252]", "hillas_tdata[253]",
+          "hillas_tdata[254]", "hillas_tdata[255]"]
+reason = "size is Sq, below 2^27, so bits 31:27 are zero; bits 255:158 of the Hillas record are reserved and zero"
+
 # Clock domain crossings of the register port
 [[crossing]]
 scheme = "reset"
