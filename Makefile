@@ -59,7 +59,7 @@ $(eval $(call source_stamp,tile_2_floorplan_odb,flow/scripts/floorplan_tile.tcl 
 $(eval $(call source_stamp,tile_3_pdn_odb,flow/scripts/pdn_tile.tcl $(STAGE_TCL)))
 $(eval $(call source_stamp,tile_3_place_odb,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_4_cts_odb,flow/scripts/cts_tile.tcl flow/scripts/cts_tile_repair.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
@@ -70,7 +70,7 @@ $(eval $(call source_stamp,top_2_floorplan_odb,flow/scripts/floorplan_top.tcl $(
 $(eval $(call source_stamp,top_3_pdn_odb,flow/scripts/pdn_top.tcl $(STAGE_TCL)))
 $(eval $(call source_stamp,top_3_place_odb,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_4_cts_odb,flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_final_odb,flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 
@@ -128,7 +128,10 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb $(STAMPS)/tile_4_cts_odb.sha
 	test -f $@
 
 $(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb $(STAMPS)/tile_5_1_grt_odb.sha
-	rm -f $@
+	rm -f $@ $(TILE)/4_cts_balanced.odb
+	LEVEL=hillas_tile $(OPENROAD) flow/scripts/clock_balance.tcl 2>&1 | tee $(TILE)/logs/5_0_balance.log \
+	    | grep -E '^(CLOCK|Error)' || true
+	test -f $(TILE)/4_cts_balanced.odb
 	LEVEL=hillas_tile $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TILE)/logs/5_1_grt.log \
 	    | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
 	test -f $@
@@ -204,7 +207,10 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TILE)/clock_insertion.txt $(TILE)/hillas_
 	test -f $@
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(STAMPS)/top_5_1_grt_odb.sha
-	rm -f $@
+	rm -f $@ $(TOP)/4_cts_balanced.odb
+	LEVEL=hillas_top $(OPENROAD) flow/scripts/clock_balance.tcl 2>&1 | tee $(TOP)/logs/5_0_balance.log \
+	    | grep -E '^(CLOCK|Error)' || true
+	test -f $(TOP)/4_cts_balanced.odb
 	LEVEL=hillas_top $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log \
 	    | grep -E '^(FIGURES|CLOCK|worst|tns|Error)' || true
 	test -f $@
@@ -231,11 +237,14 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds
 # ----------------------------------------------------------------------------
 # The tile is signed off whole before the top, which reads the tile's run
 # from its own folder.
+# SIGNOFF_FLAGS=--record adds each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile
-	signoff run signoff/hillas_tile.toml --out build/flow/signoff_tile
+	signoff run signoff/hillas_tile.toml --out build/flow/signoff_tile $(SIGNOFF_FLAGS)
 
 signoff-top: top
-	signoff run signoff/hillas_top.toml
+	signoff run signoff/hillas_top.toml $(SIGNOFF_FLAGS)
 
 # Every level and check runs even after a failure, and the target fails at
 # the end if any of them failed.

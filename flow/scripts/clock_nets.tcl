@@ -106,7 +106,10 @@ proc clock_sinks_below {net} {
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $master] && [[$inst getMaster] getType] ne "BLOCK"} {
                 lappend buffers $inst
-                lappend pending [[$inst findITerm X] getNet]
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
             } else {
                 lappend sinks $iterm
             }
@@ -305,4 +308,179 @@ proc remove_gate_pads {pattern margin} {
         incr removed
     }
     puts "CLOCK gate pads removed $removed"
+}
+
+# ----------------------------------------------------------------------------
+# Stray sinks
+# ----------------------------------------------------------------------------
+# The tree builder can leave a register on a net of its upper levels, far
+# from that net's buffer: one strip register sat 1.2 mm from its driver with
+# 475 ps of clock slew. Such a register is moved to the nearest leaf net
+# below the same net that has room, so that it keeps the same clock and
+# the same gating.
+proc clock_leaves_below {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set buffered 0
+        set sinks 0
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffered
+                set output [[[$iterm getInst] findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                incr sinks
+            }
+        }
+        if {!$buffered && $sinks && $current ne $net} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+proc reattach_stray_sinks {limit distance_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found 0
+    set moved 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set buffered 0
+        set strays {}
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                incr buffered
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lassign [$inst getLocation] x y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > $distance_um * $dbu} {
+                    lappend strays $iterm
+                }
+            }
+        }
+        if {!$buffered || ![llength $strays]} {
+            continue
+        }
+        incr found [llength $strays]
+        set leaves [clock_leaves_below $net]
+        foreach iterm $strays {
+            lassign [[$iterm getInst] getLocation] x y
+            set best "NULL"
+            set best_distance 0
+            foreach leaf $leaves {
+                if {[llength [$leaf getITerms]] > $limit} {
+                    continue
+                }
+                lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+                set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                if {$best eq "NULL" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "NULL"} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+    puts "CLOCK stray sinks found $found, moved $moved"
+}
+
+# ----------------------------------------------------------------------------
+# Gated branch balance
+# ----------------------------------------------------------------------------
+# The tree builder balances a gated branch on its own estimate of the wires
+# below the gate, which global routing showed up to 0.3 ns short. Once the
+# routes exist, a gate whose registers arrive later than the mean of all
+# registers by more than the tolerance is moved one buffer up the tree,
+# where that buffer's input net has room, and a gate whose registers arrive
+# earlier by more than the tolerance gets a buffer in front of it.
+proc balance_gated_branches {pattern tolerance} {
+    set block [ord::get_db_block]
+    set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means slow]
+    set arrival {}
+    dict for {pin corners} $pins {
+        dict set arrival [get_full_name $pin] [dict get $corners slow]
+    }
+    set promoted 0
+    set padded 0
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match $pattern [$gate getName]]} {
+            continue
+        }
+        set root [[$gate findITerm GCLK] getNet]
+        set feed [[$gate findITerm CLK] getNet]
+        if {$root eq "NULL" || $feed eq "NULL"} {
+            continue
+        }
+        lassign [clock_sinks_below $root] sinks buffers
+        set times {}
+        foreach iterm $sinks {
+            set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $arrival $pin]} {
+                lappend times [dict get $arrival $pin]
+            }
+        }
+        if {![llength $times]} {
+            continue
+        }
+        set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+        set clock_input [$gate findITerm CLK]
+        if {$offset > $tolerance} {
+            set driver [$feed getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} {
+                continue
+            }
+            $clock_input disconnect
+            $clock_input connect $upper
+            if {[llength [$feed getITerms]] == 1} {
+                set buffer [$driver getInst]
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm X] disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $feed
+            }
+            incr promoted
+        } elseif {$offset < -$tolerance} {
+            set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]
+            set pad [odb::dbInst_create $block $pad_master ${base}_pad]
+            lassign [$gate getLocation] x y
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            set pad_net [odb::dbNet_create $block ${base}_pad_net]
+            $pad_net setSigType CLOCK
+            $clock_input disconnect
+            [$pad findITerm A] connect $feed
+            [$pad findITerm X] connect $pad_net
+            $clock_input connect $pad_net
+            incr padded
+        }
+    }
+    puts [format "CLOCK gated branches against the mean of %.3f ns: %d moved up, %d padded" \
+        [expr {$mean * 1e9}] $promoted $padded]
 }

@@ -29,6 +29,7 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 split_clock_fanout 8
+reattach_stray_sinks 8 50
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals clk

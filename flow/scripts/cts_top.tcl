@@ -97,6 +97,7 @@ clock_tree_synthesis \
     -distance_between_buffers 200 \
     -apply_ndr none
 split_clock_fanout 8
+reattach_stray_sinks 8 50
 
 # ----------------------------------------------------------------------------
 # SRAM clocks

@@ -109,6 +109,23 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
     puts "ROUTE antenna violations $violations after round $round"
 }
 
+# Round three, only where slew or capacitance limits are broken on the
+# rerouted wires. An SRAM output at the top reached 69 fF against 64 once
+# its net had been rerouted for an antenna.
+extract_routed $build_dir/$level/6_round2.spef
+read_routed_parasitics $build_dir/$level/6_round2.spef
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ROUTE electrical violations $electrical before round three"
+if {$electrical > 0} {
+    set before [snapshot_cells]
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 30
+    detailed_placement
+    check_placement -verbose
+    reroute_changed $before $reports round3
+    puts "ROUTE antenna violations [check_antennas -report_file $reports/6_final_antenna.rpt] after round three"
+}
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect

@@ -5,7 +5,7 @@
 
 source flow/scripts/hillas_open.tcl
 set level $::env(LEVEL)
-open_stage $level 4_cts
+open_stage $level 4_cts_balanced
 set reports $build_dir/$level/reports
 file mkdir $reports
 
