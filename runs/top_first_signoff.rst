@@ -88,6 +88,14 @@ The constant outputs are the record bits that the record format fixes at
 zero (bits 31:27 of the size, since Sq stays below 2^27, and bits 255:158).
 They are listed under ``[[allow]]`` in the top's configuration.
 
-The gate-level failure is not explained yet. The same bench passes on the
-synthesized netlist and equivalence passes, so the run record of the next
-top build carries the cause.
+The gate-level failure was in the first random start only, and the same
+start fails the synthesized netlist once its variables are drawn alike. The
+top's reset synchronizer started at 0 in that draw, so the tiles' reset was
+low from time zero and never fell. Sign-off simulates the tiles from their
+RTL, whose ``always @(posedge clk or negedge rst_n)`` registers then reset
+only on a clock edge, and the clock-gated moment accumulators of tile 5 kept
+their random start values into the first event. Equivalence holds between
+the netlists, and a 10 ps reset pulse at time zero makes the final netlist
+pass from the same start. In silicon the reset is level-sensitive, so the
+bench now starts with both resets high and lowers them three clocks later,
+and every reset still has its minimum length.
