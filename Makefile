@@ -61,7 +61,7 @@ $(eval $(call source_stamp,tile_3_place_odb,flow/scripts/place.tcl flow/scripts/
 $(eval $(call source_stamp,tile_4_cts_odb,flow/scripts/cts_tile.tcl flow/scripts/cts_tile_repair.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
@@ -72,7 +72,7 @@ $(eval $(call source_stamp,top_3_place_odb,flow/scripts/place.tcl flow/scripts/s
 $(eval $(call source_stamp,top_4_cts_odb,flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_6_final_odb,flow/scripts/final.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_6_final_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 
 FORCE:
 

@@ -317,7 +317,9 @@ proc remove_gate_pads {pattern margin} {
 # from that net's buffer: one strip register sat 1.2 mm from its driver with
 # 475 ps of clock slew. Such a register is moved to the nearest leaf net
 # below the same net that has room, so that it keeps the same clock and
-# the same gating.
+# the same gating. Clock gates stay where the builder hung them, because it
+# hangs a gate high to make up for the branch below it (a gate moved to a
+# leaf put 44 registers 1.4 ns late).
 proc clock_leaves_below {net} {
     set leaves {}
     set pending [list $net]
@@ -367,7 +369,7 @@ proc reattach_stray_sinks {limit distance_um} {
             set inst [$iterm getInst]
             if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 incr buffered
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
                 lassign [$inst getLocation] x y
                 if {abs($x - $driver_x) + abs($y - $driver_y) > $distance_um * $dbu} {
                     lappend strays $iterm

@@ -63,6 +63,18 @@ proc reroute_changed {before reports label} {
         -verbose 1
 }
 
+# Parasitics of the database as it stands, extracted in another process so
+# that this session keeps the router's patches
+proc extract_copy {name} {
+    global build_dir level
+    set copy $build_dir/$level/$name.odb
+    write_db $copy
+    exec env EXTRACT_DB=$copy EXTRACT_SPEF=$build_dir/$level/$name.spef THREADS=$::thread_count \
+        openroad -no_init -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+    file delete $copy
+    read_routed_parasitics $build_dir/$level/$name.spef
+}
+
 # Round one: buffering and sizing on the routed wires. The slew margin of
 # 30 % covers the antenna diodes placed after this repair.
 set before [snapshot_cells]
@@ -76,8 +88,7 @@ check_placement -verbose
 reroute_changed $before $reports round1
 
 # Round two: sizing and hold on fresh extraction
-extract_routed $build_dir/$level/6_round1.spef
-read_routed_parasitics $build_dir/$level/6_round1.spef
+extract_copy 6_round1
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set before [snapshot_cells]
@@ -112,8 +123,7 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
 # Round three, only where slew or capacitance limits are broken on the
 # rerouted wires. An SRAM output at the top reached 69 fF against 64 once
 # its net had been rerouted for an antenna.
-extract_routed $build_dir/$level/6_round2.spef
-read_routed_parasitics $build_dir/$level/6_round2.spef
+extract_copy 6_round2
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ROUTE electrical violations $electrical before round three"
 if {$electrical > 0} {

@@ -24,6 +24,42 @@ dict for {layer adjustment} $adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Grid via pads
+# ----------------------------------------------------------------------------
+# The top's grid drops from TopMetal1 to Metal4 through small Metal5 pads,
+# and the router placed signal vias 0.195 um from the pads' via enclosure,
+# under the kit's 0.21 um (M5.b). Each pad gets a routing obstruction that
+# reaches past the enclosure by the spacing.
+if {$level eq "hillas_top"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set metal5 [[ord::get_db_tech] findLayer Metal5]
+    set reach [expr {round(0.36 * $dbu)}]
+    set largest [expr {round(5.0 * $dbu)}]
+    set pads 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $metal5} {
+                    continue
+                }
+                if {[$box getDX] > $largest || [$box getDY] > $largest} {
+                    continue
+                }
+                odb::dbObstruction_create $block $metal5 \
+                    [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+                incr pads
+            }
+        }
+    }
+    puts "CHECK grid via pads kept clear on Metal5: $pads"
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 global_route -congestion_iterations 100 -verbose \
