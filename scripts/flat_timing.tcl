@@ -13,6 +13,10 @@ if {$view ni {flat model} || $corner ni {slow fast}} {
 }
 set tiles [open_top $view $corner]
 
+# A pin's slack can carry a reconvergence credit taken from another launch,
+# up to 0.3 ns at slow, so both views are read without that credit.
+sta::set_crpr_enabled 0
+
 # ----------------------------------------------------------------------------
 # Slack through each tile pin
 # ----------------------------------------------------------------------------

@@ -3,6 +3,9 @@
 include = "signoff/hillas_top.limits.toml"
 design  = "designs/hillas_top.json"
 
+# The die is 8.3 mm2, and the kit's decks alone ran over an hour on it.
+patience = 3
+
 [files]
 synth = "build/flow/hillas_top/1_2_yosys.v"
 odb   = "build/flow/hillas_top/6_final.odb"

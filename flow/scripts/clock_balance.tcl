@@ -17,7 +17,9 @@ dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations 100
+# The routes serve only as estimates here, so overflow is allowed; the
+# global route stage judges it.
+global_route -congestion_iterations 100 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_clock_arrivals clk
 
@@ -28,7 +30,7 @@ foreach pass {1 2} {
     balance_gated_branches * 0.08e-9
     global_connect
     detailed_placement
-    global_route -congestion_iterations 100
+    global_route -congestion_iterations 100 -allow_congestion
     estimate_parasitics -global_routing
     report_clock_arrivals clk
 }

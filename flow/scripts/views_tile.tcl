@@ -19,15 +19,20 @@ read_timing_views $level [list $corner]
 read_db $views_dir/6_final.odb
 
 # Views are written from the routed tile's extracted parasitics, with
-# propagated clocks, without derates and without a driver on the clock.
+# propagated clocks and without a driver on the clock. Only the input
+# checks carry derates, which view_bounds.tcl adds.
 set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints $level view
 set view_spef $views_dir/6_final.spef
 read_routed_parasitics $view_spef
 
+# The model goes to a scratch file, so that a view is left only once its
+# early arcs and slew tables are in.
 set view_lib $views_dir/hillas_tile_$corner.lib
-write_timing_model -library_name hillas_tile_$corner -cell_name hillas_tile $view_lib
+set model_lib $views_dir/hillas_tile_$corner.model.lib
+file delete $view_lib
+write_timing_model -library_name hillas_tile_$corner -cell_name hillas_tile $model_lib
 puts "VIEW timing $corner"
 
 if {$corner eq "slow"} {
