@@ -17,9 +17,9 @@ dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The routes serve only as estimates here, so overflow is allowed; the
-# global route stage judges it.
-global_route -congestion_iterations 100 -allow_congestion -verbose
+# The routes serve only as estimates here, so overflow is allowed and the
+# extra iterations are few; the global route stage judges the overflow.
+global_route -congestion_iterations 20 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_clock_arrivals clk
 
@@ -30,7 +30,7 @@ foreach pass {1 2} {
     balance_gated_branches * 0.08e-9
     global_connect
     detailed_placement
-    global_route -congestion_iterations 100 -allow_congestion
+    global_route -congestion_iterations 20 -allow_congestion
     estimate_parasitics -global_routing
     report_clock_arrivals clk
 }

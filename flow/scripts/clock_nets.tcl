@@ -427,10 +427,13 @@ proc balance_gated_branches {pattern tolerance} {
     }
     set promoted 0
     set padded 0
-    foreach gate [$block getInsts] {
-        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || ![string match $pattern [$gate getName]]} {
-            continue
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $pattern [$inst getName]]} {
+            lappend gates $inst
         }
+    }
+    foreach gate $gates {
         set root [[$gate findITerm GCLK] getNet]
         set feed [[$gate findITerm CLK] getNet]
         if {$root eq "NULL" || $feed eq "NULL"} {
@@ -469,12 +472,17 @@ proc balance_gated_branches {pattern tolerance} {
             }
             incr promoted
         } elseif {$offset < -$tolerance} {
-            set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]
-            set pad [odb::dbInst_create $block $pad_master ${base}_pad]
+            # A second pass can pad the same gate again, under a new name.
+            set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]_pad
+            set name $base
+            for {set index 2} {[$block findInst $name] ne "NULL"} {incr index} {
+                set name ${base}_$index
+            }
+            set pad [odb::dbInst_create $block $pad_master $name]
             lassign [$gate getLocation] x y
             $pad setLocation $x $y
             $pad setPlacementStatus PLACED
-            set pad_net [odb::dbNet_create $block ${base}_pad_net]
+            set pad_net [odb::dbNet_create $block ${name}_net]
             $pad_net setSigType CLOCK
             $clock_input disconnect
             [$pad findITerm A] connect $feed

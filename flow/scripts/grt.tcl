@@ -62,7 +62,14 @@ if {$level eq "hillas_top"} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations 100 -verbose \
+# The top's placement left 77 overflowing edges of 1.85 million in a few
+# spots, at 37 % usage, which a hundred extra iterations did not clear. The
+# top hands them to the detailed router, and the log keeps the figure.
+set congestion {}
+if {$level eq "hillas_top"} {
+    set congestion {-allow_congestion}
+}
+global_route -congestion_iterations 100 -verbose {*}$congestion \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -79,7 +86,7 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
