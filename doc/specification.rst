@@ -749,11 +749,22 @@ Trunk tap mismatch              at most 50 ps
 ==============================  =========================================
 
 The tile's tree is kept at about 1.2 ns, well inside 2.0 ns, to keep the derate
-error of the tile's views small (section 12.6). The clock trees have not been
-built yet, so every timing figure in this document rests on placement with
-ideal clocks. The trunk estimates were made for the planned die of 4,227 um,
-and the die as placed is 5,610 um wide, so they are taken again from the built
-trunk.
+error of the tile's views small (section 12.6). The trunk estimates were made
+for the planned die of 4,227 um, and the die as placed is 5,610 um wide, so
+they are taken again from the built trunk.
+
+The trees are built in three steps at both levels. The tree builder clocks the
+registers and clock gates, with leaf clusters of at most eight sinks because of
+the kit's fanout limit. The tile's survivor queue entries are placed bit by bit,
+so each entry's gate drives 33 registers spread over the whole queue. Those
+gates are placed at the centre of their registers before the tree is built,
+and their branches are rebuilt afterwards as one strong buffer beside the gate
+and one buffer for each group of at most eight registers. Once the design is
+globally routed, every gated branch whose registers arrive more than 80 ps
+after the mean of all registers is moved one buffer up the tree, and one that
+arrives more than 80 ps early gets a buffer in front of its gate. The built
+tile tree has a mean insertion of 1.40 ns and a skew of 0.38 ns at the slow
+corner (run record *Tile closure on sign-off parasitics and balanced clocks*).
 
 
 11. Power grid

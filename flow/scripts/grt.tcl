@@ -66,10 +66,12 @@ if {$level eq "hillas_top"} {
 # spots, at 37 % usage, which a hundred extra iterations did not clear. The
 # top hands them to the detailed router, and the log keeps the figure.
 set congestion {}
+set iterations 100
 if {$level eq "hillas_top"} {
     set congestion {-allow_congestion}
+    set iterations 20
 }
-global_route -congestion_iterations 100 -verbose {*}$congestion \
+global_route -congestion_iterations $iterations -verbose {*}$congestion \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -91,7 +93,12 @@ global_route -end_incremental {*}$congestion -congestion_report_file $reports/5_
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# At the top the reroutes of antenna repair ran through the overflowing
+# spots for over half an hour, so its antennas are left to the route and
+# final stages, which repair them on the detailed routes.
+if {$level ne "hillas_top"} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+}
 check_placement -verbose
 global_connect
 
