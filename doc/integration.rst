@@ -26,10 +26,21 @@ Constraints (SDC)  tile, top     One file a level and mode (``func``,
                                  ``shift``).
 =================  ============  ==============================================
 
+``make handoff`` collects these views in ``build/flow/handoff``, one folder a
+level, with a SHA-1 manifest. The SPEF comes at three corners, with the wire
+capacitance scaled as the sign-off extraction scales it (1.12 at the slow
+corner, 0.88 at the fast corner, nominal at the typical corner). The SDC files
+source the sign-off command's helper for the mean clock arrival at the port
+registers, so they are read where that helper is installed.
+
 For flat timing the top's netlist is linked with the tile's netlist, and each
 tile instance gets the tile's parasitics. With the tile's Liberty views, the
-top's timing on every tile-port path must lie within 100 ps of flat timing.
-Flat timing has not been run yet, because the design is not yet routed.
+top's timing on every tile-port path must lie within 100 ps of flat timing,
+which ``make flat-timing`` checks. The views carry a late and an early
+clock-to-output arc on every output (the early one marked
+``sdf_cond : "early"``) and setup and hold tables over the input slew and the
+clock slew at the tile's pin, and every checked input carries a
+``max_transition`` of 2.5 ns, the end of those tables.
 
 The block is a strip between the link receivers to the south and the trigger
 logic to the north. Its outline is 5,609.76 x 1,481.76 um, an aspect of 3.79,
