@@ -18,6 +18,55 @@ set db [ord::get_db]
 
 report_worst_slack -max -digits 3
 
+# The incremental route starts before any change, so that it sees every new
+# net. A signal net left without wires by an earlier change is touched here,
+# so that it is routed too.
+remove_fillers
+global_route -start_incremental
+# A buffer whose output net has no wires is taken out again, its loads
+# joined to its input, and the repair below places what it needs anew.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        continue
+    }
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] && ![string match sg13g2_dlygate* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set wire [$input getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr unrouted
+}
+puts "ECO unrouted buffers taken out $unrouted"
+
 # ----------------------------------------------------------------------------
 # Failing gate enables
 # ----------------------------------------------------------------------------
@@ -96,10 +145,8 @@ repair_timing -hold -hold_margin 0.02
 # ----------------------------------------------------------------------------
 # Placement and route of the changes
 # ----------------------------------------------------------------------------
-remove_fillers
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -123,15 +170,9 @@ dict for {name net} $touched {
 puts "ECO nets rerouted [dict size $touched]"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [check_antennas -report_file $reports/6_eco_antenna.rpt]
-puts "ROUTE antenna violations $violations"
-if {$violations > 0} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    detailed_placement
-    global_connect
-    detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    puts "ROUTE antenna violations [check_antennas -report_file $reports/6_eco_antenna.rpt] after repair"
-}
+# Antennas are only counted here: a repair's reroute gave the detailed router
+# congested guides at the top (DRT-0352).
+puts "ROUTE antenna violations [check_antennas -report_file $reports/6_eco_antenna.rpt]"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
