@@ -63,39 +63,41 @@ the top*.
      - high
      - 20 um2 a placed cell at both levels, the outline taken again from the
        first placed design.
-     - Still misses the plan's sizes. The design is 1.9 times (tile) and 3.8
+     - Still misses the plan's sizes. The design is 1.9 times (tile) and 3.6
        times (top) the planned cell count, so the outline was derived again
        from the placed area: tile 901.44 x 979.02 um, die 5,609.76 x
-       1,481.76 um. Utilization 57.6 % and 51.5 %.
-     - First placement (run, 57.6 % and 51.5 % against 58 % and 52 %).
-       Again after the clock tree and repair (planned).
+       1,481.76 um. Placed utilization 58 % (tile) and 51.5 % (top's own
+       area). After the tree and repairs the routed tile holds 64 %.
+     - Floorplan check on each placed level (passes) and sign-off's placement
+       group (passes at both levels).
    * - R5
      - The combinational chain add behind ``chain_in`` folds into a setup arc,
        giving about 180 ps more slack than flat timing on five hops.
      - high
      - Registered tile boundary with the add driving ``chain_out`` as a delay
        arc. Views without derates or clock driving cell, a corner a session.
-     - Registered boundary built as fixed.
-     - Flat timing on every tile-port path at every corner within 100 ps
-       (planned, needs the routed tile).
+     - Built as fixed. The views also carry early clock-to-output arcs and
+       setup and hold tables over input and clock slew, because a single
+       late arc hid up to 4.0 ns of chain hold.
+     - ``make flat-timing`` on the routed levels: 7,224 paths at both corners within 100 ps, worst -0.088 ns at ``u_tile_5/scan_in[1]`` (passes). Before the early arcs 3,346 paths were over, up to 4.0 ns on chain hold.
    * - R6
      - Tiles 2 and 3 part at the trunk root. At the fast corner OCV costs
        about 115 ps against the 55 ps budgeted for crossing hold.
      - medium
      - The crossing hold budget carries 10 % of trunk and tile insertion at
        each corner plus the tap mismatch (165 ps fast, 301 ps slow).
-     - Still misses. The tile's minimum input delays are 0, so the budget is
-       not in the tile's constraints.
-     - Hold on every crossing at both corners, in the top's sign-off and in
-       flat timing (planned).
+     - The tile's minimum input delays are 0, so the budget is not in the
+       tile's constraints. Crossing hold is judged on the real trees instead.
+     - Flat timing of every tile crossing at the fast and slow corners, and
+       the top's sign-off: worst flat hold slack on a tile crossing +0.070 ns at the fast corner and +0.432 ns at the slow corner (passes); the top's sign-off hold is given in the README.
    * - R7
      - Sign-off feeds the top's grid only at the TopMetal2 ends, and the strip
        drops about 25 mV (2.1 %) against its 1.5 % share.
      - medium
      - The top's configuration names the TopMetal1 and TopMetal2 ends as
        sources, and the straps are sized for 1.5 %.
-     - Sources named as fixed. The straps are not yet sized from a drop.
-     - IR drop at both levels and their sum (planned).
+     - Sources named as fixed.
+     - Sign-off's ir at both levels and ``make ir-sum``: tile 0.067 %; the top's figure and the sum are given in the README.
    * - R8
      - A tile pitch of 682 um is 1,420.83 tracks and a strip of 262 um is not
        a whole number of rows, so pins fall off the top's tracks.
@@ -104,8 +106,8 @@ the top*.
        heights whole numbers of 3.78 um rows.
      - Built as fixed. Pitch 921.60 um (1,920 tracks, 16 strap pitches),
        tile 259 rows, strip 133 rows.
-     - The floorplan script's pin checks and a clean detailed route at the
-       top (planned).
+     - The floorplan check's pin checks (pass) and the top's routing:
+       no router violation, and the kit's M5.b errors of the first routed top (signal vias beside the grid's via pads) were met by routing obstructions. The top's drc run on the final layout did not end within the session.
    * - R9
      - An asynchronous reset during a register access writes a value that
        was never sent, or moves SRAM enables in their hold window.
@@ -168,20 +170,8 @@ the top*.
      - Every budget counts from the mean arrival at the block's port
        registers, and the integration notes state it for each port group.
      - Built as fixed in the constraints of both levels.
-     - Sign-off's port-budget and clocks checks (planned, needs the clock
-       trees).
-
-
-2. Misses of the design as built
-================================
-
-The first placement shows the misses below. They have no fix yet unless one is
-stated.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 35 8 27 25
-
+     - Sign-off's port-budget and clocks checks: tile port skew 0.201 ns
+       (passes); the top's port skew is judged in its sign-off run.
    * - ID
      - Failing case
      - Severity
@@ -200,7 +190,7 @@ stated.
      - medium
      - None in the budgets. The crossing is timed in the top on the tile's
        views.
-     - Top sign-off and flat timing on the crossings (planned).
+     - Flat timing of every crossing passes at both corners (worst flat setup slack on a tile pin +0.224 ns at the slow corner).
    * - D3
      - Hold at the top's SRAM ``A_DIN`` pins, which need about 0.83 ns at the
        fast corner: -0.520 ns with ideal clocks.
@@ -215,8 +205,25 @@ stated.
      - high
      - The queue reads through a one-hot select into a prefetched head
        register. The solve decodes its controls a step ahead, and the output
-       buffer's ready drives only precomputed selects.
-     - Tile rebuilt from the new RTL and signed off again: -0.406 ns at
-       sign-off (was -1.630 ns), on the new head select (run record *Tile
-       rebuild after the read path change*). Top rebuilt: +0.051 ns at
-       global route (was -0.902 ns). The top's sign-off run is still open.
+       buffer's ready drives only precomputed selects. The flow scales wire
+       capacitance as sign-off extracts it and repairs in rounds on fresh
+       extraction.
+     - Tile sign-off: -0.056 ns on one chain input path (run record *Tile
+       closure on sign-off parasitics and balanced clocks*). Top: -0.136 ns on four SRAM read endpoints after its ECO stage (run record *Top on the closed tile*).
+   * - D5
+     - The tile's mutant draw: 25 of 30 caught (83.3 %) against 85 %. The five
+       survivors change nothing that the top-level bench can see.
+     - medium
+     - Two bench cases added (a second burst at the other cycle parity and a
+       halo-end event), which caught two more. No input at the top reveals
+       the rest.
+     - Tile sign-off's mutants (open, in the pending list).
+   * - D6
+     - The tile and top clock skew. The tile's queue entries arrived up to
+       0.42 ns after the mean, and the tile's skew was 0.58 ns against 0.5.
+     - medium
+     - Queue gates at their registers with rebuilt branches, gated branches
+       balanced on global-route parasitics, stray registers moved to leaves.
+     - Tile skew 0.377 ns and port skew 0.201 ns at sign-off (pass).
+       The top's skew over the whole block, tile flops included, is 0.834 ns at the slow corner against 0.8 (``make clock-latency``, misses).
+

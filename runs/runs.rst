@@ -23,9 +23,20 @@ Tile rebuild, sign-off          tile    GDS, sign-off    -0.406     -1.086     -
 Top rebuild                     top     placement        +0.114     0          -0.522     0         -      -
 Top rebuild                     top     global route     +0.051     0          +0.038     0         -      1,192,790
 Top rebuild                     top     detailed route   -          -          -          0         0      -
+First sign-off of routed top    top     GDS, sign-off    +0.056     0          +0.017     0         178    -
+Tile closure                    tile    global route     -0.043     -0.101     +0.045     0         -      -
+Tile closure                    tile    GDS, sign-off    -0.056     -0.056     +0.054     0         0      556,157
+Top on the closed tile          top     global route     -0.304     -0.771     +0.050     58        -      1,196,174
+Top on the closed tile          top     GDS, ECO         -0.136     -0.388     +0.010     58        -      -
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
-routing and sign-off* and *Top clock trunk and strip tree* *Top rebuilt on the retimed RTL* and *Tile rebuild after the read path change*. The tile's
-sign-off row is the whole ``signoff run`` on the routed tile of commit
-e575297; the flow's own extraction read -0.990 ns on the same layout.
+routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
+retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
+routed top*, *Tile closure on sign-off parasitics and balanced clocks* and
+*Top on the closed tile*. The first tile sign-off row is the whole ``signoff
+run`` on the routed tile of commit e575297. From *First sign-off of the routed
+top* on, the flow scales wire capacitance as sign-off does (1.12 slow, 0.88
+fast), so its figures compare directly with sign-off's. Sign-off rows give
+sign-off's own figures; the figures of each sign-off run are also in
+``runs/signoff.csv``.
