@@ -61,7 +61,7 @@ $(eval $(call source_stamp,tile_3_place_odb,flow/scripts/place.tcl flow/scripts/
 $(eval $(call source_stamp,tile_4_cts_odb,flow/scripts/cts_tile.tcl flow/scripts/cts_tile_repair.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/eco_paths.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
@@ -72,7 +72,7 @@ $(eval $(call source_stamp,top_3_place_odb,flow/scripts/place.tcl flow/scripts/s
 $(eval $(call source_stamp,top_4_cts_odb,flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_6_final_odb,flow/scripts/final.tcl flow/scripts/eco_gating.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_6_final_odb,flow/scripts/final.tcl flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 
 FORCE:
 
@@ -149,6 +149,9 @@ $(TILE)/6_final.odb: $(TILE)/5_2_route.odb $(STAMPS)/tile_6_final_odb.sha
 	LEVEL=hillas_tile $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log \
 	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
 	test -f $@
+	LEVEL=hillas_tile $(OPENROAD) flow/scripts/eco_paths.tcl 2>&1 | tee $(TILE)/logs/6_eco_paths.log \
+	    | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
+	grep -q '^FIGURES 6_eco_paths' $(TILE)/logs/6_eco_paths.log
 $(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/clock_insertion.txt: $(TILE)/6_final.odb
 	@test -f $@
 
@@ -229,6 +232,9 @@ $(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(STAMPS)/top_6_final_odb.sha
 	LEVEL=hillas_top $(OPENROAD) flow/scripts/eco_gating.tcl 2>&1 | tee $(TOP)/logs/6_eco.log \
 	    | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
 	grep -q '^FIGURES 6_eco' $(TOP)/logs/6_eco.log
+	LEVEL=hillas_top $(OPENROAD) flow/scripts/eco_paths.tcl 2>&1 | tee $(TOP)/logs/6_eco_paths.log \
+	    | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
+	grep -q '^FIGURES 6_eco_paths' $(TOP)/logs/6_eco_paths.log
 $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 

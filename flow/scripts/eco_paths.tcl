@@ -1,0 +1,450 @@
+# ============================================================================
+# eco_paths.tcl
+# Routed ECO on the last setup, electrical and antenna misses
+# ============================================================================
+
+source flow/scripts/hillas_open.tcl
+set level $::env(LEVEL)
+open_stage $level 6_final
+read_routed_parasitics $build_dir/$level/6_final.spef
+set reports $build_dir/$level/reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+proc snapshot_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc reroute_changed {before label} {
+    global reports
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO $label nets rerouted [dict size $touched]"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/6_eco_paths_${label}_congestion.rpt
+    detailed_route \
+        -output_drc $reports/6_eco_paths_${label}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+
+# Next drive of the same function, at least min_step times stronger
+proc stronger {master {min_step 2}} {
+    if {![regexp {^(sg13g2_.*_)(\d+)$} [$master getName] -> stem drive]} {
+        return ""
+    }
+    foreach step {2 4 8} {
+        if {$step < $min_step} {
+            continue
+        }
+        set candidate [[ord::get_db] findMaster $stem[expr {$drive * $step}]]
+        if {$candidate ne "NULL"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc db_inst {pin} {
+    sta::sta_to_db_inst [$pin instance]
+}
+
+proc is_logic {inst} {
+    set name [[$inst getMaster] getName]
+    expr {![[$inst getMaster] isBlock] && ![string match sg13g2_*df* $name] && ![string match sg13g2_*lgcp* $name]
+          && ![string match sg13g2_antenna* $name]}
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}
+}
+
+# Setup misses at one corner at a time would differ from both loaded, so
+# the selection keeps a margin over the sign-off's figure.
+set setup_margin 0.06
+set failing [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin]
+puts "ECO setup endpoints under $setup_margin ns: [llength $failing]"
+
+remove_fillers
+global_route -start_incremental
+set before [snapshot_cells]
+
+# ----------------------------------------------------------------------------
+# Register inputs
+# ----------------------------------------------------------------------------
+# An input gate placed at its port drives a buffer and a long wire to the
+# register. The gate moves to the register and the buffer goes, so the
+# strong input buffer drives the wire and the gate only the register.
+set moved 0
+foreach path $failing {
+    set points [get_property $path points]
+    if {[llength $points] < 4} {
+        continue
+    }
+    set data [get_property [lindex $points end] pin]
+    set buffer_out [get_property [lindex $points end-1] pin]
+    set buffer_in [get_property [lindex $points end-2] pin]
+    set gate_out [get_property [lindex $points end-3] pin]
+    set register [db_inst $data]
+    set buffer [db_inst $buffer_out]
+    set gate [db_inst $gate_out]
+    if {$buffer ne [db_inst $buffer_in] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]
+        || ![is_logic $gate] || [is_logic $register]} {
+        continue
+    }
+    set wire_net [[sta::sta_to_db_pin $buffer_out] getNet]
+    set gate_net [[sta::sta_to_db_pin $gate_out] getNet]
+    if {[llength [$wire_net getITerms]] != 2 || [llength [$gate_net getITerms]] != 2
+        || [distance $buffer $register] < 100} {
+        continue
+    }
+    set data_iterm [sta::sta_to_db_pin $data]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+        }
+    }
+    $data_iterm disconnect
+    $data_iterm connect $gate_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $wire_net
+    lassign [$register getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "ECO input gate [$gate getName] moved to [$register getName]"
+    incr moved
+}
+puts "ECO input gates moved $moved"
+
+# ----------------------------------------------------------------------------
+# Weak drivers on failing paths
+# ----------------------------------------------------------------------------
+# A stage of more than 0.2 ns in a cell of the two smallest drives is sized
+# up, a buffer by four steps. Paths are taken again after the moves above.
+set sized {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [sta::pin_direction $pin] eq "output" && ![$pin is_top_level_port]} {
+            set inst [db_inst $pin]
+            set stage [expr {$arrival - $previous}]
+            if {[is_logic $inst] && $stage > 0.2 && ![dict exists $sized [$inst getName]]
+                && [regexp {_(1|2)$} [[$inst getMaster] getName]]} {
+                set step [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? 4 : 2}]
+                set bigger [stronger [$inst getMaster] $step]
+                if {$bigger ne ""} {
+                    puts "ECO sized [$inst getName] [[$inst getMaster] getName] to [$bigger getName], stage [format %.3f $stage] ns"
+                    $inst swapMaster $bigger
+                    dict set sized [$inst getName] 1
+                }
+            }
+        }
+        set previous $arrival
+    }
+}
+puts "ECO cells sized on failing paths [dict size $sized]"
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# A buffer of its own beside a macro's clock pin, fed from the pin's tree net
+set clock_buffers 0
+proc buffer_clock_pin {iterm} {
+    global block db clock_buffers
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco_clock_buffer_$clock_buffers]
+    set branch [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    $branch setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 8000}]
+    $buffer setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr clock_buffers
+}
+
+# An SRAM clocked ahead of the earliest register sets the block's skew. It
+# gets the buffer too where its read data and inputs leave room for the
+# later edge (0.3 ns of setup on its outputs, and hold is repaired below).
+set register_clocks {}
+foreach cell [all_registers -clock clk -edge_triggered] {
+    if {[string match sg13g2_*df* [get_property $cell ref_name]]} {
+        lappend register_clocks [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+    }
+}
+if {[llength $register_clocks]} {
+    set earliest [tcl::mathfunc::min {*}$register_clocks]
+    puts [format "ECO earliest register clock %.3f ns" $earliest]
+    foreach pin [get_pins -quiet -hierarchical */A_CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        set read_slack [tcl::mathfunc::min {*}[lmap out $outputs {get_property $out slack_max}]]
+        puts [format "ECO macro clock %s at %.3f ns, read slack %.3f ns" [get_full_name $pin] $arrival $read_slack]
+        if {$arrival < $earliest && $read_slack > 0.3} {
+            buffer_clock_pin [sta::sta_to_db_pin $pin]
+            puts [format "ECO clock buffer for early %s at %.3f ns, read slack %.3f ns" [get_full_name $pin] $arrival $read_slack]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Late clock leaves
+# ----------------------------------------------------------------------------
+# A leaf buffer whose registers arrive more than 0.3 ns after the level's
+# mean moves up one level of the tree, to the net ahead of its driver,
+# where that net keeps within the fanout limit of 8 and the registers'
+# inputs keep 0.3 ns of setup for the earlier edge. The tree nets that
+# change lose their wires.
+lassign [::clock_arrival::measure clk] name pins means
+set mean [dict get $means slow]
+set arrival {}
+dict for {pin corners} $pins {
+    dict set arrival [get_full_name $pin] [dict get $corners slow]
+}
+set promoted 0
+set rewired {}
+foreach leaf [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set output [[$leaf findITerm X] getNet]
+    set feed [[$leaf findITerm A] getNet]
+    if {$output eq "NULL" || $feed eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+    }
+    set times {}
+    set setup 1e9
+    set registers_only 1
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            set registers_only 0
+            break
+        }
+        set pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[dict exists $arrival $pin]} {
+            lappend times [dict get $arrival $pin]
+        }
+        set data [$inst findITerm D]
+        if {$data ne "NULL"} {
+            set slack [get_property [sta::find_pin [string map {\\ {}} "[$inst getName]/D"]] slack_max]
+            set setup [expr {min($setup, $slack)}]
+        }
+    }
+    if {!$registers_only || ![llength $times]} {
+        continue
+    }
+    set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e9}]
+    if {$offset < 0.3 || $setup < 0.3} {
+        continue
+    }
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} {
+        continue
+    }
+    set leaf_input [$leaf findITerm A]
+    $leaf_input disconnect
+    $leaf_input connect $upper
+    dict set rewired [$upper getName] $upper
+    if {[llength [$feed getITerms]] == 1} {
+        set buffer [$driver getInst]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        odb::dbInst_destroy $buffer
+        dict unset rewired [$feed getName]
+        odb::dbNet_destroy $feed
+    } else {
+        dict set rewired [$feed getName] $feed
+    }
+    puts [format "ECO late leaf %s moved up, %.3f ns after the mean, setup %.3f ns" [$leaf getName] $offset $setup]
+    incr promoted
+}
+dict for {name net} $rewired {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO late clock leaves moved up $promoted"
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# A driver over its limit goes up at least four drive steps. A macro's clock
+# pin over its slew limit gets a buffer of its own next to the pin, since
+# a long tree net ahead of it sets the slew, not the driver.
+report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_paths_electrical.rpt
+set violators {}
+set file [open $reports/6_eco_paths_electrical.rpt]
+while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        lappend violators $name
+    }
+}
+close $file
+foreach name [lsort -unique $violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq "" || [$pin is_top_level_port]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[[$inst getMaster] isBlock] && [$net getSigType] eq "CLOCK"} {
+        buffer_clock_pin $iterm
+        puts "ECO clock buffer for $name"
+        continue
+    }
+    if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+    }
+    if {![is_logic $inst]} {
+        continue
+    }
+    set bigger [stronger [$inst getMaster] 4]
+    if {$bigger ne ""} {
+        puts "ECO sized [$inst getName] [[$inst getMaster] getName] to [$bigger getName] for $name"
+        $inst swapMaster $bigger
+    }
+}
+
+# A trial run ends here, with the changes listed and nothing written.
+if {[info exists ::env(ECO_TRIAL)]} {
+    exit
+}
+
+# Hold after the changes, on the same extracted wires
+repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+
+detailed_placement
+check_placement -verbose
+reroute_changed $before paths
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# A diode goes beside each violating input, inside an incremental route of
+# its own, so that only the diodes' nets are routed again.
+proc antenna_pins {report} {
+    set found {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst pin]} {
+            continue
+        }
+        if {[string match *VIOLATED* $line]} {
+            dict set found "$inst $pin" $net
+        }
+    }
+    close $file
+    return $found
+}
+
+set violations [check_antennas -report_file $reports/6_eco_paths_antenna.rpt]
+puts "ROUTE antenna violations $violations"
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+    global_route -start_incremental
+    set before [snapshot_cells]
+    set diodes 0
+    dict for {key net_name} [antenna_pins $reports/6_eco_paths_antenna.rpt] {
+        lassign $key inst_name pin_name
+        set inst [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            puts "ECO antenna pin not found: $inst_name/$pin_name on $net_name"
+            continue
+        }
+        set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] eco_diode_${round}_$diodes]
+        [$diode findITerm A] connect $net
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+    puts "ECO diodes placed $diodes in round $round"
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    reroute_changed $before antenna$round
+    set violations [check_antennas -report_file $reports/6_eco_paths_antenna.rpt]
+    puts "ROUTE antenna violations $violations after round $round"
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+save_stage $level 6_final
+write_def $build_dir/$level/6_final.def
+write_verilog $build_dir/$level/6_final.v
+extract_routed $build_dir/$level/6_final.spef
+read_routed_parasitics $build_dir/$level/6_final.spef
+report_clock_arrivals clk
+if {$level eq "hillas_tile"} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set file [open $build_dir/$level/clock_insertion.txt w]
+    dict for {corner time} $means {
+        puts $file [format "%s %.4f" $corner [expr {$time * 1e9}]]
+    }
+    close $file
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+puts "ROUTE slew violations [sta::max_slew_violation_count]"
+puts "ROUTE capacitance violations [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators > $reports/6_final_electrical.rpt
+report_cell_figures 6_eco_paths
