@@ -61,7 +61,8 @@
       "+test=traffic +seed=1",
       "+test=traffic +seed=2",
       "+test=registers +seed=1",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=tile_ports"
     ],
     "data": [
       "tests/cases"
