@@ -188,8 +188,15 @@ proc buffer_clock_pin {iterm} {
     $iterm connect $branch
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    # The buffer sits off the pin's edge of the macro, outside its halo.
     set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMin] - 8000}]
+    set macro [[$iterm getInst] getBBox]
+    if {[$box yMin] - [$macro yMin] > [$macro yMax] - [$box yMax]} {
+        set y [expr {[$macro yMax] + 12000}]
+    } else {
+        set y [expr {[$macro yMin] - 12000}]
+    }
+    $buffer setLocation [$box xMin] $y
     $buffer setPlacementStatus PLACED
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -197,117 +204,6 @@ proc buffer_clock_pin {iterm} {
     }
     incr clock_buffers
 }
-
-# An SRAM clocked ahead of the earliest register sets the block's skew. It
-# gets the buffer too where its read data and inputs leave room for the
-# later edge (0.3 ns of setup on its outputs, and hold is repaired below).
-set register_clocks {}
-foreach cell [all_registers -clock clk -edge_triggered] {
-    if {[string match sg13g2_*df* [get_property $cell ref_name]]} {
-        lappend register_clocks [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
-    }
-}
-if {[llength $register_clocks]} {
-    set earliest [tcl::mathfunc::min {*}$register_clocks]
-    puts [format "ECO earliest register clock %.3f ns" $earliest]
-    foreach pin [get_pins -quiet -hierarchical */A_CLK] {
-        set arrival [get_property $pin arrival_max_rise]
-        set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-        set read_slack [tcl::mathfunc::min {*}[lmap out $outputs {get_property $out slack_max}]]
-        puts [format "ECO macro clock %s at %.3f ns, read slack %.3f ns" [get_full_name $pin] $arrival $read_slack]
-        if {$arrival < $earliest && $read_slack > 0.3} {
-            buffer_clock_pin [sta::sta_to_db_pin $pin]
-            puts [format "ECO clock buffer for early %s at %.3f ns, read slack %.3f ns" [get_full_name $pin] $arrival $read_slack]
-        }
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Late clock leaves
-# ----------------------------------------------------------------------------
-# A leaf buffer whose registers arrive more than 0.3 ns after the level's
-# mean moves up one level of the tree, to the net ahead of its driver,
-# where that net keeps within the fanout limit of 8 and the registers'
-# inputs keep 0.3 ns of setup for the earlier edge. The tree nets that
-# change lose their wires.
-lassign [::clock_arrival::measure clk] name pins means
-set mean [dict get $means slow]
-set arrival {}
-dict for {pin corners} $pins {
-    dict set arrival [get_full_name $pin] [dict get $corners slow]
-}
-set promoted 0
-set rewired {}
-foreach leaf [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
-        continue
-    }
-    set output [[$leaf findITerm X] getNet]
-    set feed [[$leaf findITerm A] getNet]
-    if {$output eq "NULL" || $feed eq "NULL" || [$output getSigType] ne "CLOCK"} {
-        continue
-    }
-    set times {}
-    set setup 1e9
-    set registers_only 1
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
-            set registers_only 0
-            break
-        }
-        set pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[dict exists $arrival $pin]} {
-            lappend times [dict get $arrival $pin]
-        }
-        set data [$inst findITerm D]
-        if {$data ne "NULL"} {
-            set slack [get_property [sta::find_pin [string map {\\ {}} "[$inst getName]/D"]] slack_max]
-            set setup [expr {min($setup, $slack)}]
-        }
-    }
-    if {!$registers_only || ![llength $times]} {
-        continue
-    }
-    set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e9}]
-    if {$offset < 0.3 || $setup < 0.3} {
-        continue
-    }
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} {
-        continue
-    }
-    set leaf_input [$leaf findITerm A]
-    $leaf_input disconnect
-    $leaf_input connect $upper
-    dict set rewired [$upper getName] $upper
-    if {[llength [$feed getITerms]] == 1} {
-        set buffer [$driver getInst]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm X] disconnect
-        odb::dbInst_destroy $buffer
-        dict unset rewired [$feed getName]
-        odb::dbNet_destroy $feed
-    } else {
-        dict set rewired [$feed getName] $feed
-    }
-    puts [format "ECO late leaf %s moved up, %.3f ns after the mean, setup %.3f ns" [$leaf getName] $offset $setup]
-    incr promoted
-}
-dict for {name net} $rewired {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO late clock leaves moved up $promoted"
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance
@@ -382,7 +278,7 @@ proc antenna_pins {report} {
             continue
         }
         if {[string match *VIOLATED* $line]} {
-            dict set found "$inst $pin" $net
+            dict set found [list $inst $pin] $net
         }
     }
     close $file
