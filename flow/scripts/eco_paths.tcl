@@ -45,8 +45,7 @@ proc reroute_changed {before label} {
         }
     }
     puts "ECO $label nets rerouted [dict size $touched]"
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $reports/6_eco_paths_${label}_congestion.rpt
+    global_route -end_incremental -allow_congestion
     detailed_route \
         -output_drc $reports/6_eco_paths_${label}_drc.rpt \
         -droute_end_iter 64 \
@@ -68,6 +67,17 @@ proc stronger {master {min_step 2}} {
         }
     }
     return ""
+}
+
+# A name not yet taken in the block, since a second pass of this stage
+# finds the first pass's cells
+proc free_name {base} {
+    set block [ord::get_db_block]
+    set name $base
+    for {set index 1} {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {incr index} {
+        set name ${base}_$index
+    }
+    return $name
 }
 
 proc db_inst {pin} {
@@ -177,12 +187,11 @@ puts "ECO cells sized on failing paths [dict size $sized]"
 # Macro clock pins
 # ----------------------------------------------------------------------------
 # A buffer of its own beside a macro's clock pin, fed from the pin's tree net
-set clock_buffers 0
 proc buffer_clock_pin {iterm} {
-    global block db clock_buffers
+    global block db
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco_clock_buffer_$clock_buffers]
-    set branch [odb::dbNet_create $block eco_clock_net_$clock_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] [free_name eco_clock_buffer]]
+    set branch [odb::dbNet_create $block [free_name eco_clock_net]]
     $branch setSigType CLOCK
     $iterm disconnect
     $iterm connect $branch
@@ -202,7 +211,6 @@ proc buffer_clock_pin {iterm} {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr clock_buffers
 }
 
 # ----------------------------------------------------------------------------
@@ -299,7 +307,7 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
             puts "ECO antenna pin not found: $inst_name/$pin_name on $net_name"
             continue
         }
-        set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] eco_diode_${round}_$diodes]
+        set diode [odb::dbInst_create $block [$db findMaster sg13g2_antennanp] [free_name eco_diode]]
         [$diode findITerm A] connect $net
         lassign [$inst getLocation] x y
         $diode setLocation $x $y
