@@ -15,7 +15,8 @@ The tests are runs of the top-level testbench: ``test=workload``,
 ``test=traffic`` with seeds 1 and 2, ``test=registers`` with seed 1 and
 ``test=resets`` with seed 1. All five pass on the RTL (run record *Top-level
 bench on the integrated RTL*), so a finding marked "passes" is shown met by
-that run. A run marked planned has not been made. Figures from placement rest
+that run. The tile's sign-off adds ``test=tile_ports``, which drives a
+stand-alone tile at its own ports. A run marked planned has not been made. Figures from placement rest
 on ideal clocks and come from the run record *First placement of the tile and
 the top*.
 
@@ -79,7 +80,7 @@ the top*.
      - Built as fixed. The views also carry early clock-to-output arcs and
        setup and hold tables over input and clock slew, because a single
        late arc hid up to 4.0 ns of chain hold.
-     - ``make flat-timing`` on the routed levels: 7,224 paths at both corners within 100 ps, worst -0.088 ns at ``u_tile_5/scan_in[1]`` (passes). Before the early arcs 3,346 paths were over, up to 4.0 ns on chain hold.
+     - ``make flat-timing`` on the routed levels: 7,224 paths at both corners within 100 ps, worst -0.089 ns at ``u_tile_5/scan_in[1]`` (passes). Before the early arcs 3,346 paths were over, up to 4.0 ns on chain hold.
    * - R6
      - Tiles 2 and 3 part at the trunk root. At the fast corner OCV costs
        about 115 ps against the 55 ps budgeted for crossing hold.
@@ -89,7 +90,7 @@ the top*.
      - The tile's minimum input delays are 0, so the budget is not in the
        tile's constraints. Crossing hold is judged on the real trees instead.
      - Flat timing of every tile crossing at the fast and slow corners, and
-       the top's sign-off: worst flat hold slack on a tile crossing +0.070 ns at the fast corner and +0.432 ns at the slow corner (passes); the top's sign-off hold is given in the README.
+       the top's sign-off: worst flat hold slack on a tile crossing +0.069 ns at the fast corner and +0.429 ns at the slow corner, and the top's sign-off hold +0.027 ns (passes).
    * - R7
      - Sign-off feeds the top's grid only at the TopMetal2 ends, and the strip
        drops about 25 mV (2.1 %) against its 1.5 % share.
@@ -97,7 +98,7 @@ the top*.
      - The top's configuration names the TopMetal1 and TopMetal2 ends as
        sources, and the straps are sized for 1.5 %.
      - Sources named as fixed.
-     - Sign-off's ir at both levels and ``make ir-sum``: tile 0.067 %; the top's figure and the sum are given in the README.
+     - Sign-off's ir at both levels and ``make ir-sum``: tile 0.067 %, top 0.298 %, sum 0.34 % on VDD and 0.37 % on VSS (passes).
    * - R8
      - A tile pitch of 682 um is 1,420.83 tracks and a strip of 262 um is not
        a whole number of rows, so pins fall off the top's tracks.
@@ -170,8 +171,16 @@ the top*.
      - Every budget counts from the mean arrival at the block's port
        registers, and the integration notes state it for each port group.
      - Built as fixed in the constraints of both levels.
-     - Sign-off's port-budget and clocks checks: tile port skew 0.201 ns
-       (passes); the top's port skew is judged in its sign-off run.
+     - Sign-off's port-budget and clocks checks: port skew 0.201 ns in the
+       tile (at most 0.3) and 0.341 ns at the top (at most 0.5), both pass.
+
+Findings D1 to D6 came up in the design work, after the reviews. They are
+given in the table below with the fix and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 30 33
+
    * - ID
      - Failing case
      - Severity
@@ -207,17 +216,23 @@ the top*.
        register. The solve decodes its controls a step ahead, and the output
        buffer's ready drives only precomputed selects. The flow scales wire
        capacitance as sign-off extracts it and repairs in rounds on fresh
-       extraction.
-     - Tile sign-off: -0.056 ns on one chain input path (run record *Tile
-       closure on sign-off parasitics and balanced clocks*). Top: -0.136 ns on four SRAM read endpoints after its ECO stage (run record *Top on the closed tile*).
+       extraction. A routed ECO moves a chain input gate to its register and
+       sizes weak drivers on the last failing paths.
+     - Sign-off: tile +0.015 ns (was -0.056 ns), top +0.075 ns (was
+       -0.136 ns on four SRAM read endpoints), both pass (run record *Routed
+       ECO at both levels*).
    * - D5
      - The tile's mutant draw: 25 of 30 caught (83.3 %) against 85 %. The five
        survivors change nothing that the top-level bench can see.
      - medium
      - Two bench cases added (a second burst at the other cycle parity and a
-       halo-end event), which caught two more. No input at the top reveals
-       the rest.
-     - Tile sign-off's mutants (open, in the pending list).
+       halo-end event), and a test ``tile_ports`` that drives a stand-alone
+       tile at its own ports (padding on beat 0 alone, calibration words early
+       in their window, credits held back) against a model of the
+       specification. The three survivors change an output only while its
+       valid is low, need seven open rows (at most five occur) or read a
+       queue entry before it is written.
+     - Tile sign-off: 27 of 30 (90 %) and 20 of 20 in control (pass).
    * - D6
      - The tile and top clock skew. The tile's queue entries arrived up to
        0.42 ns after the mean, and the tile's skew was 0.58 ns against 0.5.
@@ -225,5 +240,8 @@ the top*.
      - Queue gates at their registers with rebuilt branches, gated branches
        balanced on global-route parasitics, stray registers moved to leaves.
      - Tile skew 0.377 ns and port skew 0.201 ns at sign-off (pass).
-       The top's skew over the whole block, tile flops included, is 0.834 ns at the slow corner against 0.8 (``make clock-latency``, misses).
+       The top's skew over the whole block, tile flops included, is 0.842 ns
+       at the slow corner against 0.8 (``make clock-latency``, misses). An
+       ECO that moved the late gated leaves up their trees broke hold and
+       stalled the detailed route (run record *Routed ECO at both levels*).
 

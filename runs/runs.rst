@@ -28,13 +28,17 @@ Tile closure                    tile    global route     -0.043     -0.101     +
 Tile closure                    tile    GDS, sign-off    -0.056     -0.056     +0.054     0         0      556,157
 Top on the closed tile          top     global route     -0.304     -0.771     +0.050     58        -      1,196,174
 Top on the closed tile          top     GDS, ECO         -0.136     -0.388     +0.010     58        -      -
+Routed ECO                      tile    GDS, sign-off    +0.015     0          +0.054     0         0      556,139
+Routed ECO, clock trial         top     detailed route   -          -          -          -         3,732  -
+Routed ECO                      top     GDS, sign-off    +0.075     0          +0.027     -         0      1,201,300
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
 routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
 retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
-routed top*, *Tile closure on sign-off parasitics and balanced clocks* and
-*Top on the closed tile*. The first tile sign-off row is the whole ``signoff
+routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
+on the closed tile* and *Routed ECO at both levels*. The clock trial row's DRC
+figure is the detailed router's own count when that run was stopped. The first tile sign-off row is the whole ``signoff
 run`` on the routed tile of commit e575297. From *First sign-off of the routed
 top* on, the flow scales wire capacitance as sign-off does (1.12 slow, 0.88
 fast), so its figures compare directly with sign-off's. Sign-off rows give

@@ -14,43 +14,43 @@ and the solve (`hillas_top`).
 
 ![Routed top level: six tiles along the north edge, the SRAM row on the south edge](runs/hillas_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS at full size on the designed floorplan, with
-scan chains, clock gates, the designed clock trunk and the project's own clock balance. The tile's whole `signoff run`
-ends with every group passed but two open items: setup at -0.056 ns on one chain input path and its mutant draw at
-83.3 %. The top's `signoff run` without drc and mutants (run on their own) passes 24 groups, among them lvs, routing, gatesim, clocks, ir and crossings, and fails on setup at -0.136 ns on four SRAM read endpoints, two antenna nets, one capacitance and one SRAM clock slew pin, and on the tile's report of record. The top's drc on this layout did not end within the session; on the previous top layout it found only 178 M5.b errors, which the routing obstructions over the grid's via pads now address. The project's own checks pass for flat timing against the tile models (7,224 tile-port
-paths within 100 ps), chain latency, scan flush of all 16 chains, TopMetal2 spacing and the four-state check; they
-miss on the top's clock skew over the whole block (0.834 ns at the slow corner against 0.8) and the top's placed
-utilization (47.1 % against 52 % within 4 points).
+Both levels are **signed off** by the sign-off command: the whole `signoff run` of the tile and then of the top,
+each with every group, ends in SIGNOFF PASS on the layouts of *Routed ECO at both levels* (tile setup +0.015 ns,
+hold +0.054 ns, mutants 27 of 30; top setup +0.075 ns, hold +0.027 ns, drc and lvs clean). Two targets that the
+command doesn't measure stay open in the project's own checks: the clock skew over the whole block (0.842 ns at the
+slow corner against 0.8) and the top's placed utilization (47.1 % against 52 % within 4 points). The project's other checks pass: flat timing
+against the tile models (7,224 tile-port paths within 100 ps), chain latency, scan flush of all 16 chains, TopMetal2
+spacing, the IR sum of the levels and the four-state check.
 
 **RTL freeze.** The RTL is frozen at commit 404a388 ("Solve controls decoded a step ahead"), the last commit that
 changed `rtl/`. Every layout and sign-off figure below comes from that RTL. A later RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage from the freeze on.
 
 The cell counts are well above the plan's estimates: about 30,000 placed cells a tile against 15,000, and about
-58,000 in the top's own logic against 16,000, which is also above the 32,000 ceiling. `LANES` is 6: at three lanes
+59,000 in the top's own logic against 16,000, which is also above the 32,000 ceiling. `LANES` is 6: at three lanes
 the tile synthesized to 24,893 cells against 25,948 at six (4 % fewer), so neither setting comes near the estimate,
 and six keeps the planned 640-cycle event.
 
 ## Targets and results
 
 Each figure names the run that made it. The run records are in `runs/` (table in *Runs of record*), and the
-sign-off figures of each level are in `runs/signoff.csv`. Tile figures come from the tile of *Tile closure on
-sign-off parasitics and balanced clocks*, top figures from *Top on the closed tile*.
+sign-off figures of each level are in `runs/signoff.csv`. Both levels' figures come from the layouts of *Routed ECO
+at both levels* and the whole sign-off runs on them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup -0.056 ns, 1 of 9,471 endpoints (`chain_in_sum[0]`) | tile sign-off, *Tile closure* |
-| Core clock, top, slow corner | 7.2727 ns | setup -0.136 ns, 4 of 22,402 endpoints (SRAM read path) | top sign-off, *Top on the closed tile* |
-| Hold, fast corner | met | tile +0.054 ns; top +0.010 ns | same runs |
-| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.088 ns (passes) | `make flat-timing`, *Top on the closed tile* |
-| Hold on tile crossings (R6) | met at fast and slow | flat, worst +0.070 ns fast, +0.432 ns slow | `make flat-timing` |
+| Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.015 ns (`chain_in_sum[20]`), no failing endpoint | tile sign-off |
+| Core clock, top, slow corner | 7.2727 ns | setup +0.075 ns (`u_outbuf.pix_slot[4].slot[32]`), no failing endpoint | top sign-off |
+| Hold, fast corner | met | tile +0.054 ns; top +0.027 ns | same runs |
+| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.089 ns (passes) | `make flat-timing` |
+| Hold on tile crossings (R6) | met at fast and slow | flat, worst +0.069 ns fast, +0.429 ns slow | `make flat-timing` |
 | Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.40 ns mean, skew 0.377 ns (sign-off); in the top 1.44 ns latest, 0.378 ns | tile sign-off, `make clock-latency` |
-| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.859 ns latest, skew 0.834 ns at slow (misses), 0.554 ns at fast | `make clock-latency` on the top |
+| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.866 ns latest, skew 0.842 ns at slow (misses), 0.554 ns at fast | `make clock-latency` on the top |
 | Port clock skew | sign-off's limit 0.3 ns | tile 0.201 ns | tile sign-off |
 | Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
-| Bench | every run passes | 5 of 5 runs pass on RTL, synthesized and final netlists | tile sign-off (bench, gatesim) |
+| Bench | every run passes | 6 of 6 tile runs and 5 of 5 top runs pass on RTL, synthesized and final netlists | sign-off bench, gatesim |
 | Coverage | 90 % lines and branches | 100 % lines, 100 % branches (tile); 99.7 % lines, 99.7 % branches (top) | sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | top 26 of 30 and 15 of 20 (passes); tile 25 of 30 and 20 of 20 (83.3 %, misses) | `--only mutants`, tile sign-off |
+| Mutants | 85 % of 30, 70 % of 20 in control | tile 27 of 30 and 20 of 20; top 26 of 30 and 15 of 20 | sign-off mutants |
 | Utilization | 58 % tile, 52 % top's own area | tile 58.4 % placed, 64 % routed; top 47.1 % placed (misses the 4-point band) | `make check-floorplan` |
 | Channels between tiles | at most 25 um | 20.16 um | `make check-floorplan` |
 | East and west pins | same layer and track | 60 pairs on one Metal3 track | `make check-floorplan` |
@@ -58,29 +58,26 @@ sign-off parasitics and balanced clocks*, top figures from *Top on the closed ti
 | Chain latency | at most 8 cycles | 7 cycles | `make chain-latency` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line is wider than 5 um; closest pair 33.8 um | `make tm2-spacing` |
 | Scan | every chain shifts | 16 chains at the top (12 of 2,346 flops in the tiles, 3 of 3,422 and 1 of 83 in the top) | `make scan-flush` |
-| DRC, LVS | clean | tile clean; top lvs clean, top drc not run to the end on the final layout | sign-off drc, lvs |
+| DRC, LVS | clean | tile and top clean | sign-off drc, lvs |
 | Power | | tile 24.5 mW on the workload; top 214.9 mW, tiles included | sign-off power |
-| Cells | tile 15,000, top 16,000 planned | tile 30,096 placed; top 58,524 at global route | *Tile closure*, *Top on the closed tile* |
+| Cells | tile 15,000, top 16,000 planned | tile 30,096 placed; top 59,122 placed | sign-off placement |
 
 
 ## Open items
 
-Every miss of the sign-off command stands in `signoff/pending` with its figure and cause. The project's own checks
-that miss are listed here, with the run that shows them.
+The sign-off command has no open item at either level. The project's own checks that miss are listed here and in
+`signoff/pending`, with the run that shows them.
+
+The signed-off layouts were built stage by stage as the flow changed, and the top's two ECO stages were run more
+than once on the same database (the gate-enable ECO four times, the path ECO twice). A clean `make signoff`, which
+runs each stage once from the committed files, has not been run on these scripts, so its layouts may differ from
+the ones signed off.
 
 | Item | Figure | Run |
 |---|---|---|
-| Tile setup | -0.056 ns on `chain_in_sum[0]` to `u_chain.link_sum[0]` | tile sign-off |
-| Tile mutants | 25 of 30 (83.3 %) against 85 %, five survivors that no top-level input reveals | tile sign-off |
-| Top setup | -0.136 ns on four SRAM read endpoints of `u_outbuf.u_sram_out_1` | top sign-off |
-| Top antennas | 2 nets (ratios 443 and 204 against 200) | top sign-off |
-| Top capacitance, SRAM clock slew | `wire30897/X` 353 fF against 300; `u_sram_cal_5` `A_CLK` 0.411 ns against 0.38 at fast | top sign-off |
-| Top levels | the tile's run of record says FAIL because of a pending row that it then met | top sign-off |
-| Top drc | not run to the end on the final layout (it took 1 h 46 min on the previous one) | - |
-| Clock skew over the whole block | 0.834 ns at slow against 0.8 | `make clock-latency` |
+| Clock skew over the whole block | 0.842 ns at slow against 0.8; the late pins are the gated branches of `u_results.sum_slot`, about 0.4 ns after the strip's mean | `make clock-latency` |
 | Top placed utilization | 47.1 % against 52 % within 4 points | `make check-floorplan` |
 | Cell counts | 3.6 times the top's plan, twice the tile's | synthesis |
-
 ## Documents
 
 The specification, the interface (ports, registers, record formats and the outcome wherever requests meet), the
