@@ -11,6 +11,8 @@ BUILD       := build/flow
 TILE        := $(BUILD)/hillas_tile
 TOP         := $(BUILD)/hillas_top
 THREADS     ?= 8
+# The routed ECO repeats exactly only at one thread count, so it is pinned.
+ECO_THREADS := 8
 OPENROAD    := THREADS=$(THREADS) openroad -no_init -exit
 ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                HILLAS_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS)
@@ -61,7 +63,8 @@ $(eval $(call source_stamp,tile_3_place_odb,flow/scripts/place.tcl flow/scripts/
 $(eval $(call source_stamp,tile_4_cts_odb,flow/scripts/cts_tile.tcl flow/scripts/cts_tile_repair.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_6_final_odb,flow/scripts/final.tcl flow/scripts/eco_paths.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_6_1_repair_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_6_final_odb,flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
@@ -72,7 +75,8 @@ $(eval $(call source_stamp,top_3_place_odb,flow/scripts/place.tcl flow/scripts/s
 $(eval $(call source_stamp,top_4_cts_odb,flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_6_final_odb,flow/scripts/final.tcl flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_6_1_repair_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_6_final_odb,flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 
 FORCE:
 
@@ -142,16 +146,23 @@ $(TILE)/5_2_route.odb: $(TILE)/5_1_grt.odb $(STAMPS)/tile_5_2_route_odb.sha
 	    | grep -E '^(Error)|DRT-0199' | tail -2 || true
 	test -f $@
 
-# The final stage also writes the DEF, the netlist, the extracted SPEF and
-# the tile's mean clock insertion, to which the top's tree is balanced.
-$(TILE)/6_final.odb: $(TILE)/5_2_route.odb $(STAMPS)/tile_6_final_odb.sha
+# The final stage repairs timing on extracted parasitics and writes the
+# repaired database. The routed ECO stage then runs once on that database,
+# at a pinned thread count, and writes the final database, DEF, netlist,
+# parasitics and the tile's mean clock insertion, to which the top's tree is
+# balanced.
+$(TILE)/6_1_repair.odb: $(TILE)/5_2_route.odb $(STAMPS)/tile_6_1_repair_odb.sha
 	rm -f $@
-	LEVEL=hillas_tile $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log \
+	LEVEL=hillas_tile $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TILE)/logs/6_1_repair.log \
 	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
 	test -f $@
-	LEVEL=hillas_tile $(OPENROAD) flow/scripts/eco_paths.tcl 2>&1 | tee $(TILE)/logs/6_eco_paths.log \
-	    | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
+
+$(TILE)/6_final.odb: $(TILE)/6_1_repair.odb $(STAMPS)/tile_6_final_odb.sha
+	rm -f $@
+	LEVEL=hillas_tile ECO_IN=6_1_repair THREADS=$(ECO_THREADS) openroad -no_init -exit flow/scripts/eco_paths.tcl 2>&1 \
+	    | tee $(TILE)/logs/6_eco_paths.log | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
 	grep -q '^FIGURES 6_eco_paths' $(TILE)/logs/6_eco_paths.log
+	test -f $@
 $(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/clock_insertion.txt: $(TILE)/6_final.odb
 	@test -f $@
 
@@ -224,17 +235,24 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/top_5_2_route_odb.sha
 	    | grep -E '^(Error)|DRT-0199' | tail -2 || true
 	test -f $@
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(STAMPS)/top_6_final_odb.sha
+# The routed ECO stage at the top: gate enables and last misses, then paths,
+# electrical misses and antennas, each once, from the repaired database.
+$(TOP)/6_1_repair.odb: $(TOP)/5_2_route.odb $(STAMPS)/top_6_1_repair_odb.sha
 	rm -f $@
-	LEVEL=hillas_top $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log \
+	LEVEL=hillas_top $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(TOP)/logs/6_1_repair.log \
 	    | grep -E '^(FIGURES|CLOCK|ROUTE|worst|tns|Error)' || true
 	test -f $@
-	LEVEL=hillas_top $(OPENROAD) flow/scripts/eco_gating.tcl 2>&1 | tee $(TOP)/logs/6_eco.log \
-	    | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
+
+$(TOP)/6_final.odb: $(TOP)/6_1_repair.odb $(STAMPS)/top_6_final_odb.sha
+	rm -f $@ $(TOP)/6_2_gating.odb
+	LEVEL=hillas_top ECO_IN=6_1_repair ECO_OUT=6_2_gating THREADS=$(ECO_THREADS) openroad -no_init -exit \
+	    flow/scripts/eco_gating.tcl 2>&1 | tee $(TOP)/logs/6_eco.log | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
 	grep -q '^FIGURES 6_eco' $(TOP)/logs/6_eco.log
-	LEVEL=hillas_top $(OPENROAD) flow/scripts/eco_paths.tcl 2>&1 | tee $(TOP)/logs/6_eco_paths.log \
-	    | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
+	test -f $(TOP)/6_2_gating.odb
+	LEVEL=hillas_top ECO_IN=6_2_gating THREADS=$(ECO_THREADS) openroad -no_init -exit flow/scripts/eco_paths.tcl 2>&1 \
+	    | tee $(TOP)/logs/6_eco_paths.log | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
 	grep -q '^FIGURES 6_eco_paths' $(TOP)/logs/6_eco_paths.log
+	test -f $@
 $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 

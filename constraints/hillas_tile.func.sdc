@@ -46,11 +46,34 @@ if {![info exists ::scan_enable_free]} {
 set outside [at_mean_arrival clk]
 
 # ----------------------------------------------------------------------------
+# Hold budgets
+# ----------------------------------------------------------------------------
+# The specification's tile hold budgets (section Tile hold budgets): the
+# neighbour's register may launch this much before the reference arrival,
+# because its clock parts from this tile's at the trunk's root (halo and
+# chain inputs) or below the tile's tap (south inputs). Sign-off times one
+# corner a session and names it in SIGNOFF_CORNER; the flow loads both
+# corners in one session, where the fast corner's budget is applied, since
+# hold binds there and the slow corner's path delays are about twice as
+# long. The timing views are written without the budgets, which the top's
+# own clock tree makes real.
+set hold_budget_corner fast
+if {[info exists ::env(SIGNOFF_CORNER)] && [string match slow* $::env(SIGNOFF_CORNER)]} {
+    set hold_budget_corner slow
+}
+set halo_hold_budget  [dict get {fast 0.165 slow 0.301} $hold_budget_corner]
+set south_hold_budget [dict get {fast 0.105 slow 0.170} $hold_budget_corner]
+if {[info exists ::timing_view]} {
+    set halo_hold_budget  0.0
+    set south_hold_budget 0.0
+}
+
+# ----------------------------------------------------------------------------
 # South edge: feeder, thresholds, reset, survivor stream
 # ----------------------------------------------------------------------------
 set south_inputs [get_ports {rst_n tile_index* feed_* thr_* surv_credit scan_en scan_in*}]
 set_input_delay {*}$outside -max 4.0 $south_inputs
-set_input_delay {*}$outside -min 0.0 $south_inputs
+set_input_delay {*}$outside -min [expr {-$south_hold_budget}] $south_inputs
 
 set south_outputs [get_ports {surv_valid surv_end surv_data* surv_room scan_out*}]
 set_output_delay {*}$outside -max 4.0 $south_outputs
@@ -63,7 +86,7 @@ set_output_delay {*}$outside -min 0.0 $south_outputs
 # input share one period across the channel.
 set halo_inputs [get_ports {west_in_* east_in_*}]
 set_input_delay {*}$outside -max 2.5 $halo_inputs
-set_input_delay {*}$outside -min 0.0 $halo_inputs
+set_input_delay {*}$outside -min [expr {-$halo_hold_budget}] $halo_inputs
 
 set halo_outputs [get_ports {west_out_* east_out_*}]
 set_output_delay {*}$outside -max 4.5 $halo_outputs
@@ -77,7 +100,7 @@ set_output_delay {*}$outside -min 0.0 $halo_outputs
 # the output side.
 set chain_inputs [get_ports {chain_in_*}]
 set_input_delay {*}$outside -max 6.1 $chain_inputs
-set_input_delay {*}$outside -min 0.0 $chain_inputs
+set_input_delay {*}$outside -min [expr {-$halo_hold_budget}] $chain_inputs
 
 set chain_outputs [get_ports {chain_out_*}]
 set_output_delay {*}$outside -max 1.1 $chain_outputs

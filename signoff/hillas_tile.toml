@@ -21,39 +21,42 @@ sdc  = ["constraints/hillas_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/hillas_tile.shift.sdc"]
 
-# Port budgets inside the top, from the tile's place in the floorplan
+# Port budgets inside the top, from the tile's place in the floorplan. The
+# first input figure is the specification's fast-corner hold budget (Tile
+# hold budgets), which the SDC's minimum input delay may not exceed; at the
+# slow corner the SDC sets the larger slow budget.
 [[timing.port]]
 name      = "feed_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_ns  = [-0.105, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
 name      = "thr_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_ns  = [-0.105, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
 name      = "tile_index*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_ns  = [-0.105, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_ns  = [-0.105, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
 name      = "surv_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.0]
+input_ns  = [-0.105, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
@@ -61,7 +64,7 @@ load_ff   = 20
 [[timing.port]]
 name      = "west_*"
 modes     = ["func"]
-input_ns  = [0.0, 2.5]
+input_ns  = [-0.165, 2.5]
 output_ns = [0.0, 4.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
@@ -69,7 +72,7 @@ load_ff   = 20
 [[timing.port]]
 name      = "east_*"
 modes     = ["func"]
-input_ns  = [0.0, 2.5]
+input_ns  = [-0.165, 2.5]
 output_ns = [0.0, 4.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
@@ -77,7 +80,7 @@ load_ff   = 20
 [[timing.port]]
 name      = "chain_in_*"
 modes     = ["func"]
-input_ns  = [0.0, 6.1]
+input_ns  = [-0.165, 6.1]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 

@@ -10,8 +10,12 @@
 # routed database, and the changed nets are routed again.
 source flow/scripts/hillas_open.tcl
 set level $::env(LEVEL)
-open_stage $level 6_final
-read_routed_parasitics $build_dir/$level/6_final.spef
+# The stage reads the database named by ECO_IN and writes the one named by
+# ECO_OUT, each with its parasitics.
+set eco_in  $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+open_stage $level $eco_in
+read_routed_parasitics $build_dir/$level/$eco_in.spef
 set reports $build_dir/$level/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -177,11 +181,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-save_stage $level 6_final
-write_def $build_dir/$level/6_final.def
-write_verilog $build_dir/$level/6_final.v
-extract_routed $build_dir/$level/6_final.spef
-read_routed_parasitics $build_dir/$level/6_final.spef
+save_stage $level $eco_out
+extract_routed $build_dir/$level/$eco_out.spef
+read_routed_parasitics $build_dir/$level/$eco_out.spef
 report_clock_arrivals clk
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

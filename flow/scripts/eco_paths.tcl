@@ -5,8 +5,11 @@
 
 source flow/scripts/hillas_open.tcl
 set level $::env(LEVEL)
-open_stage $level 6_final
-read_routed_parasitics $build_dir/$level/6_final.spef
+# The stage reads the database named by ECO_IN, with its parasitics, and
+# writes the final database, DEF, netlist and parasitics.
+set eco_in $::env(ECO_IN)
+open_stage $level $eco_in
+read_routed_parasitics $build_dir/$level/$eco_in.spef
 set reports $build_dir/$level/reports
 set block [ord::get_db_block]
 set db [ord::get_db]

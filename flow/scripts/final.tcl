@@ -141,33 +141,22 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Final database
+# Repaired database
 # ----------------------------------------------------------------------------
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-save_stage $level 6_final
-write_def $build_dir/$level/6_final.def
-write_verilog $build_dir/$level/6_final.v
-
-extract_routed $build_dir/$level/6_final.spef
-read_routed_parasitics $build_dir/$level/6_final.spef
+# The database is written before extraction, which drops the router's
+# patches. The routed ECO stage starts from this database and its
+# parasitics, and writes the final database, DEF, netlist and parasitics, so
+# that its result does not depend on how often it was run.
+save_stage $level 6_1_repair
+extract_routed $build_dir/$level/6_1_repair.spef
+read_routed_parasitics $build_dir/$level/6_1_repair.spef
 report_clock_arrivals clk
-
-# The tile's mean insertion at each corner, which the top's tree is balanced to
-if {$level eq "hillas_tile"} {
-    lassign [::clock_arrival::measure clk] name pins means
-    set file [open $build_dir/$level/clock_insertion.txt w]
-    dict for {corner time} $means {
-        puts $file [format "%s %.4f" $corner [expr {$time * 1e9}]]
-    }
-    close $file
-}
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 puts "ROUTE slew violations [sta::max_slew_violation_count]"
 puts "ROUTE capacitance violations [sta::max_capacitance_violation_count]"
-report_check_types -max_slew -max_capacitance -violators > $reports/6_final_electrical.rpt
-report_cell_figures 6_final
+report_check_types -max_slew -max_capacitance -violators > $reports/6_1_repair_electrical.rpt
+report_cell_figures 6_1_repair
 report_design_area

@@ -212,7 +212,7 @@ proc write_corner_spef {spef corner} {
 proc read_routed_parasitics {spef} {
     foreach corner $::hillas_corners {
         set scaled [corner_spef $spef $corner]
-        if {![file exists $scaled]} {
+        if {![file exists $scaled] || [file mtime $scaled] < [file mtime $spef]} {
             write_corner_spef $spef $corner
         }
         read_spef -corner $corner $scaled
