@@ -65,6 +65,7 @@ $(eval $(call source_stamp,tile_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/cl
 $(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_6_1_repair_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_6_final_odb,flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_clock_spread,flow/scripts/tile_clock_spread.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
@@ -73,7 +74,7 @@ $(eval $(call source_stamp,top_2_floorplan_odb,flow/scripts/floorplan_top.tcl $(
 $(eval $(call source_stamp,top_3_pdn_odb,flow/scripts/pdn_top.tcl $(STAGE_TCL)))
 $(eval $(call source_stamp,top_3_place_odb,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_4_cts_odb,flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_5_1_grt_odb,flow/scripts/grt.tcl flow/scripts/clock_balance_top.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_1_repair_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_final_odb,flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
@@ -98,7 +99,7 @@ route-tile:     $(TILE)/5_2_route.odb
 final-tile:     $(TILE)/6_final.odb
 gds-tile:       $(TILE)/6_final.gds
 views-tile:     $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib \
-                $(TILE)/hillas_tile_typ.lib
+                $(TILE)/hillas_tile_typ.lib $(TILE)/clock_spread.txt
 tile:           gds-tile views-tile
 
 $(TILE)/1_2_yosys.v: $(STAMPS)/tile_1_2_yosys_v.sha
@@ -166,6 +167,12 @@ $(TILE)/6_final.odb: $(TILE)/6_1_repair.odb $(STAMPS)/tile_6_final_odb.sha
 $(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/clock_insertion.txt: $(TILE)/6_final.odb
 	@test -f $@
 
+# The tile's earliest, mean and latest flop arrival, which the top's tree
+# reads to judge the block's skew
+$(TILE)/clock_spread.txt: $(TILE)/6_final.odb $(TILE)/6_final.spef $(STAMPS)/tile_clock_spread.sha
+	$(OPENROAD) flow/scripts/tile_clock_spread.tcl 2>&1 | tee $(TILE)/logs/clock_spread.log | grep -E '^(CLOCK|Error)'
+	test -s $@
+
 $(TILE)/6_final.gds: $(TILE)/6_final.def
 	$(call stream_gds,$(TILE),hillas_tile,,)
 
@@ -214,15 +221,15 @@ $(TOP)/3_place.odb: $(TOP)/3_pdn.odb $(STAMPS)/top_3_place_odb.sha
 	LEVEL=hillas_top STAGE=3_place $(OPENROAD) flow/scripts/report.tcl 2>&1 \
 	    | tee $(TOP)/logs/3_place_report.log | grep -E '^(FIGURES|worst|tns|Design)'
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TILE)/clock_insertion.txt $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib $(STAMPS)/top_4_cts_odb.sha
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TILE)/clock_spread.txt $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib $(STAMPS)/top_4_cts_odb.sha
 	rm -f $@
 	$(OPENROAD) flow/scripts/cts_top.tcl 2>&1 | tee $(TOP)/logs/4_cts.log \
 	    | grep -E '^(FIGURES|CLOCK|TRUNK|BALANCE|worst|tns|Error)' || true
 	test -f $@
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(STAMPS)/top_5_1_grt_odb.sha
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TILE)/clock_spread.txt $(STAMPS)/top_5_1_grt_odb.sha
 	rm -f $@ $(TOP)/4_cts_balanced.odb
-	LEVEL=hillas_top $(OPENROAD) flow/scripts/clock_balance.tcl 2>&1 | tee $(TOP)/logs/5_0_balance.log \
+	$(OPENROAD) flow/scripts/clock_balance_top.tcl 2>&1 | tee $(TOP)/logs/5_0_balance.log \
 	    | grep -E '^(CLOCK|Error)' || true
 	test -f $(TOP)/4_cts_balanced.odb
 	LEVEL=hillas_top $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log \

@@ -243,14 +243,16 @@ foreach corner {slow fast} {
 # ----------------------------------------------------------------------------
 # Strip balance
 # ----------------------------------------------------------------------------
-# The tiles' flops see the tap arrival plus the tile's own insertion, which
-# the tile's flow records. Buffers are added at the head of whichever side
-# is early, the strip tree's root or the trunk's centre, until the strip's
-# mean arrival at the slow corner is within 60 ps of the tiles' flops.
+# The tiles' flops see the tap arrival plus the tile's own mean insertion,
+# measured from its clock pin without a driver as the tile's views are
+# written. Buffers are added at the head of whichever side is early, the
+# strip tree's root or the trunk's centre, until the strip's mean arrival
+# at the slow corner is within 60 ps of the tiles' flops.
 set insertion {}
-set file [open $build_dir/hillas_tile/clock_insertion.txt]
-foreach {corner value} [read $file] {
-    dict set insertion $corner [expr {$value * 1e-9}]
+set file [open $build_dir/hillas_tile/clock_spread.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line corner earliest mean latest
+    dict set insertion $corner [expr {$mean * 1e-9}]
 }
 close $file
 

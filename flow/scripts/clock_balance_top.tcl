@@ -1,0 +1,40 @@
+# ============================================================================
+# clock_balance_top.tcl
+# Top gated branches balanced on route parasitics
+# ============================================================================
+
+source flow/scripts/hillas_open.tcl
+source flow/scripts/clock_nets.tcl
+source flow/scripts/clock_taps.tcl
+set level hillas_top
+open_stage $level 4_cts
+
+# Layer capacities
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The routes serve only as estimates here, so overflow is allowed and the
+# extra iterations are few; the global route stage judges the overflow.
+global_route -congestion_iterations 20 -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+report_block_clock estimate
+
+# The block's skew limit is 0.8 ns after routing, and routing has added up
+# to 0.1 ns to the latest branches, so the target here is 0.68 ns. Two
+# passes, since a gate moved in the first can pass the mean in the second.
+# The stage ends here, because repair in the same session stopped on an
+# inconsistent parasitics state (EST-0104) once buffers had been removed.
+foreach pass {1 2} {
+    balance_gated_taps * 0.08e-9 0.68e-9
+    global_connect
+    detailed_placement
+    global_route -congestion_iterations 20 -allow_congestion
+    estimate_parasitics -global_routing
+    report_clock_arrivals clk
+    report_block_clock "pass $pass"
+}
+
+check_placement -verbose
+save_stage $level 4_cts_balanced

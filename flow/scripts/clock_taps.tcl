@@ -1,0 +1,203 @@
+# ============================================================================
+# clock_taps.tcl
+# Gated clock branches moved to earlier taps in reach
+# ============================================================================
+
+# The tree builder balances a gated branch on its own estimate of the wires
+# below the gate, which global routing showed up to 0.3 ns short. Once the
+# routes exist, a gate whose registers arrive later than the mean of all
+# registers by more than the tolerance is moved to an earlier net of the
+# tree, and a gate whose registers arrive earlier by more than the
+# tolerance gets a buffer in front of it.
+#
+# Moving a gate only to the input of its feeding buffer once hung a gate of
+# u_results on a trunk net 2 mm long, whose routed delay came out 0.2 ns
+# over the estimate. The earlier net is therefore taken only among nets
+# driven by a clock buffer within reach of the gate, with room for one more
+# load, and closest to the arrival that cancels the offset.
+proc clock_pin_arrival {iterm} {
+    set pin [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$pin eq "" || $pin eq "NULL"} {
+        return ""
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $found clk slow]} {
+        return ""
+    }
+    return [dict get $found clk slow]
+}
+
+proc clock_tap_nets {} {
+    set taps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[llength [$net getITerms]] > 8} {
+            continue
+        }
+        set arrival [clock_pin_arrival $driver]
+        if {$arrival eq ""} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lappend taps [list $net $x $y $arrival]
+    }
+    return $taps
+}
+
+# Earliest and latest clock arrival at the slow corner over the whole block:
+# strip registers, SRAM clock pins, and each tile's flops as its clock pin
+# plus the tile's own earliest and latest insertion
+proc block_clock_extremes {} {
+    global build_dir
+    set spread {}
+    set file [open $build_dir/hillas_tile/clock_spread.txt]
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign $line corner earliest mean latest
+        dict set spread $corner [list [expr {$earliest * 1e-9}] [expr {$latest * 1e-9}]]
+    }
+    close $file
+    lassign [dict get $spread slow] tile_earliest tile_latest
+
+    lassign [::clock_arrival::measure clk] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+        lappend times [list [dict get $corners slow] [get_full_name $pin]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match RM_IHPSG13_* $master]} {
+            set time [clock_pin_arrival [$inst findITerm A_CLK]]
+            lappend times [list $time "[$inst getName]/A_CLK"]
+        } elseif {$master eq "hillas_tile"} {
+            set time [clock_pin_arrival [$inst findITerm clk]]
+            lappend times [list [expr {$time + $tile_earliest}] "[$inst getName] earliest flop"]
+            lappend times [list [expr {$time + $tile_latest}] "[$inst getName] latest flop"]
+        }
+    }
+    set times [lsort -real -index 0 $times]
+    return [list [lindex $times 0] [lindex $times end] [dict get $means slow]]
+}
+
+proc report_block_clock {label} {
+    lassign [block_clock_extremes] earliest latest mean
+    puts [format "CLOCK block %s slow earliest %.3f ns (%s) latest %.3f ns (%s) skew %.3f ns, strip mean %.3f ns" \
+        $label [expr {[lindex $earliest 0] * 1e9}] [lindex $earliest 1] [expr {[lindex $latest 0] * 1e9}] \
+        [lindex $latest 1] [expr {([lindex $latest 0] - [lindex $earliest 0]) * 1e9}] [expr {$mean * 1e9}]]
+}
+
+# A gated branch is late when its mean is more than the tolerance after the
+# strip's mean, or its latest register more than the skew target after the
+# block's earliest pin. It moves to the tap whose arrival cancels the larger
+# of the two. An early branch gets a pad where that keeps its latest
+# register within the target.
+proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$reach_um * $dbu}]
+    set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+    lassign [block_clock_extremes] earliest latest mean
+    set limit [expr {[lindex $earliest 0] + $skew_target}]
+    lassign [::clock_arrival::measure clk] name pins means
+    set arrival {}
+    dict for {pin corners} $pins {
+        dict set arrival [get_full_name $pin] [dict get $corners slow]
+    }
+    set taps [clock_tap_nets]
+    set promoted 0
+    set padded 0
+    set stuck 0
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $pattern [$inst getName]]} {
+            lappend gates $inst
+        }
+    }
+    foreach gate $gates {
+        set root [[$gate findITerm GCLK] getNet]
+        set feed [[$gate findITerm CLK] getNet]
+        if {$root eq "NULL" || $feed eq "NULL"} {
+            continue
+        }
+        lassign [clock_sinks_below $root] sinks buffers
+        set times {}
+        foreach iterm $sinks {
+            set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $arrival $pin]} {
+                lappend times [dict get $arrival $pin]
+            }
+        }
+        if {![llength $times]} {
+            continue
+        }
+        set branch_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set branch_latest [tcl::mathfunc::max {*}$times]
+        set late [expr {max($branch_mean - $mean - $tolerance, $branch_latest - $limit)}]
+        set clock_input [$gate findITerm CLK]
+        if {$late > 0} {
+            set driver [$feed getFirstOutput]
+            set feed_arrival [clock_pin_arrival $driver]
+            if {$feed_arrival eq ""} {
+                incr stuck
+                continue
+            }
+            set target [expr {$feed_arrival - $late - $tolerance / 2}]
+            lassign [$gate getLocation] gate_x gate_y
+            set best ""
+            set best_error 0
+            foreach tap $taps {
+                lassign $tap net x y time
+                if {$net eq $feed || $net eq $root || [llength [$net getITerms]] > 7} {
+                    continue
+                }
+                if {abs($x - $gate_x) + abs($y - $gate_y) > $reach || $time > $feed_arrival - $late} {
+                    continue
+                }
+                set error [expr {abs($time - $target)}]
+                if {$best eq "" || $error < $best_error} {
+                    set best $net
+                    set best_error $error
+                }
+            }
+            if {$best eq ""} {
+                incr stuck
+                continue
+            }
+            $clock_input disconnect
+            $clock_input connect $best
+            if {[llength [$feed getITerms]] == 1 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set buffer [$driver getInst]
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm X] disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $feed
+            }
+            incr promoted
+        } elseif {$branch_mean - $mean < -$tolerance && $branch_latest + 0.15e-9 < $limit} {
+            # A second pass can pad the same gate again, under a new name.
+            set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]_pad
+            set name $base
+            for {set index 2} {[$block findInst $name] ne "NULL"} {incr index} {
+                set name ${base}_$index
+            }
+            set pad [odb::dbInst_create $block $pad_master $name]
+            lassign [$gate getLocation] x y
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            set pad_net [odb::dbNet_create $block ${name}_net]
+            $pad_net setSigType CLOCK
+            $clock_input disconnect
+            [$pad findITerm A] connect $feed
+            [$pad findITerm X] connect $pad_net
+            $clock_input connect $pad_net
+            incr padded
+        }
+    }
+    puts [format "CLOCK gated branches against the mean of %.3f ns and a latest of %.3f ns: %d moved to earlier taps, %d padded, %d late with no tap in reach" \
+        [expr {$mean * 1e9}] [expr {$limit * 1e9}] $promoted $padded $stuck]
+}
