@@ -83,7 +83,7 @@ FORCE:
 
 .PHONY: FORCE synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile \
         synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
-        tile top signoff signoff-tile signoff-top own-checks handoff \
+        tile top signoff signoff-tile signoff-top own-checks handoff release \
         ci ci-flow ci-function ci-tile ci-top check-floorplan check-floorplan-bad early-tile early-top images
 
 # ----------------------------------------------------------------------------
@@ -288,30 +288,30 @@ OWN_CHECKS := check-floorplan check-floorplan-bad fourstate fourstate-bad chain-
 
 own-checks: $(OWN_CHECKS)
 
+# The tile's sign-off runs beside the top's build, and the top's sign-off
+# beside the project's own checks and the hand-off views. Each part's wall
+# time goes to build/flow/signoff_times.txt.
+SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
+
+define timed
+	start=$$(date +%s); status=0; $(2) || status=1; \
+	echo "$(1) $$(( $$(date +%s) - start )) s status $$status $$(date -u +%FT%TZ)" >> $(SIGNOFF_TIMES); \
+	exit $$status
+endef
+
 signoff:
+	mkdir -p $(BUILD) && echo "signoff start $$(date -u +%FT%TZ) commit $$(git rev-parse HEAD)" >> $(SIGNOFF_TIMES)
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
+	( $(call timed,tile,$(MAKE) tile) ) || status=1; \
+	( $(call timed,tile-signoff+top,$(MAKE) -k -j 2 signoff-tile top) ) || status=1; \
+	( $(call timed,top-signoff+checks+handoff,$(MAKE) -k -j 3 signoff-top own-checks handoff) ) || status=1; \
+	echo "signoff end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-
-handoff: tile top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hillas_tile $(HANDOFF)/hillas_top
-	cp $(TILE)/6_final.gds $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_typ.lib \
-	    $(TILE)/hillas_tile_fast.lib $(TILE)/6_final.v $(HANDOFF)/hillas_tile/
-	cp $(TILE)/6_final_slow.spef $(TILE)/6_final_typ.spef $(TILE)/6_final_fast.spef $(HANDOFF)/hillas_tile/
-	cp constraints/hillas_tile.func.sdc constraints/hillas_tile.shift.sdc $(HANDOFF)/hillas_tile/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final_slow.spef $(TOP)/6_final_typ.spef \
-	    $(TOP)/6_final_fast.spef $(HANDOFF)/hillas_top/
-	cp constraints/hillas_top.func.sdc constraints/hillas_top.shift.sdc $(HANDOFF)/hillas_top/
-	cd $(HANDOFF) && sha1sum */* > manifest.sha1
+# The release bars at both levels, on the layouts that signoff built
+release:
+	signoff run signoff/hillas_tile.toml --release --out build/flow/signoff_tile_release
+	signoff run signoff/hillas_top.toml --release --out build/flow/signoff_top_release
 
 # ----------------------------------------------------------------------------
 # Checks

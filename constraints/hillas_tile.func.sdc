@@ -97,11 +97,12 @@ set_output_delay {*}$outside -min 0.0 $halo_outputs
 # ----------------------------------------------------------------------------
 # The add sits between the chain_in register and chain_out, so the late
 # arrival at chain_in is the neighbour's add and only the wire is left on
-# the output side.
+# the output side. The input keeps 1.67 ns inside, room for the delay that
+# its hold budget needs.
 set chain_inputs [get_ports {chain_in_*}]
-set_input_delay {*}$outside -max 6.1 $chain_inputs
+set_input_delay {*}$outside -max 5.6 $chain_inputs
 set_input_delay {*}$outside -min [expr {-$halo_hold_budget}] $chain_inputs
 
 set chain_outputs [get_ports {chain_out_*}]
-set_output_delay {*}$outside -max 1.1 $chain_outputs
+set_output_delay {*}$outside -max 1.6 $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs

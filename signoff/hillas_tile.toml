@@ -80,14 +80,14 @@ load_ff   = 20
 [[timing.port]]
 name      = "chain_in_*"
 modes     = ["func"]
-input_ns  = [-0.165, 6.1]
+input_ns  = [-0.165, 5.6]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 [[timing.port]]
 name      = "chain_out_*"
 modes     = ["func"]
-output_ns = [0.0, 1.1]
+output_ns = [0.0, 1.6]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 

@@ -27,26 +27,47 @@ proc clock_pin_arrival {iterm} {
     return [dict get $found clk slow]
 }
 
+# Taps are nets of the free tree: reached from the clock port through
+# buffers only, never below a clock gate, whose output is a gated clock,
+# and off the tiles' trunk, whose delay is trimmed on its own.
 proc clock_tap_nets {} {
+    global free_clock_nets
+    set block [ord::get_db_block]
     set taps {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+    set pending [list [[$block findBTerm clk] getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
             continue
         }
+        dict set seen [$net getName] 1
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            continue
+        if {$driver ne "NULL" && [llength [$net getITerms]] <= 8
+            && ![string match clk_trunk* [[$driver getInst] getName]]
+            && ![string match clk_tile* [[$driver getInst] getName]]} {
+            set arrival [clock_pin_arrival $driver]
+            if {$arrival ne ""} {
+                lassign [[$driver getInst] getLocation] x y
+                lappend taps [list $net $x $y $arrival]
+            }
         }
-        if {[llength [$net getITerms]] > 8} {
-            continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
         }
-        set arrival [clock_pin_arrival $driver]
-        if {$arrival eq ""} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] x y
-        lappend taps [list $net $x $y $arrival]
     }
+    set free_clock_nets $seen
     return $taps
 }
 
@@ -112,6 +133,9 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
     set promoted 0
     set padded 0
     set stuck 0
+    set nested 0
+    # Nets taken out during the pass, skipped wherever the tap list names them
+    set removed {}
     set gates {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match $pattern [$inst getName]]} {
@@ -139,7 +163,11 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
         set branch_latest [tcl::mathfunc::max {*}$times]
         set late [expr {max($branch_mean - $mean - $tolerance, $branch_latest - $limit)}]
         set clock_input [$gate findITerm CLK]
-        if {$late > 0} {
+        if {$late > 0 && ![dict exists $::free_clock_nets [$feed getName]]} {
+            # A gate behind another gate keeps its place, since moving it
+            # would drop the outer enable.
+            incr nested
+        } elseif {$late > 0} {
             set driver [$feed getFirstOutput]
             set feed_arrival [clock_pin_arrival $driver]
             if {$feed_arrival eq ""} {
@@ -152,7 +180,7 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
             set best_error 0
             foreach tap $taps {
                 lassign $tap net x y time
-                if {$net eq $feed || $net eq $root || [llength [$net getITerms]] > 7} {
+                if {[dict exists $removed $net] || $net eq $feed || $net eq $root || [llength [$net getITerms]] > 7} {
                     continue
                 }
                 if {abs($x - $gate_x) + abs($y - $gate_y) > $reach || $time > $feed_arrival - $late} {
@@ -176,6 +204,7 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
                 [$buffer findITerm X] disconnect
                 odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $feed
+                dict set removed $feed 1
             }
             incr promoted
         } elseif {$branch_mean - $mean < -$tolerance && $branch_latest + 0.15e-9 < $limit} {
@@ -198,6 +227,90 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
             incr padded
         }
     }
-    puts [format "CLOCK gated branches against the mean of %.3f ns and a latest of %.3f ns: %d moved to earlier taps, %d padded, %d late with no tap in reach" \
-        [expr {$mean * 1e9}] [expr {$limit * 1e9}] $promoted $padded $stuck]
+    # Late leaves of the free tree: a leaf buffer, whose loads are all
+    # registers, moves to an earlier tap in the same way.
+    set leaves_moved 0
+    set leaves_stuck 0
+    foreach tap $taps {
+        set net [lindex $tap 0]
+        if {[dict exists $removed $net]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set input [$buffer findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set times {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
+                set leaf 0
+                break
+            }
+            set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $arrival $pin]} {
+                lappend times [dict get $arrival $pin]
+            }
+        }
+        if {!$leaf || ![llength $times]} {
+            continue
+        }
+        set late [expr {[tcl::mathfunc::max {*}$times] - $limit}]
+        if {$late <= 0} {
+            continue
+        }
+        set feed [$input getNet]
+        set feed_arrival [clock_pin_arrival [$feed getFirstOutput]]
+        if {$feed_arrival eq ""} {
+            incr leaves_stuck
+            continue
+        }
+        set target [expr {$feed_arrival - $late - $tolerance / 2}]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set best ""
+        set best_error 0
+        foreach candidate $taps {
+            lassign $candidate other x y time
+            if {[dict exists $removed $other] || $other eq $feed || $other eq $net || [llength [$other getITerms]] > 7} {
+                continue
+            }
+            if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach || $time > $feed_arrival - $late} {
+                continue
+            }
+            set error [expr {abs($time - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $other
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            incr leaves_stuck
+            continue
+        }
+        $input disconnect
+        $input connect $best
+        set old_driver [$feed getFirstOutput]
+        if {[llength [$feed getITerms]] == 1 && [string match sg13g2_buf_* [[[$old_driver getInst] getMaster] getName]]} {
+            set unused [$old_driver getInst]
+            [$unused findITerm A] disconnect
+            [$unused findITerm X] disconnect
+            odb::dbInst_destroy $unused
+            odb::dbNet_destroy $feed
+            dict set removed $feed 1
+        }
+        incr leaves_moved
+    }
+    puts [format "CLOCK free leaves later than %.3f ns: %d moved to earlier taps, %d with no tap in reach" \
+        [expr {$limit * 1e9}] $leaves_moved $leaves_stuck]
+    puts [format "CLOCK gated branches against the mean of %.3f ns and a latest of %.3f ns: %d moved to earlier taps, %d padded, %d late with no tap in reach, %d late behind another gate" \
+        [expr {$mean * 1e9}] [expr {$limit * 1e9}] $promoted $padded $stuck $nested]
 }

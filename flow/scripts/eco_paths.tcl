@@ -267,7 +267,9 @@ if {[info exists ::env(ECO_TRIAL)]} {
 }
 
 # Hold after the changes, on the same extracted wires
-repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+# At the tile, as in the final stage, hold repair may not cost setup.
+set hold_setup_rule [dict get {hillas_tile {} hillas_top {-allow_setup_violations}} $level]
+repair_timing -hold -hold_margin 0.02 {*}$hold_setup_rule
 
 detailed_placement
 check_placement -verbose

@@ -95,7 +95,10 @@ set before [snapshot_cells]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 0.04 -allow_setup_violations
+# Hold repair at the tile may not cost setup: with the hold budgets on the
+# chain inputs it put a 0.7 ns delay cell into paths with 0.3 ns to spare.
+set hold_setup_rule [dict get {hillas_tile {} hillas_top {-allow_setup_violations}} $level]
+repair_timing -hold -hold_margin 0.04 {*}$hold_setup_rule
 detailed_placement
 check_placement -verbose
 reroute_changed $before $reports round2
