@@ -10,7 +10,7 @@ set level hillas_top
 open_stage $level 4_cts
 
 # Layer capacities
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -27,7 +27,7 @@ report_block_clock estimate
 # The stage ends here, because repair in the same session stopped on an
 # inconsistent parasitics state (EST-0104) once buffers had been removed.
 foreach pass {1 2} {
-    balance_gated_taps * 0.08e-9 0.68e-9
+    balance_gated_taps * 0.08e-9 0.68e-9 300
     global_connect
     detailed_placement
     global_route -congestion_iterations 20 -allow_congestion

@@ -114,9 +114,10 @@ proc report_block_clock {label} {
 
 # A gated branch is late when its mean is more than the tolerance after the
 # strip's mean, or its latest register more than the skew target after the
-# block's earliest pin. It moves to the tap whose arrival cancels the larger
-# of the two. An early branch gets a pad where that keeps its latest
-# register within the target.
+# block's earliest pin. It moves to the input of its feeding buffer where
+# that buffer's driver is in reach, else to the tap in reach whose arrival
+# cancels the larger of the two. A branch early by more than the tolerance
+# gets a pad.
 proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -178,7 +179,21 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
             lassign [$gate getLocation] gate_x gate_y
             set best ""
             set best_error 0
-            foreach tap $taps {
+            # The input of the feeding buffer comes first, where its driver
+            # is in reach and has room.
+            if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set upper [[[$driver getInst] findITerm A] getNet]
+                if {$upper ne "NULL" && [dict exists $::free_clock_nets [$upper getName]] && [llength [$upper getITerms]] <= 8} {
+                    set upper_driver [$upper getFirstOutput]
+                    if {$upper_driver ne "NULL"} {
+                        lassign [[$upper_driver getInst] getLocation] x y
+                        if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach} {
+                            set best $upper
+                        }
+                    }
+                }
+            }
+            foreach tap [expr {$best eq "" ? $taps : {}}] {
                 lassign $tap net x y time
                 if {[dict exists $removed $net] || $net eq $feed || $net eq $root || [llength [$net getITerms]] > 7} {
                     continue
@@ -207,7 +222,7 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
                 dict set removed $feed 1
             }
             incr promoted
-        } elseif {$branch_mean - $mean < -$tolerance && $branch_latest + 0.15e-9 < $limit} {
+        } elseif {$branch_mean - $mean < -$tolerance} {
             # A second pass can pad the same gate again, under a new name.
             set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]_pad
             set name $base
@@ -227,90 +242,6 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
             incr padded
         }
     }
-    # Late leaves of the free tree: a leaf buffer, whose loads are all
-    # registers, moves to an earlier tap in the same way.
-    set leaves_moved 0
-    set leaves_stuck 0
-    foreach tap $taps {
-        set net [lindex $tap 0]
-        if {[dict exists $removed $net]} {
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set buffer [$driver getInst]
-        set input [$buffer findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            continue
-        }
-        set times {}
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {[string match sg13g2_buf_* [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
-                set leaf 0
-                break
-            }
-            set pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {[dict exists $arrival $pin]} {
-                lappend times [dict get $arrival $pin]
-            }
-        }
-        if {!$leaf || ![llength $times]} {
-            continue
-        }
-        set late [expr {[tcl::mathfunc::max {*}$times] - $limit}]
-        if {$late <= 0} {
-            continue
-        }
-        set feed [$input getNet]
-        set feed_arrival [clock_pin_arrival [$feed getFirstOutput]]
-        if {$feed_arrival eq ""} {
-            incr leaves_stuck
-            continue
-        }
-        set target [expr {$feed_arrival - $late - $tolerance / 2}]
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set best ""
-        set best_error 0
-        foreach candidate $taps {
-            lassign $candidate other x y time
-            if {[dict exists $removed $other] || $other eq $feed || $other eq $net || [llength [$other getITerms]] > 7} {
-                continue
-            }
-            if {abs($x - $buffer_x) + abs($y - $buffer_y) > $reach || $time > $feed_arrival - $late} {
-                continue
-            }
-            set error [expr {abs($time - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $other
-                set best_error $error
-            }
-        }
-        if {$best eq ""} {
-            incr leaves_stuck
-            continue
-        }
-        $input disconnect
-        $input connect $best
-        set old_driver [$feed getFirstOutput]
-        if {[llength [$feed getITerms]] == 1 && [string match sg13g2_buf_* [[[$old_driver getInst] getMaster] getName]]} {
-            set unused [$old_driver getInst]
-            [$unused findITerm A] disconnect
-            [$unused findITerm X] disconnect
-            odb::dbInst_destroy $unused
-            odb::dbNet_destroy $feed
-            dict set removed $feed 1
-        }
-        incr leaves_moved
-    }
-    puts [format "CLOCK free leaves later than %.3f ns: %d moved to earlier taps, %d with no tap in reach" \
-        [expr {$limit * 1e9}] $leaves_moved $leaves_stuck]
     puts [format "CLOCK gated branches against the mean of %.3f ns and a latest of %.3f ns: %d moved to earlier taps, %d padded, %d late with no tap in reach, %d late behind another gate" \
         [expr {$mean * 1e9}] [expr {$limit * 1e9}] $promoted $padded $stuck $nested]
 }

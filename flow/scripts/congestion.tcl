@@ -13,7 +13,7 @@ file mkdir $reports
 # Metal2 is kept lightly loaded, because crowding it slowed detailed
 # routing more than any other layer on this kit.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 [expr {$level eq "hillas_top" ? 0.3 : 0.5}]
 set_global_routing_layer_adjustment Metal4 0.15
 if {$level eq "hillas_top"} {
     set_global_routing_layer_adjustment Metal5 0.15
