@@ -2,106 +2,304 @@
 Hillas engine integration notes
 ===============================
 
-1. Hand-off views
-=================
+1. Design and hand-off views
+============================
 
 The engine is handed to chip integration as the routed top ``hillas_top``,
-which contains six copies of the hardened tile ``hillas_tile``. The Makefile
-builds every view from a clean checkout with the installed tools. The views are
-listed below.
+which contains six copies of the hardened tile ``hillas_tile`` and eight
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs. It is a strip between the link
+receivers to the south and the trigger logic to the north, with the waveform
+input on the south edge, both result streams on the east edge and the register
+port, configuration clock and test ports on the west edge. The tile's views are
+handed over too, for a chip that places the tile by itself.
 
-=================  ============  ==============================================
-View               Level         Content
-=================  ============  ==============================================
-GDS                tile, top     Final layout. The top's GDS contains the
-                                 tiles' layout.
-Abstract (LEF)     tile          Outline, pins and blockages, read by the top.
-Liberty            tile          Slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-                                 and fast (1.32 V, -40 C), from extracted
-                                 parasitics.
-Netlist            tile, top     Verilog of the routed design.
-Parasitics (SPEF)  tile, top     Extracted at each corner. The top's file
-                                 refers to the tiles by instance.
-Constraints (SDC)  tile, top     One file a level and mode (``func``,
-                                 ``shift``).
-=================  ============  ==============================================
+``make handoff`` writes the views below into ``build/flow/handoff/hillas_tile``
+and ``build/flow/handoff/hillas_top``, one folder a level. It reads the routed
+layouts as the flow left them and rebuilds nothing.
 
-``make handoff`` collects these views in ``build/flow/handoff``, one folder a
-level, with a SHA-1 manifest. The SPEF comes at three corners, with the wire
-capacitance scaled as the sign-off extraction scales it (1.12 at the slow
-corner, 0.88 at the fast corner, nominal at the typical corner). The SDC files
-source the sign-off command's helper for the mean clock arrival at the port
-registers, so they are read where that helper is installed.
+==================  =================================  =======================================
+View                Files                              Content
+==================  =================================  =======================================
+GDS                 ``LEVEL.gds``                      Final layout. The top's GDS contains the
+                                                       tiles' and the SRAMs' layout.
+Abstract (LEF)      ``LEVEL.lef``                      Outline, pins and obstructions. The
+                                                       top's is written from its routed
+                                                       database.
+Liberty             ``hillas_tile_CORNER.lib``         Tile only, at slow (1.08 V, 125 C),
+                                                       typical (1.20 V, 25 C) and fast
+                                                       (1.32 V, -40 C), from extracted
+                                                       parasitics.
+Netlist             ``LEVEL.v``                        Routed netlist.
+Netlist, supplies   ``LEVEL_pg.v``                     Routed netlist with ``VDD`` and ``VSS``
+                                                       on every cell, tile and SRAM, for
+                                                       chip-level LVS.
+Parasitics (SPEF)   ``LEVEL_CORNER.spef``              Extracted, at each corner.
+Constraints (SDC)   ``LEVEL_MODE_CORNER.sdc``          One file a mode (``func``, ``shift``)
+                                                       and corner, in plain SDC.
+Manifest            ``manifest.txt``                   Commit, tree state, origin and sha256
+                                                       of every file.
+==================  =================================  =======================================
 
-For flat timing the top's netlist is linked with the tile's netlist, and each
-tile instance gets the tile's parasitics. With the tile's Liberty views, the
-top's timing on every tile-port path must lie within 100 ps of flat timing,
-which ``make flat-timing`` checks. The views carry a late and an early
-clock-to-output arc on every output (the early one marked
-``sdf_cond : "early"``) and setup and hold tables over the input slew and the
-clock slew at the tile's pin, and every checked input carries a
-``max_transition`` of 2.5 ns, the end of those tables.
+The target fails when a view is missing or older than its routed database, when
+a corner's parasitics are not the nominal extraction with the wire capacitance
+scaled as sign-off scales it (1.12 at slow, 1.0 at typical, 0.88 at fast), or
+when the top's GDS does not contain the tile's and the SRAM's complete layout
+cell for cell, front-end layers included. The top's abstract is written only
+after the tile and SRAM masters in the top's database are found equal, shape
+for shape, to the tile's LEF and the kit's SRAM LEF. The manifest names the
+commit of the checkout that wrote the views and whether its tree was clean. The
+layouts may have been built from an earlier commit, so the manifest also counts
+the stage sources named in the flow's stamps that differ from the checkout, and
+for each origin it states whether it was an input of the last whole sign-off
+run of either level with the same sha256.
 
-The block is a strip between the link receivers to the south and the trigger
-logic to the north. Its outline is 5,609.76 x 1,481.76 um, an aspect of 3.79,
-with tiles of 901.44 x 979.02 um. This is larger than the plan's
-4,227.36 x 1,062.18 um, because the synthesized design is much larger than the
-plan's estimate. The outline is derived in *Hillas engine specification*,
-section 9.1. The waveform input is on the south edge, both result streams on
-the east edge and the register port, configuration clock and test ports on the
-west edge.
+The hand-off set leaves out the kit's own views, which the chip reads from the
+kit. The standard-cell Liberty is the flow platform's copy in
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``, which sign-off reads. The copy in the
+kit's ``libs.ref/sg13g2_stdcell`` is a later revision (0.1.4 against 0.1.3)
+with changed contents, so the chip must time the block with the platform copy or
+time it again. The SRAM's Liberty, LEF and GDS are the kit's
+``libs.ref/sg13g2_sram`` views.
+
+1.1 Constraints
+---------------
+
+The project's constraints take every port delay from the sign-off command's
+helper, which measures the mean clock arrival at the block's registers. The
+hand-off constraints carry the result instead, so they are read in plain
+OpenSTA or OpenROAD without the helper. ``scripts/handoff_sdc.tcl`` reads the
+routed database and one corner's parasitics, reads the project's constraints as
+sign-off reads them (with the built tree, propagated clocks and the sign-off
+corner's name, which selects the tile's hold budgets) and writes them out. Each
+port delay then names its reference pin, the register clock pin nearest the
+mean arrival, and the file states its units. The header of each file names the
+script, its inputs with their sha256, the commit, the corner and the reference
+arrivals. A file serves one corner only, because the reference pin and the
+tile's hold budgets differ between corners. The reference pins of the top's
+files are those that the top's last sign-off run timed against, at every mode
+and corner.
+
+1.2 Read-back check
+-------------------
+
+``make handoff`` ends with ``make handoff-check``, which reads each level's
+hand-off set alone into a fresh OpenSTA session: the netlist, the tile's
+Liberty (at the top), the kit's SRAM and cell Liberty, the SPEF and the SDC. It
+runs both modes at the slow and fast corners. It fails on a missing file, on any
+warning or error while the SDC is read, and on any net with loads that the SPEF
+does not annotate. ``make handoff-check-bad``, which ``make handoff`` also runs,
+shows it failing on a renamed reference pin, on a SPEF with one net left out and
+on a missing netlist. It also shows the GDS check failing on a top GDS whose
+tile is reduced to its outline, and the pin table of section 2 failing on a tile
+whose east pin misses the y of its west partner.
+
+The figures below are from the current layouts, run *Routed ECO* at both
+levels.
+
+.. include:: integration_timing.rst
+
+The top's figures equal those of its sign-off run. The tile's functional hold
+at the fast corner misses by 64 ps at 52 endpoints, 48 of them the ``chain_in``
+registers, with the current constraints, which set the specification's tile
+hold budgets (165 ps at fast and 301 ps at slow on the halo and chain inputs).
+The tile's sign-off run predates those budgets and read a minimum input delay
+of 0. The layout has not been rebuilt since, so a chip that uses the tile by
+itself must repair that hold. Inside the top the crossings are timed on the tile's views with the top's
+own trees, which give the hold of +0.027 ns above.
+
+1.3 Merged cells in the top's GDS
+---------------------------------
+
+The top's GDS is streamed with the tile's GDS read in, and cells that both
+bring are merged by name. In the current layout (run *Routed ECO*) 57 standard
+cells and vias of the tile hold each of their shapes twice. One via,
+``VIA_via4_5_2200_440_1_5_410_410``, is defined differently at the two levels
+and holds both definitions, so the top's own placements of it carry the tile's
+larger Metal5 enclosure (2.20 x 0.29 um instead of 1.93 x 0.20 um). The tile's
+geometry is unchanged. Sign-off DRC and LVS ran on this GDS and are clean. A
+chip that merges the block with its own standard-cell GDS must resolve cells by
+name rather than add their shapes.
+
+1.4 Regeneration
+----------------
+
+The tables in sections 1.2, 2, 3, 5, 6 and 8 are generated from the layouts by
+``make handoff-doc``, which runs after ``make handoff`` and ``make scan-flush``.
+``scripts/pin_table.tcl`` writes the outline and pin tables from each level's
+routed database, and ``scripts/handoff_doc.py`` writes the others from the
+hand-off views, their check, the scan flush and the sign-off reports. The top
+is about to be rebuilt with a strip of 120 rows, so its outline, pin offsets,
+supply pins, reference arrivals, timing, IR drop, scan chain lengths and the
+figures of section 6 change with it.
 
 
-2. Clock alignment
+2. Outline and pins
+===================
+
+The figures of this section are read from the routed databases of run
+*Routed ECO*. Pin offsets are measured from the die origin at the south-west
+corner. The placement of the pin groups is derived in *Hillas engine
+specification*, section 9.3.
+
+2.1 Top
+-------
+
+.. include:: integration_hillas_top.rst
+
+Within a bus the spacing varies by a track where the placement rounded to the
+grid. The abstract gives every pin's exact position. The supply pins on Metal1
+at the east and west edges are the ends of the standard-cell rails. They are not
+feed points (section 5).
+
+2.2 Tile
+--------
+
+.. include:: integration_hillas_tile.rst
+
+2.3 Tile array rule
+-------------------
+
+The tiles are placed in one row, all in R0, at the same y and at a pitch of
+921.60 um, which leaves a channel of 20.16 um. Every east pin lies on Metal3 at
+exactly the y of the west pin that it meets in the next tile, so each crossing
+is one straight Metal3 wire, and the channels hold nothing else. A chip that
+arrays the tile itself must keep the copies in R0 at one y, with a pitch that
+is a multiple of the 0.48 um track pitch and of the 57.6 um strap pitch, so
+that every pin lands on a track and the chip's straps lie on the tile's Metal5
+supply pins. The channel may be at most 25 um wide, which is the
+specification's limit, and the tile's halo and chain budgets assume a wire of
+about 0.05 ns across it (*Hillas engine specification*, section 12.3).
+
+
+3. Clock alignment
 ==================
 
-Every port budget counts from the mean clock arrival at the block's own port
-registers, not from the clock pin. The chip must therefore clock its own
-registers on each interface in step with that reference arrival. A difference
-between the two comes out of the budget outside the block. The reference of
-each port group is the clock pin arrival plus the block's insertion delay to
-that group's registers. The registers of each group are listed below.
+Every port budget counts from the reference arrival of its clock inside the
+block, not from the clock pin. The chip must therefore clock its own registers
+on each interface at the block's clock pin arrival plus that reference arrival.
+Any difference comes out of the budget outside the block, from setup in one
+direction and from hold in the other. The budgets outside the block are given
+in *Hillas engine specification*, section 12.2. They assume an
+``sg13g2_buf_4`` driving every input, the clocks included, 20 fF on every
+output, 220 ps of setup and 50 ps of hold uncertainty, and 5 % derates.
 
-================  ===========  =====  ==========================================
-Ports             Clock        Mode   Reference registers
-================  ===========  =====  ==========================================
-``wave_*``        ``clk``      func   Input registers and ``wave_tready``
-                                      registers of the six stripes
-``hillas_*``      ``clk``      func   Record register and its ready logic at the
-                                      east end
-``pix_*``         ``clk``      func   Output buffer read registers at the east
-                                      end
-``reg_*``         ``cfg_clk``  func   Configuration side of the register port
-``scan_*``        both         shift  First and last flops of each chain
-================  ===========  =====  ==========================================
+The reference arrivals below come from the hand-off constraints of the current
+layouts (run *Routed ECO*). The chip should align to the mean. The late and
+early figures are what the hand-off constraints time against.
 
-The clock trees have not been built yet, so the insertion delays to these
-registers are not known, and every timing figure so far rests on ideal clocks.
-The budgets outside the block are given in *Hillas engine specification*,
-section 12.2, each way and with a minimum of 0. They assume that an
-``sg13g2_buf_4`` drives each input and that each output has a load of 20 fF.
+.. include:: integration_clocks.rst
 
-``clk`` and ``cfg_clk`` are asynchronous, and the block assumes no phase
-between them. Scan shift runs both clocks at 25 MHz.
+``rst_n`` and ``cfg_rst_n`` need no alignment. Each is bounded to one core
+period from its pin and has no hold check, because it is synchronized inside
+the block. ``clk`` and ``cfg_clk`` are asynchronous, and the block assumes no
+phase between them. The tile's references matter only to a chip that uses the
+tile by itself.
 
 
-3. Resets
+4. Resets
 =========
 
-``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released
-at any time, without reference to a clock, because the block synchronizes them
-itself. Each must stay low for its minimum length with its clock running, and
-either may be applied alone. The minimum lengths and the block's behaviour under
-each reset are given in *Hillas engine interface*, section 8.
+``rst_n`` and ``cfg_rst_n`` are active low. Each may be asserted at any time,
+without reference to a clock, and released at any time, because the block
+releases it through a two-stage synchronizer at its clock root. Each clock must
+run while its reset is low. Either reset may be applied alone, and both may be
+applied together in any order. The minimum lengths, from *Hillas engine
+interface*, section 8.3, are listed below.
 
-After ``rst_n`` the block raises ``wave_tready`` by itself, and the source needs
-no further signal to start. A source that was part way through an event when
-the reset came gives one record flagged early_tlast for the rest of that event.
-In scan test ``test_mode`` is high, which bypasses the reset synchronizers, so
-``rst_n`` and ``cfg_rst_n`` then act directly on the flops.
+===============  ============================  =====================================
+Reset            Minimum low time              Held in reset
+===============  ============================  =====================================
+``rst_n``        8 ``clk`` cycles              Tiles, feeders, framer, collector,
+                                               output buffer pointers, solve,
+                                               register file
+``cfg_rst_n``    4 ``cfg_clk`` cycles          Configuration side of the register
+                                               port
+===============  ============================  =====================================
+
+No port accepts a transfer while the logic behind it is in reset. After
+``rst_n`` the block raises ``wave_tready`` by itself, no earlier than the cycle
+after both parts of the core have left reset, and the source needs no further
+signal to start. What each reset does to an access in flight is stated in
+*Hillas engine interface*, section 8.4. In scan test ``test_mode`` is high,
+which bypasses the synchronizers, so both resets then act directly on the flops
+and must be held high during shift.
 
 
-4. Tie-offs
+5. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to ``VSS``
+inside the block. The grid is listed below, from the flow's grid scripts. The
+pitch is between straps of one net, and each strap of the other net lies half a
+pitch away.
+
+=====  =================  ===========  =======  ========  ===================================
+Level  Strap              Direction    Width    Pitch     Position
+=====  =================  ===========  =======  ========  ===================================
+Tile   Metal1 rails       east-west    0.44 um  7.56 um   On the row boundaries
+Tile   Metal5 (pins)      north-south  2.2 um   57.6 um   First ``VDD`` 28.8 um from the west
+                                                          edge
+Top    Metal1 rails       east-west    0.44 um  7.56 um   On the row boundaries, ``VSS`` at
+                                                          the south edge
+Top    Metal5             east-west    2.0 um   12.0 um   Over the SRAMs, across their Metal4
+                                                          supply pins
+Top    TopMetal1          north-south  2.2 um   57.6 um   First ``VDD`` 48.96 um from the
+                                                          west edge, on the tiles' Metal5
+Top    TopMetal2          east-west    4.0 um   75.6 um   First ``VDD`` 37.8 um from the
+                                                          south edge
+=====  =================  ===========  =======  ========  ===================================
+
+Over each tile the top's TopMetal1 straps lie on the tile's Metal5 supply pins
+and join them along their whole length. The block is fed at the ends of its
+TopMetal1 straps on the north and south edges and at the ends of its TopMetal2
+straps on the east and west edges. Those are the supply pins listed in section
+2.1. The top's sign-off configuration names them as its power sources, except
+some of the ``VSS`` strap ends on the north and south edges, so its IR figures
+rest on no more feeds than the chip gives. The chip's grid must join the block
+at those points. The Metal1 rail ends are not
+fed in the block's analysis.
+
+The specification's 3 % static drop per rail is shared as 1.5 % in the tile,
+fed at its Metal5 pins, and 1.5 % in the top, fed at its feed points with ideal
+sources. The drops of the last whole sign-off runs on the current layouts (run
+*Routed ECO*) are listed below.
+
+.. include:: integration_ir.rst
+
+The chip's own drop from its supply to the block's feed points is not in these
+figures and adds to them.
+
+
+6. Routing over and beside the block
+====================================
+
+The top uses every metal layer of the kit inside its outline, cells and
+signals on Metal1 to Metal5 and its grid on Metal5, TopMetal1 and TopMetal2.
+Its abstract therefore obstructs every layer over the whole outline, and the
+chip may route no wire over the block. The chip's straps join the block only at its feed
+points. The figures below are from the current layouts (run *Routed ECO*).
+
+.. include:: integration_abstract.rst
+
+The layout reaches beyond the outline where the ends of the grid's straps and
+rails and the cells at the edges stick out, and the abstract's obstructions
+cover that margin. The chip must keep its own shapes out of it, except where
+its straps join the feed points.
+
+TopMetal2 lines wider than 5 um must keep 5 um of space where they run side by
+side for more than 50 um (the kit's rule TM2.bR), in straps and rings too. The
+block's TopMetal2 lines are no wider than the figure above, so the rule binds
+only where a chip line wider than 5 um runs beside one of them. Such a chip line
+must keep 5 um from the block's outermost TopMetal2 line. Along the north or
+south edge it therefore keeps 5 um less the distance in the table from the
+outline, and it may reach the outline where that distance is 5 um or more. The chip's straps that continue the block's TopMetal2 straps at the
+east and west edges run end to end with them, not side by side. Sign-off does
+not measure this rule, and ``scripts/check_tm2_spacing.py`` measures it on any
+GDS, the chip's included.
+
+
+7. Tie-offs
 ===========
 
 The test ports are tied as listed below in function.
@@ -115,25 +313,72 @@ Port              Function    Test
 ``scan_out``      unused      chain outputs
 ================  ==========  ==============================================
 
-The tile's own tie-offs are made inside the top and need nothing from the chip.
-The top ties each tile's ``tile_index``, tile 0's ``west_in_*`` and
-``chain_in_*`` and tile 5's ``east_in_*``. Each SRAM has ``A_DLY`` tied high
-and its BIST inputs tied off.
+The top makes the tiles' own tie-offs. It ties each tile's ``tile_index`` to
+its position, tile 0's ``west_in_*`` and ``chain_in_*`` and tile 5's
+``east_in_*`` to 0. Each SRAM is tied inside its wrapper as listed below.
+
+================  ========
+SRAM pin          Tied to
+================  ========
+``A_DLY``         1
+``A_BM``          all ones
+``A_BIST_EN``     0
+``A_BIST_CLK``    0
+``A_BIST_MEN``    0
+``A_BIST_WEN``    0
+``A_BIST_REN``    0
+``A_BIST_ADDR``   0
+``A_BIST_DIN``    0
+``A_BIST_BM``     0
+================  ========
+
+The SRAMs' BIST port is therefore out of the chip's reach. The calibration
+SRAMs can be written and read through the register port, while the survivor
+buffers are reached only by functional traffic.
 
 
-5. Power
-========
+8. Scan test
+============
 
-The block has one supply pair, ``VDD`` and ``VSS``. It is fed at the ends of its
-TopMetal1 straps on the north and south edges and at the ends of its TopMetal2
-straps on the east and west edges, and the chip's grid must connect at those
-points. The block's static drop is held to 3 % of the supply between those
-points and every cell, shared as 1.5 % in the tile and 1.5 % in the top. The
-chip's own drop to the feed points comes on top of that. The drop has not been
-computed yet at either level.
+Every flip-flop of the block is on one of 16 chains, and no chain mixes clocks.
+Chains 2t and 2t + 1 run through tile t, chains 12 to 14 through the top's
+``clk`` flops and chain 15 through its ``cfg_clk`` flops. Every clock gate is a
+``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gate is open
+during shift.
 
-The block uses signal layers up to Metal5 and power on Metal5, TopMetal1 and
-TopMetal2. The TopMetal1 straps are 2.2 um wide at a pitch of 57.6 um and the
-TopMetal2 straps 4.0 um wide at a pitch of 75.6 um. TopMetal2 lines wider than
-5 um keep 5 um of space where they run side by side for over 50 um, and chip
-straps that join the block keep the same rule.
+.. include:: integration_scan.rst
+
+The shift protocol follows mode ``shift``. ``test_mode`` and ``scan_en`` are
+high, ``rst_n`` and ``cfg_rst_n`` are held high, and both clocks run at 25 MHz
+(40 ns). A bit applied to ``scan_in[n]`` between rising edges enters the chain
+at the next rising edge, and ``scan_out[n]`` shows, before each rising edge, the
+bit that entered as many edges earlier as the chain has flops. Chain 15 shifts on
+``cfg_clk`` and the others on ``clk``. The scan ports have 10 ns each way in
+``shift`` (*Hillas engine specification*, section 12.2), and the functional
+ports, which the tester holds, keep the same budget. Capture is timed by mode
+``func``. ``make scan-flush`` simulates this shift through every chain of both
+routed netlists.
+
+
+9. Checks at chip level
+=======================
+
+The block's own sign-off covers its layout and timing from its pins inward.
+The chip must check the following at its own level:
+
+- Timing of every block port against the hand-off constraints of each corner
+  and mode, with the chip's interface registers aligned to the reference
+  arrivals of section 3.
+- The reset lengths and order of section 4, with the clocks running.
+- Its own static drop to the feed points of section 5, which adds to the
+  block's.
+- DRC at the block's boundary, including the margin of section 6 and the
+  TopMetal2 spacing of its straps beside the block.
+- Antennas on its wires into the block's pins, because the abstracts carry no
+  antenna figures.
+- LVS with the netlists that carry supply pins, in which the SRAMs' supply
+  pins are ``VDD!``, ``VDDARRAY!`` and ``VSS!``.
+- That ``test_mode`` and ``scan_en`` are low in function and that every
+  ``scan_in`` is driven.
+- That the cell Liberty revision is the one that the block was timed with
+  (section 1).
