@@ -9,8 +9,9 @@ source flow/scripts/clock_taps.tcl
 set level hillas_top
 open_stage $level 4_cts
 
-# Layer capacities
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15} {
+# Layer capacities of the global route stage
+source flow/$level/stage_settings.tcl
+dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -12,15 +12,8 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Layer capacity
 # ----------------------------------------------------------------------------
-# Metal2 is kept lightly loaded, because crowding it slows detailed routing
-# most on this kit. The tile has no Metal5 signals, so its Metal3 keeps
-# nearly all of its capacity. The top's strip runs east to west, so its
-# horizontal Metal3 keeps 70 %.
-set adjustments [dict get {
-    hillas_tile {Metal2 0.65 Metal3 0.15 Metal4 0.15}
-    hillas_top  {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
-} $level]
-dict for {layer adjustment} $adjustments {
+source flow/$level/stage_settings.tcl
+dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

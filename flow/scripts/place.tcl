@@ -14,13 +14,9 @@ file mkdir $reports
 # Global placement
 # ----------------------------------------------------------------------------
 # Target densities leave room for repair buffers and the clock tree on top
-# of the planned utilization. The top's strip of 120 rows, placed at 0.62,
-# left the west end nearly empty and its east half so full that global
-# routing detoured nets over the tiles (39,184 overflow); it is placed close
-# to its utilization and routability driven.
-set density [dict get {hillas_tile 0.66 hillas_top 0.56} $level]
-set routability [dict get {hillas_tile {} hillas_top {-routability_driven}} $level]
-global_placement -timing_driven {*}$routability -density $density
+# of the planned utilization.
+source flow/$level/stage_settings.tcl
+global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Scan chains
