@@ -84,7 +84,7 @@ FORCE:
 .PHONY: FORCE synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile \
         synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
         tile top signoff signoff-tile signoff-top own-checks handoff release \
-        ci ci-flow ci-function ci-tile ci-top check-floorplan check-floorplan-bad early-tile early-top images
+        ci ci-flow ci-function ci-tile ci-top check-floorplan check-floorplan-bad floorplan-report early-tile early-top images
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -304,7 +304,7 @@ signoff:
 	status=0; \
 	( $(call timed,tile,$(MAKE) tile) ) || status=1; \
 	( $(call timed,tile-signoff+top,$(MAKE) -k -j 2 signoff-tile top) ) || status=1; \
-	( $(call timed,top-signoff+checks+handoff,$(MAKE) -k -j 3 signoff-top own-checks handoff) ) || status=1; \
+	( $(call timed,top-signoff+checks+handoff,$(MAKE) -k -j 3 signoff-top own-checks floorplan-report handoff) ) || status=1; \
 	echo "signoff end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 
@@ -322,6 +322,21 @@ check-floorplan: $(TILE)/3_place.odb
 	LEVEL=hillas_tile INPUT=$(TILE)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	if [ -f $(TOP)/3_place.odb ]; then \
 	    LEVEL=hillas_top INPUT=$(TOP)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl; fi
+
+# Utilization after the clock tree and after routing, reported beside the
+# placed figure that check-floorplan judges
+floorplan-report:
+	rm -f $(BUILD)/floorplan_report.txt
+	for level in hillas_tile hillas_top; do \
+	    for stage in 3_place 4_cts 6_final; do \
+	        test -f $(BUILD)/$$level/$$stage.odb || { echo "missing $(BUILD)/$$level/$$stage.odb"; exit 1; }; \
+	        LEVEL=$$level INPUT=$(BUILD)/$$level/$$stage.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	            > $(BUILD)/floorplan_$${level}_$$stage.log 2>&1 || true; \
+	        line=$$(grep -E '^(PASS|FAIL) utilization' $(BUILD)/floorplan_$${level}_$$stage.log) \
+	            || { echo "no utilization line for $$level $$stage"; exit 1; }; \
+	        echo "$$level $$stage $$line" | tee -a $(BUILD)/floorplan_report.txt; \
+	    done; \
+	done
 
 check-floorplan-bad:
 	! LEVEL=hillas_tile INPUT=tests/cases/floorplan/hillas_tile_bad.def $(OPENROAD) \
