@@ -78,6 +78,7 @@ $(eval $(call source_stamp,top_5_1_grt_odb,flow/hillas_top/stage_settings.tcl fl
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_1_repair_odb,flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_final_odb,flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_6_final_gds,scripts/gds_tile_copy.py))
 
 FORCE:
 
@@ -263,8 +264,14 @@ $(TOP)/6_final.odb: $(TOP)/6_1_repair.odb $(STAMPS)/top_6_final_odb.sha
 $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds
-	$(call stream_gds,$(TOP),hillas_top,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CURDIR)/$(TILE)/hillas_tile.lef,$(SRAM_GDS) $(TILE)/6_final.gds)
+# The tile is read through a copy whose own cells carry the prefix
+# hillas_tile_ and whose standard cells are empty, because the stream adds
+# the shapes of cells of the same name together: the top's router vias got
+# the tile's larger Metal5 enclosure of a via of the same name.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(STAMPS)/top_6_final_gds.sha
+	$(PYTHON_EXE) scripts/gds_tile_copy.py $(TILE)/6_final.gds $(TOP)/hillas_tile_merge.gds | tee $(TOP)/logs/6_gds_tile.log
+	grep -q '^GDS_TILE_COPY PASS' $(TOP)/logs/6_gds_tile.log
+	$(call stream_gds,$(TOP),hillas_top,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CURDIR)/$(TILE)/hillas_tile.lef,$(SRAM_GDS) $(TOP)/hillas_tile_merge.gds)
 
 # ----------------------------------------------------------------------------
 # Sign-off

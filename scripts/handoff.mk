@@ -54,12 +54,14 @@ handoff-views:
 	test ! $(HANDOFF_TOP)/6_final.gds -ot $(HANDOFF_TILE)/6_final.gds \
 	    || { echo "HANDOFF FAIL the top GDS is older than the tile GDS that it contains"; exit 1; }
 
-# The stream merges cells that the top and the tile both bring (standard
-# cells and vias) by name, so each of their shapes appears twice and one
-# via keeps both definitions. Sign-off drc and lvs passed on this GDS, so
-# the check allows those cells and fails on any other difference.
-	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(HANDOFF_TOP)/6_final.gds --tile $(HANDOFF_TILE)/6_final.gds \
-	    --allow-merged-cells | tee $(HANDOFF_WORK)/logs/gds.log
+# The top's stream reads the tile through scripts/gds_tile_copy.py, so the
+# top is checked against the same copy with its standard cells kept, which
+# the script compares with the tile's GDS cell for cell.
+	$(HANDOFF_PYTHON) scripts/gds_tile_copy.py $(HANDOFF_TILE)/6_final.gds $(HANDOFF_WORK)/hillas_tile_reference.gds \
+	    --keep-standard-cells | tee $(HANDOFF_WORK)/logs/gds_tile.log
+	grep -q '^GDS_TILE_COPY PASS' $(HANDOFF_WORK)/logs/gds_tile.log
+	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(HANDOFF_TOP)/6_final.gds --tile $(HANDOFF_WORK)/hillas_tile_reference.gds \
+	    | tee $(HANDOFF_WORK)/logs/gds.log
 	grep -q '^HANDOFF_GDS PASS' $(HANDOFF_WORK)/logs/gds.log
 
 	rm -rf $(HANDOFF_DIR)
@@ -137,16 +139,32 @@ handoff-check-bad:
 	! HANDOFF_DIR=$(HANDOFF_WORK)/bad/missing sta -no_init -no_splash -exit scripts/handoff_check.tcl \
 	    > $(HANDOFF_WORK)/bad/missing.log 2>&1
 	grep -q '^HANDOFF_CHECK FAIL missing .*/hillas_top.v' $(HANDOFF_WORK)/bad/missing.log
+	$(HANDOFF_PYTHON) scripts/gds_tile_copy.py $(HANDOFF_DIR)/hillas_tile/hillas_tile.gds \
+	    $(HANDOFF_WORK)/bad/hillas_tile_reference.gds --keep-standard-cells > $(HANDOFF_WORK)/bad/gds_tile.log
 	$(HANDOFF_PYTHON) tests/cases/handoff/abstract_tile.py $(HANDOFF_DIR)/hillas_top/hillas_top.gds \
 	    $(HANDOFF_WORK)/bad/abstract_top.gds
 	! $(HANDOFF_PYTHON) scripts/handoff_gds.py $(HANDOFF_WORK)/bad/abstract_top.gds \
-	    --tile $(HANDOFF_DIR)/hillas_tile/hillas_tile.gds --allow-merged-cells > $(HANDOFF_WORK)/bad/gds.log
+	    --tile $(HANDOFF_WORK)/bad/hillas_tile_reference.gds > $(HANDOFF_WORK)/bad/gds.log
 	grep -q '^HANDOFF_GDS FAIL: cell hillas_tile of hillas_tile differs' $(HANDOFF_WORK)/bad/gds.log
 	rm -f $(HANDOFF_WORK)/bad/abstract_top.gds
+	$(HANDOFF_PYTHON) tests/cases/gds_merge/doubled_cells.py $(HANDOFF_DIR)/hillas_top/hillas_top.gds \
+	    $(HANDOFF_WORK)/bad/doubled_top.gds
+	! $(HANDOFF_PYTHON) scripts/handoff_gds.py $(HANDOFF_WORK)/bad/doubled_top.gds \
+	    --tile $(HANDOFF_WORK)/bad/hillas_tile_reference.gds > $(HANDOFF_WORK)/bad/merged.log
+	grep -q '^HANDOFF_GDS FAIL: macro cells merged by name' $(HANDOFF_WORK)/bad/merged.log
+	rm -f $(HANDOFF_WORK)/bad/doubled_top.gds
+	$(HANDOFF_PYTHON) tests/cases/gds_merge/bad_tiles.py $(HANDOFF_DIR)/hillas_tile/hillas_tile.gds $(HANDOFF_WORK)/bad/tiles
+	! $(HANDOFF_PYTHON) scripts/gds_tile_copy.py $(HANDOFF_WORK)/bad/tiles/standard_changed.gds \
+	    $(HANDOFF_WORK)/bad/tiles/copy.gds > $(HANDOFF_WORK)/bad/tile_standard.log
+	grep -q '^GDS_TILE_COPY FAIL: standard cell .* differs' $(HANDOFF_WORK)/bad/tile_standard.log
+	! $(HANDOFF_PYTHON) scripts/gds_tile_copy.py $(HANDOFF_WORK)/bad/tiles/name_taken.gds \
+	    $(HANDOFF_WORK)/bad/tiles/copy.gds > $(HANDOFF_WORK)/bad/tile_name.log
+	grep -q '^GDS_TILE_COPY FAIL: renamed cells would collide' $(HANDOFF_WORK)/bad/tile_name.log
+	rm -rf $(HANDOFF_WORK)/bad/tiles
 	! PIN_LEVEL=hillas_tile PIN_INPUT=tests/cases/handoff/hillas_tile_pins_bad.def PIN_OUT=$(HANDOFF_WORK)/bad/pins.rst \
 	    THREADS=1 openroad -no_init -no_splash -exit scripts/pin_table.tcl > $(HANDOFF_WORK)/bad/pins.log 2>&1
 	grep -q '^PIN_TABLE FAIL west pin west_in_core .* differ' $(HANDOFF_WORK)/bad/pins.log
-	grep -h '^\(HANDOFF_CHECK\|HANDOFF_GDS\|PIN_TABLE\) FAIL' $(HANDOFF_WORK)/bad/*.log
+	grep -h '^\(HANDOFF_CHECK\|HANDOFF_GDS\|GDS_TILE_COPY\|PIN_TABLE\) FAIL' $(HANDOFF_WORK)/bad/*.log
 
 # ----------------------------------------------------------------------------
 # Integration note tables
