@@ -23,19 +23,18 @@ report_clock_arrivals clk
 report_block_clock estimate
 
 # The block's skew limit is 0.8 ns after routing, and routing has added up
-# to 0.1 ns to the latest branches, so the target here is 0.68 ns. Two
-# passes, since a gate moved in the first can pass the mean in the second.
-# The stage ends here, because repair in the same session stopped on an
+# to 0.1 ns to the latest branches, so the target here is 0.68 ns. One pass:
+# a second one moved 35 more gates onto the same upper nets, whose added
+# load made the latest branch 0.18 ns later (0.64 to 0.82 ns of skew). The
+# stage ends here, because repair in the same session stopped on an
 # inconsistent parasitics state (EST-0104) once buffers had been removed.
-foreach pass {1 2} {
-    balance_gated_taps * 0.08e-9 0.68e-9 300
-    global_connect
-    detailed_placement
-    global_route -congestion_iterations 20 -allow_congestion
-    estimate_parasitics -global_routing
-    report_clock_arrivals clk
-    report_block_clock "pass $pass"
-}
+balance_gated_taps * 0.08e-9 0.68e-9 300
+global_connect
+detailed_placement
+global_route -congestion_iterations 20 -allow_congestion
+estimate_parasitics -global_routing
+report_clock_arrivals clk
+report_block_clock balanced
 
 check_placement -verbose
 save_stage $level 4_cts_balanced
