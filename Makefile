@@ -85,7 +85,7 @@ FORCE:
 .PHONY: FORCE synth-tile floorplan-tile pdn-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile \
         synth-top floorplan-top pdn-top place-top cts-top grt-top route-top final-top gds-top \
         tile top signoff signoff-tile signoff-top own-checks handoff release \
-        ci ci-flow ci-function ci-tile ci-top check-floorplan check-floorplan-bad floorplan-report early-tile early-top images
+        ci ci-flow ci-function ci-function-tile ci-function-top ci-tile ci-top check-floorplan check-floorplan-bad floorplan-report early-tile early-top images
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -356,7 +356,7 @@ early-tile: $(TILE)/3_place.odb
 early-top: $(TOP)/1_2_yosys.v
 	signoff run signoff/hillas_top.toml --early $(if $(wildcard $(TOP)/3_place.odb),$(TOP)/3_place.odb,$(TOP)/1_2_yosys.v)
 
-# CI: the function checks and mutants of the top run beside the tile's flow
+# CI: the function checks and mutants of both levels run beside the tile's flow
 # through placement and the top's synthesis, each at a pinned thread count.
 # The top is not placed in CI, so its early sign-off reads the synthesized
 # netlist; the tile's views are not built there, and the early run then
@@ -368,10 +368,18 @@ ci-flow: place-tile check-floorplan check-floorplan-bad
 ci:
 	$(MAKE) -j 3 ci-function ci-tile ci-top THREADS=$(CI_THREADS)
 
+# Both levels' function checks, mutants included, run side by side.
 ci-function:
-	signoff run signoff/hillas_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_tile
+	status=0; \
+	$(MAKE) -k -j 2 ci-function-tile ci-function-top || status=1; \
+	$(MAKE) -k fourstate fourstate-bad chain-latency chain-latency-bad tm2-spacing-bad ir-sum-bad || status=1; \
+	exit $$status
+
+ci-function-tile:
+	signoff run signoff/hillas_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_tile
+
+ci-function-top:
 	signoff run signoff/hillas_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff/ci_top
-	$(MAKE) fourstate fourstate-bad chain-latency chain-latency-bad tm2-spacing-bad ir-sum-bad
 
 ci-tile: ci-flow
 	$(MAKE) early-tile

@@ -729,8 +729,9 @@ edges.
 
 The ``clk`` pin sits in gap 3. A scripted trunk in the logic band reaches the
 six tile clock pins with equal delay. The strip's registers and SRAMs are
-balanced to the mean arrival at the tiles' flops, which includes the tile's
-insertion delay from its Liberty view. ``cfg_clk`` has a small local tree at the
+balanced to the mean arrival at the tiles' flops, which is the tile's clock
+pin plus the tile's own mean insertion, measured from its clock pin without a
+driver as its views are written. ``cfg_clk`` has a small local tree at the
 west end.
 
 The budgets of the tree are derived in the table below. The trunk figures are
@@ -765,6 +766,20 @@ after the mean of all registers is moved one buffer up the tree, and one that
 arrives more than 80 ps early gets a buffer in front of its gate. The built
 tile tree has a mean insertion of 1.40 ns and a skew of 0.38 ns at the slow
 corner (run record *Tile closure on sign-off parasitics and balanced clocks*).
+
+At the top the same step judges each gated branch against the whole block:
+the strip's registers, the SRAMs' clock pins and each tile's earliest and
+latest flop, which the tile's flow records. A branch is late when its mean
+is more than 80 ps after the strip's mean or its latest register more than
+0.68 ns after the block's earliest pin. It then moves to the input of its
+feeding buffer, where that buffer's driver lies within 300 um of the gate,
+or else to the net of the free tree within 300 um whose arrival best
+cancels the lateness. A gate never moves below another gate, and never onto
+the tiles' trunk. The step runs once, because a second pass loaded the same
+upper nets again and made the latest branch later. A gate of
+``u_results`` that had been moved up a trunk net 2 mm long once arrived
+0.2 ns later after routing than global routing estimated, which the reach
+of 300 um prevents.
 
 
 11. Power grid
@@ -839,7 +854,8 @@ register on each side. For such a path the two outside budgets must add up to
 at least the period less the setup uncertainty plus the wire between the pins
 (about 0.05 ns across a channel), which is 7.10 ns, so that the two insides fit
 one cycle. The tile's budgets as built are listed below, with what remains
-inside after 220 ps of setup uncertainty. Every minimum is 0.
+inside after 220 ps of setup uncertainty. The minimums are the hold budgets
+of section 12.5.
 
 +--------------------------------+-----+--------------+-------------+--------------------------+
 | Ports                          | Dir | Outside (ns) | Inside (ns) | Reason                   |
@@ -859,10 +875,10 @@ inside after 220 ps of setup uncertainty. Every minimum is 0.
 +--------------------------------+-----+--------------+-------------+--------------------------+
 | ``west_out_*``, ``east_out_*`` | out | 4.5          | 2.55        | As above.                |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``chain_in_*``                 | in  | 6.1          | 0.95        | The neighbour's add      |
+| ``chain_in_*``                 | in  | 5.6          | 1.45        | The neighbour's add      |
 |                                |     |              |             | comes before the pins.   |
 +--------------------------------+-----+--------------+-------------+--------------------------+
-| ``chain_out_*``                | out | 1.1          | 5.95        | The add and the wire     |
+| ``chain_out_*``                | out | 1.6          | 5.45        | The add and the wire     |
 |                                |     |              |             | across the tile come     |
 |                                |     |              |             | first.                   |
 +--------------------------------+-----+--------------+-------------+--------------------------+
@@ -870,11 +886,17 @@ inside after 220 ps of setup uncertainty. Every minimum is 0.
 | ``scan_out``                   | out |              |             |                          |
 +--------------------------------+-----+--------------+-------------+--------------------------+
 
-The chain budgets add up to 7.2 ns, which covers the 7.10 ns. The halo budgets
+The chain budgets add up to 7.2 ns, which covers the 7.10 ns. They were 6.1
+and 1.1 ns until the hold budgets of section 12.5 were carried into the
+tile's constraints. The chain input then needs about 0.1 ns of delay at the
+fast corner, about 0.2 ns at the slow corner, which the 0.95 ns inside could
+not give, while the add to ``chain_out_*`` had 0.84 ns to spare in the first
+tile built with the budgets (clean tile build of the run record *Clean
+sign-off run*), so 0.5 ns moved from the output to the input. The halo budgets
 add up to 7.0 ns, 0.10 ns short, so a tile that meets both halo budgets
 exactly does not by itself meet the crossing. The crossing is closed in the
 top's timing on the tile's views and in flat timing instead. Only a register
-beside tile 5's ``chain_out_*`` pins fits the 1.1 ns outside, so the top places
+beside tile 5's ``chain_out_*`` pins fits the 1.6 ns outside, so the top places
 one in the east column.
 
 At the first placement the tile's worst paths are these port budgets, with
@@ -915,12 +937,22 @@ the common path, so the loss is 10 % of the tile insertion. With 50 ps for the
 balance of the branch, the hold budget of the south inputs is 105 ps at the
 fast corner and 170 ps at the slow corner.
 
-As built, the tile's constraints set every minimum input delay to 0, so these
-budgets are not yet carried into the tile, and hold repair inside the tile
-does not cover them. Until the minimums are set to minus the budget at each
-corner, the hold on every crossing rests on the top's sign-off and on flat
-timing, at both corners. Hold is repaired inside the tile, because the channels
-hold no cells.
+The tile's constraints set each minimum input delay to minus the budget of
+its group. Sign-off times one corner a session and names it, so each corner
+gets its own budget. The flow loads the slow and fast corners in one
+session and applies the fast corner's budgets, because hold binds at the
+fast corner and the slow corner's path delays are about twice as long. The
+timing views are written without the budgets, since the top's own clock tree
+and flat timing then judge each crossing as built. Hold is repaired inside
+the tile against these budgets, with the shortest delay cell only, because
+the chain inputs have little setup slack and the channels hold no cells.
+
+The budgets rest on the insertion estimates of section 10. The top's trunk
+as built is longer (tile clock pins at about 2.15 ns at the slow corner and
+1.07 ns at the fast corner, run record *Clean sign-off run*), which by the
+same rule would give 387 ps and 211 ps. The tile's budgets were not raised
+to those figures, because each crossing is timed as built at the top, in
+its sign-off on the tile's views and in flat timing (section 13).
 
 12.6 Model match
 ----------------
