@@ -507,4 +507,7 @@ cycle of each halo word and chain word is given in *Hillas engine
 specification*, sections 2.1 and 2.3. The chain carries Sq, Su, Sv, Suu, Svv and Suv with indices 0 to 5, one
 a cycle with ``chain_*_valid`` high. Tile 0 starts it from zero when its own
 event ends and ignores its ``chain_in_*`` pins. The top ties tile 0's
-``west_in_*`` and ``chain_in_*`` and tile 5's ``east_in_*`` to 0.
+``west_in_*`` and ``chain_in_*`` and tile 5's ``east_in_*`` to 0. Outside its
+six chain cycles a tile drives ``chain_out_valid``, ``chain_out_index`` and
+``chain_out_sum`` low. The halo outputs are registers, so each holds its word
+from the cycle it is loaded until the next load.
