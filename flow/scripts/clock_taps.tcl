@@ -118,6 +118,37 @@ proc report_block_clock {label} {
 # that buffer's driver is in reach, else to the tap in reach whose arrival
 # cancels the larger of the two. A branch early by more than the tolerance
 # gets a pad.
+# A buffer left driving nothing once the gates below it have moved is taken
+# out, and its own driver in turn, since the detailed router stops on a net
+# that has no load (DRT-0222).
+proc remove_unloaded_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+                continue
+            }
+            [$inst findITerm A] disconnect
+            [$inst findITerm X] disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
 proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -242,6 +273,7 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
             incr padded
         }
     }
-    puts [format "CLOCK gated branches against the mean of %.3f ns and a latest of %.3f ns: %d moved to earlier taps, %d padded, %d late with no tap in reach, %d late behind another gate" \
-        [expr {$mean * 1e9}] [expr {$limit * 1e9}] $promoted $padded $stuck $nested]
+    set unloaded [remove_unloaded_clock_buffers]
+    puts [format "CLOCK gated branches against the mean of %.3f ns and a latest of %.3f ns: %d moved to earlier taps, %d padded, %d late with no tap in reach, %d late behind another gate, %d buffers left without loads removed" \
+        [expr {$mean * 1e9}] [expr {$limit * 1e9}] $promoted $padded $stuck $nested $unloaded]
 }
