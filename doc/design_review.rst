@@ -245,3 +245,96 @@ given in the table below with the fix and the run that covers each.
        ECO that moved the late gated leaves up their trees broke hold and
        stalled the detailed route (run record *Routed ECO at both levels*).
 
+
+2. Surviving mutants
+====================
+
+The sign-off command draws 30 mutants of each level and 20 more in the
+control logic, and a survivor gets a better bench case where some port can
+see it. The survivors of the draws listed below were each traced through the
+RTL against the specification. Where no port of the level's bench can see
+the change, the mutant is equivalent there and is listed with the reason.
+The tile's draw of the clean sign-off run and the draws with seeds 2 and 3
+were run on the bench with the extended ``tile_ports`` test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 36 43 12
+
+   * - Mutant
+     - Change
+     - Reason
+     - State
+   * - tile 9
+     - ``u_chain.link_index`` idles at 1 instead of 0.
+     - Tile 0's chain outputs must be low outside its six chain cycles. The
+       ``tile_ports`` test drives the chain inputs with noise and checks the
+       idle outputs.
+     - caught
+   * - tile 20
+     - Bit 3 of ``rows_open + 1`` stuck at 0 in the queue's reservation.
+     - The bit matters only with seven or more rows open. A row is decided
+       at cycle 20 of row r + 2 and rows take at least 16 cycles, so at most
+       five rows are open (specification, section 3.3), and every bench run
+       stayed at five.
+     - equivalent
+   * - tile 29
+     - Queue entry 30 is never reset.
+     - An entry is read only once the count is at least 2, by which time it
+       has been written since reset, and the read masks it otherwise.
+     - equivalent
+   * - top 6
+     - Feeder 5's ``access_open`` is never set.
+     - The feeder then repeats the same SRAM access in free cycles until
+       ``cal_valid`` drops. The first access is in the same cycle, and a
+       repeated identical read or write changes no port.
+     - equivalent
+   * - top 12
+     - Tile 5's ``square_uu`` loads in every cycle.
+     - It reaches the sums only with its valid bit, when it holds the value
+       of the valid cycle.
+     - equivalent
+   * - top 14
+     - Tile 5's ``best_index`` of lane 2 is never reset.
+     - It is written at beat 3 of every row and read only at the row's end.
+     - equivalent
+   * - top 31
+     - Tile 1's ``west_out_time[2]`` clears when no charge is written.
+     - The neighbour samples the pin in cycle 13, before the bit clears. At
+       the top no port sees it. The tile-level form is caught by the
+       ``tile_ports`` test, which now checks the halo outputs in every cycle.
+     - equivalent at the top
+   * - top control 101
+     - Bank 1's column-0 entry also loads bank 0's words.
+     - The top's feeder delivers word c exactly 3 cycles after beat c, so the
+       next row's word 0 loads after column 0 is read. The tile-level form is
+       caught by early calibration words in both banks.
+     - equivalent at the top
+   * - top control 102
+     - Collector 3 drops a west row end's dropped bit.
+     - A drop further west means the half was already full, so the stage's
+       own records of that row are counted lost and set the overflow flag
+       anyway. Trailer, record and status are unchanged.
+     - equivalent
+   * - top control 103
+     - Tile 4's ``record_data`` loads in every cycle.
+     - It is used only with ``record_valid`` or ``record_survivor``, both low
+       in those cycles.
+     - equivalent
+   * - top control 104
+     - The solve's ``STEP_AXIS_Y`` match stuck at 0 (64 digits instead of
+       22).
+     - Digits 0 to 21 are ready in the same cycles and the CORDIC reads only
+       ``product[84:0]``. The extra digits are overwritten before any read.
+     - equivalent
+   * - top control 109
+     - The framer's ``beat_index`` loads in every cycle.
+     - At six lanes every user reads it only with ``beat_valid`` or three
+       cycles after a calibration read, when it holds the same value. It
+       would show at three lanes, which no bench runs.
+     - equivalent at six lanes
+
+The top's bench cannot see a tile's idle or hold values at the tile's own
+ports, so top mutants of those kinds stay equivalent at the top and are
+covered at the tile. No bench runs three lanes, and tiles 1 to 5 are tested
+at their own ports only through the top.
