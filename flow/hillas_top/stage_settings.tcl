@@ -15,3 +15,6 @@ set place_density 0.58
 # so its horizontal Metal3 keeps 85 %. With 70 % the first global route
 # still overflowed 4,433 times, all of it between SRAM 6 and the east end.
 set routing_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+
+# Hold repair may take every delay cell.
+set hold_dont_use {}

@@ -42,6 +42,8 @@ report_worst_slack -min -digits 3
 # ----------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.4 -repair_tns 100
+source flow/$level/stage_settings.tcl
+set_dont_use $hold_dont_use
 repair_timing -hold -hold_margin 0.06
 
 detailed_placement

@@ -98,12 +98,10 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_ga
 # Hold repair at the tile may not cost setup: with the hold budgets on the
 # chain inputs it put a 0.7 ns delay cell into paths with 0.3 ns to spare.
 set hold_setup_rule [dict get {hillas_tile {} hillas_top {-allow_setup_violations}} $level]
-# The tile's chain inputs need about 0.1 ns at the fast corner and have
-# 0.6 ns of setup slack at the slow corner, which the two longer delay cells
-# (0.45 and 0.7 ns there) exceed, so hold repair at the tile takes only the
-# shortest delay cell and buffers. With all three it added nothing.
-if {$level eq "hillas_tile"} {
-    set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Delay cells as the level's settings allow
+source flow/$level/stage_settings.tcl
+if {[llength $hold_dont_use]} {
+    set_dont_use $hold_dont_use
 }
 repair_timing -hold -hold_margin 0.04 {*}$hold_setup_rule
 detailed_placement

@@ -78,6 +78,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # Sizing only: new buffers here string into chains on single paths, and
 # removing them once the routes exist crashed remove_buffers (signal 11).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
+if {[llength $hold_dont_use]} {
+    set_dont_use $hold_dont_use
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
