@@ -3,17 +3,17 @@
 # Placement density and routing capacity of the top
 # ============================================================================
 
-# Placement. The strip of 120 rows, placed at 0.62, left its west end nearly
-# empty and its east half so full that global routing detoured nets over
-# the tiles (39,184 overflow), so it is placed closer to its utilization.
-# Routability-driven placement at 0.56 did not converge (overflow held at
-# 0.3 for 1,000 iterations).
-set place_density 0.58
+# Placement. At 0.58 and 0.60 the second timing-driven pass diverged, and
+# once, at eight threads, ended with six times the wirelength; 0.62 gave the
+# shortest wires (5.93 against 6.10 m at 0.60) and the fewest overflows in a
+# global route of the placed strip.
+set place_density 0.62
 
 # Global routing capacity. Metal2 is kept lightly loaded, because crowding
 # it slows detailed routing most on this kit. The strip runs east to west,
-# so its horizontal Metal3 keeps 85 %. With 70 % the first global route
-# still overflowed 4,433 times, all of it between SRAM 6 and the east end.
+# so its horizontal Metal3 keeps 85 %: the strip of 120 rows with half of
+# Metal3 overflowed 39,184 times and detoured nets over the tiles, and
+# 4,433 times with 70 %, all of it between SRAM 6 and the east end.
 set routing_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
 # Hold repair may take every delay cell.
