@@ -18,6 +18,40 @@ file mkdir $reports
 source flow/$level/stage_settings.tcl
 global_placement -timing_driven -density $place_density
 
+# The second timing-driven pass can diverge without being caught: at the top
+# it once ended with six times the wirelength (about 500 um a net, against
+# 79 in a good placement), and repair then ran for a quarter of an hour
+# before it was stopped. The stage stops on such a placement.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set wirelength 0.0
+set nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set wirelength [expr {$wirelength + ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    incr nets
+}
+set mean_length [expr {$wirelength / max($nets, 1)}]
+puts [format "CHECK placement wirelength %.0f um over %d nets, %.1f um a net" $wirelength $nets $mean_length]
+if {$mean_length > 150} {
+    error [format "global placement diverged: %.1f um a net" $mean_length]
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
