@@ -87,6 +87,7 @@ proc block_clock_extremes {} {
 
     lassign [::clock_arrival::measure clk] name pins means
     set times {}
+    set fixed {}
     dict for {pin corners} $pins {
         lappend times [list [dict get $corners slow] [get_full_name $pin]]
     }
@@ -95,29 +96,26 @@ proc block_clock_extremes {} {
         if {[string match RM_IHPSG13_* $master]} {
             set time [clock_pin_arrival [$inst findITerm A_CLK]]
             lappend times [list $time "[$inst getName]/A_CLK"]
+            lappend fixed [list $time "[$inst getName]/A_CLK"]
         } elseif {$master eq "hillas_tile"} {
             set time [clock_pin_arrival [$inst findITerm clk]]
             lappend times [list [expr {$time + $tile_earliest}] "[$inst getName] earliest flop"]
+            lappend fixed [list [expr {$time + $tile_earliest}] "[$inst getName] earliest flop"]
             lappend times [list [expr {$time + $tile_latest}] "[$inst getName] latest flop"]
         }
     }
     set times [lsort -real -index 0 $times]
-    return [list [lindex $times 0] [lindex $times end] [dict get $means slow]]
+    set fixed [lsort -real -index 0 $fixed]
+    return [list [lindex $times 0] [lindex $times end] [dict get $means slow] [lindex $fixed 0]]
 }
 
 proc report_block_clock {label} {
-    lassign [block_clock_extremes] earliest latest mean
+    lassign [block_clock_extremes] earliest latest mean fixed
     puts [format "CLOCK block %s slow earliest %.3f ns (%s) latest %.3f ns (%s) skew %.3f ns, strip mean %.3f ns" \
         $label [expr {[lindex $earliest 0] * 1e9}] [lindex $earliest 1] [expr {[lindex $latest 0] * 1e9}] \
         [lindex $latest 1] [expr {([lindex $latest 0] - [lindex $earliest 0]) * 1e9}] [expr {$mean * 1e9}]]
 }
 
-# A gated branch is late when its mean is more than the tolerance after the
-# strip's mean, or its latest register more than the skew target after the
-# block's earliest pin. It moves to the input of its feeding buffer where
-# that buffer's driver is in reach, else to the tap in reach whose arrival
-# cancels the larger of the two. A branch early by more than the tolerance
-# gets a pad.
 # A buffer left driving nothing once the gates below it have moved is taken
 # out, and its own driver in turn, since the detailed router stops on a net
 # that has no load (DRT-0222).
@@ -149,13 +147,25 @@ proc remove_unloaded_clock_buffers {} {
     return $removed
 }
 
+# A gated branch is late when its mean is more than the tolerance after the
+# strip's mean, or its latest register more than the skew target after the
+# earliest fixed pin, an SRAM clock or a tile's earliest flop. It moves to
+# the input of its feeding buffer where that buffer's driver is in reach,
+# else to the tap in reach whose arrival cancels the lateness, by at most
+# 0.4 ns. A branch early by more than the tolerance, or earlier than the
+# earliest fixed pin, gets one pad buffer for each 0.15 ns, up to four.
+#
+# The limit once counted the strip's own earliest register, an early gated
+# branch at 0.85 ns before the mean, which put it below the strip's mean:
+# 100 gates then moved and one landed near the root (2.03 ns of skew).
 proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {$reach_um * $dbu}]
     set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
-    lassign [block_clock_extremes] earliest latest mean
-    set limit [expr {[lindex $earliest 0] + $skew_target}]
+    lassign [block_clock_extremes] earliest latest mean fixed
+    set floor [lindex $fixed 0]
+    set limit [expr {max($floor + $skew_target, $mean + $tolerance)}]
     lassign [::clock_arrival::measure clk] name pins means
     set arrival {}
     dict for {pin corners} $pins {
@@ -193,7 +203,8 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
         }
         set branch_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set branch_latest [tcl::mathfunc::max {*}$times]
-        set late [expr {max($branch_mean - $mean - $tolerance, $branch_latest - $limit)}]
+        set late [expr {min(0.4e-9, max($branch_mean - $mean - $tolerance, $branch_latest - $limit))}]
+        set early [expr {max($mean - $tolerance - $branch_mean, $floor - [tcl::mathfunc::min {*}$times])}]
         set clock_input [$gate findITerm CLK]
         if {$late > 0 && ![dict exists $::free_clock_nets [$feed getName]]} {
             # A gate behind another gate keeps its place, since moving it
@@ -218,7 +229,9 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
                     set upper_driver [$upper getFirstOutput]
                     if {$upper_driver ne "NULL"} {
                         lassign [[$upper_driver getInst] getLocation] x y
-                        if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach} {
+                        set upper_arrival [clock_pin_arrival $upper_driver]
+                        if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach && $upper_arrival ne ""
+                            && $upper_arrival >= $target - $tolerance} {
                             set best $upper
                         }
                     }
@@ -229,7 +242,8 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
                 if {[dict exists $removed $net] || $net eq $feed || $net eq $root || [llength [$net getITerms]] > 7} {
                     continue
                 }
-                if {abs($x - $gate_x) + abs($y - $gate_y) > $reach || $time > $feed_arrival - $late} {
+                if {abs($x - $gate_x) + abs($y - $gate_y) > $reach || $time > $feed_arrival - $late
+                    || $time < $target - $tolerance} {
                     continue
                 }
                 set error [expr {abs($time - $target)}]
@@ -253,27 +267,32 @@ proc balance_gated_taps {pattern tolerance skew_target {reach_um 250}} {
                 dict set removed $feed 1
             }
             incr promoted
-        } elseif {$branch_mean - $mean < -$tolerance} {
-            # A second pass can pad the same gate again, under a new name.
+        } elseif {$early > 0} {
+            # A second pass can pad the same gate again, under new names.
+            set pads [expr {min(4, max(1, round($early / 0.15e-9)))}]
             set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]_pad
-            set name $base
-            for {set index 2} {[$block findInst $name] ne "NULL"} {incr index} {
-                set name ${base}_$index
+            set net $feed
+            for {set step 0} {$step < $pads} {incr step} {
+                set name $base
+                for {set index 2} {[$block findInst $name] ne "NULL"} {incr index} {
+                    set name ${base}_$index
+                }
+                set pad [odb::dbInst_create $block $pad_master $name]
+                lassign [$gate getLocation] x y
+                $pad setLocation $x $y
+                $pad setPlacementStatus PLACED
+                set pad_net [odb::dbNet_create $block ${name}_net]
+                $pad_net setSigType CLOCK
+                [$pad findITerm A] connect $net
+                [$pad findITerm X] connect $pad_net
+                set net $pad_net
             }
-            set pad [odb::dbInst_create $block $pad_master $name]
-            lassign [$gate getLocation] x y
-            $pad setLocation $x $y
-            $pad setPlacementStatus PLACED
-            set pad_net [odb::dbNet_create $block ${name}_net]
-            $pad_net setSigType CLOCK
             $clock_input disconnect
-            [$pad findITerm A] connect $feed
-            [$pad findITerm X] connect $pad_net
-            $clock_input connect $pad_net
-            incr padded
+            $clock_input connect $net
+            incr padded $pads
         }
     }
     set unloaded [remove_unloaded_clock_buffers]
-    puts [format "CLOCK gated branches against the mean of %.3f ns and a latest of %.3f ns: %d moved to earlier taps, %d padded, %d late with no tap in reach, %d late behind another gate, %d buffers left without loads removed" \
-        [expr {$mean * 1e9}] [expr {$limit * 1e9}] $promoted $padded $stuck $nested $unloaded]
+    puts [format "CLOCK gated branches against the mean of %.3f ns, a latest of %.3f ns and a floor of %.3f ns (%s): %d moved to earlier taps, %d pads added, %d late with no tap in reach, %d late behind another gate, %d buffers left without loads removed" \
+        [expr {$mean * 1e9}] [expr {$limit * 1e9}] [expr {$floor * 1e9}] [lindex $fixed 1] $promoted $padded $stuck $nested $unloaded]
 }
