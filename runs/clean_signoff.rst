@@ -1,0 +1,138 @@
+===================
+Clean sign-off run
+===================
+
+This record covers the first attempt at one ``make signoff`` from a fresh
+clone with an empty build folder, on the shorter strip of 120 rows and with
+the tile's hold budgets in its constraints. The attempt did not reach a
+signed-off top within the session. What it built, what failed and what was
+changed is given below, with the figures of each part. All layout stages ran
+at eight threads, the routed ECO pinned at eight.
+
+Tile
+====
+
+The tile was built three times in the fresh clone before ``make signoff``
+started, each time from an empty build folder, as the constraints changed.
+
+The first build carried the hold budgets (165 ps at the fast corner on the
+halo and chain inputs, 105 ps on the south inputs). The final stage's hold
+repair, which was allowed to cost setup, put the longest delay cell on the
+chain inputs::
+
+    6.100    7.527 ^ input external delay
+    0.715    8.254 ^ hold9842/X (sg13g2_dlygate4sd3_1)
+    0.176    8.431 ^ input8436/X (sg13g2_buf_16)
+    0.230    8.661 ^ _40479_/Y (sg13g2_nor2b_2)
+   -0.698            slack (VIOLATED)
+
+The chain input had 0.95 ns inside its budget, while ``chain_out_*`` had
+0.84 ns of setup slack, so 0.5 ns of the chain's budget moved from the output
+to the input (5.6 and 1.6 ns outside), and the tile's hold repair was no
+longer allowed to cost setup. The second build then met setup in the flow
+(+0.049 ns) but left hold at -0.077 ns on 36 chain registers: with only the
+longer delay cells on offer, which would break setup, repair added nothing.
+The third build took only the shortest delay cell in the final and ECO
+stages and ended in the flow at +0.026 ns setup and +0.006 ns hold.
+
+Its sign-off, inside ``make signoff``, passed every group but one:
+
+=============================  ==================================
+Group                          Result
+=============================  ==================================
+slack                          setup -0.047 ns at slow on
+                               ``chain_in_sum[13]`` (2 of 9,471
+                               endpoints); hold +0.032 ns
+mutants                        28 of 30 (93.3 %), 20 of 20 control
+coverage                       100 % lines and branches
+drc, lvs, routing, gatesim     pass
+clocks, port skew              pass
+power, ir                      24.4 mW, 0.055 %
+=============================  ==================================
+
+The failing path still held a ``sg13g2_dlygate4sd3_1`` (0.639 ns at the slow
+corner). The clock tree stage's own hold repair had put it there, on
+placement estimates, before the final stage's limit applied. The miss was
+listed in ``signoff/pending`` and the tile's sign-off run again on the same
+layout, which ended in SIGNOFF OPEN. The fix limits hold repair at the tile
+to the shortest delay cell and buffers at every stage from the clock tree on,
+through the level's stage settings. A tile built with it from the clock
+tree in a separate clone (commit f4f93d2, the placement of the clean run)
+ended its final stage at +0.123 ns setup and +0.052 ns hold in the flow, and
+its whole sign-off run passed every group: setup +0.112 ns, hold +0.052 ns,
+mutants 28 of 30 and 20 of 20, clock skew 0.413 ns, port skew 0.235 ns,
+24.4 mW. Its only failure was the pending row of the miss itself, which
+nothing failed under any more and which was then taken out. The top has not
+been built on this tile.
+
+Top
+===
+
+The top's experiments ran on the previous tile's views, in a clone of their
+own, and each was judged at placement or global route.
+
+=====================================  ==========  =============  ============
+Top placement and routing              Density     Metal3 kept    Overflow
+=====================================  ==========  =============  ============
+120 rows, as before                    0.62        50 %           39,184
+Routability driven                     0.56        50 %           diverged
+Denser spread                          0.58        70 %           4,433
+Metal3 capacity                        0.58        85 %           62
+=====================================  ==========  =============  ============
+
+With half of Metal3 the strip's east half was so full that global routing
+detoured nets that start and end in the strip over the tiles (26,333 of the
+overflows lay over tile outlines, where the capacity is zero). The rest sat
+between SRAM 6 and the east end. The strip's horizontal Metal3 now keeps
+85 %. The placed utilization of the top's own area is 51.9 % at every
+density tried (target 52 % within 4 points).
+
+The first ``make signoff`` started at commit a04cd86. Its top placement at a
+density of 0.58 diverged in the second timing-driven pass without being
+caught, and ended at an HPWL of 26.7 m against 3.9 m when the same pass was
+caught and reverted at six threads::
+
+    [INFO GPL-1001] Global placement finished at iteration 559
+    [INFO GPL-1014] Final placement area: 1042252.24 (+5.73%)
+    559 |   0.0989 |  2.667947e+07 |          |  5.65e-06 |
+
+Repair then ran for a quarter of an hour without progress, and the run was
+stopped by hand. Placements at 0.60 and 0.62, at eight threads on the clean
+run's tile views, both reverted to a snapshot, and 0.62 gave the shorter
+wires (5.93 against 6.10 m in a global route of the placed strip, 5 overflows
+against 23), so the density is 0.62 again. The placement stage now stops
+when the mean wire a net exceeds 150 um (79 um in a good placement).
+
+A detailed route of the balanced tree stopped on a clock net with no load
+(DRT-0222, ``clknet_3_1_2_clk``). Its four leaf buffers had been taken out
+with the gates they fed when those gates moved up the tree. The balance now
+takes out every clock buffer left without loads, and the route then started.
+
+Clock tree
+==========
+
+At global route, before the balance, the strip's registers spread from 2.70
+to 3.66 ns at the slow corner. The balance judges each gated branch against
+the whole block, counting the SRAM clock pins and each tile's earliest and
+latest flop, which the tile's flow now records (1.036 to 1.406 ns from its
+clock pin at the slow corner). A second balance pass moved 35 more gates onto
+the same upper nets and made the latest branch 0.18 ns later, so the stage
+runs once.
+
+============================  ============  ============
+Block skew, slow corner       Before        After one pass
+============================  ============  ============
+Global route estimate         1.008 ns      0.732 ns
+============================  ============  ============
+
+The strip balance also read the tile's mean insertion from a file that the
+flow wrote with the clock port's driver included (1.403 ns against 1.205 ns
+from the pin), which set the strip about 0.2 ns late against the tiles. It
+now reads the tile's own figure.
+
+Not run
+=======
+
+The top's detailed route, final stage, ECO and sign-off on the clean run's
+tile, the project's own checks on those layouts and the hand-off views from
+them were not reached in this attempt.
