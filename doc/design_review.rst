@@ -67,8 +67,10 @@ the top*.
      - Still misses the plan's sizes. The design is 1.9 times (tile) and 3.6
        times (top) the planned cell count, so the outline was derived again
        from the placed area: tile 901.44 x 979.02 um, die 5,609.76 x
-       1,481.76 um. Placed utilization 58 % (tile) and 51.5 % (top's own
-       area). After the tree and repairs the routed tile holds 64 %.
+       1,432.62 um (a strip of 120 rows, derived again from the placement of
+       the clean sign-off run). Placed utilization 58 % (tile) and 51.9 %
+       (top's own area). After the tree and repairs the routed tile holds
+       64 %.
      - Floorplan check on each placed level (passes) and sign-off's placement
        group (passes at both levels).
    * - R5
@@ -87,8 +89,10 @@ the top*.
      - medium
      - The crossing hold budget carries 10 % of trunk and tile insertion at
        each corner plus the tap mismatch (165 ps fast, 301 ps slow).
-     - The tile's minimum input delays are 0, so the budget is not in the
-       tile's constraints. Crossing hold is judged on the real trees instead.
+     - The tile's constraints carry the budgets as minimum input delays, one
+       corner at a time, and hold is repaired inside the tile against them.
+       The built trunk is longer than estimated, so crossing hold is also
+       judged on the real trees.
      - Flat timing of every tile crossing at the fast and slow corners, and
        the top's sign-off: worst flat hold slack on a tile crossing +0.069 ns at the fast corner and +0.429 ns at the slow corner, and the top's sign-off hold +0.027 ns (passes).
    * - R7
@@ -106,9 +110,9 @@ the top*.
      - Tile pitch a whole number of tracks and strap pitches, tile and strip
        heights whole numbers of 3.78 um rows.
      - Built as fixed. Pitch 921.60 um (1,920 tracks, 16 strap pitches),
-       tile 259 rows, strip 133 rows.
+       tile 259 rows, strip 120 rows.
      - The floorplan check's pin checks (pass) and the top's routing:
-       no router violation, and the kit's M5.b errors of the first routed top (signal vias beside the grid's via pads) were met by routing obstructions. The top's drc run on the final layout did not end within the session.
+       no router violation, and the kit's M5.b errors of the first routed top (signal vias beside the grid's via pads) were met by routing obstructions. The top's drc on the layout of *Routed ECO at both levels* was clean.
    * - R9
      - An asynchronous reset during a register access writes a value that
        was never sent, or moves SRAM enables in their hold window.

@@ -652,28 +652,33 @@ West margin                     20.16 um
 East column                     80.16 um
 Die width                       20.16 + 6 x 901.44 + 5 x 20.16 + 80.16
                                 = 5,609.76 um (11,687 tracks)
-Top's own cells, placed         1,157,351 um2 (60,470 cells)
-Top's own cells and SRAMs       1,157,351 + 8 x 49,488 = 1,553,255 um2
-Top's own area needed at 52 %   1,553,255 / 0.52 = 2,987,029 um2
-Strip height                    133 rows = 502.74 um
-Die height                      979.02 + 502.74 = 1,481.76 um (392 rows)
-Die area                        8,312,318 um2, aspect 3.79
-Top's own area                  8,312,318 - 6 x 882,528 = 3,017,151 um2
-Top's utilization               1,553,255 / 3,017,151 = 51.5 % (target 52)
+Top's own cells, placed         1,025,713 um2 (52,345 cells)
+Top's own cells and SRAMs       1,025,713 + 8 x 49,488 = 1,421,617 um2
+Top's own area needed at 52 %   1,421,617 / 0.52 = 2,733,879 um2
+Strip height                    120 rows = 453.60 um
+Die height                      979.02 + 453.60 = 1,432.62 um (379 rows)
+Die area                        8,036,581 um2, aspect 3.92
+Top's own area                  8,036,581 - 6 x 882,528 = 2,741,414 um2
+Top's utilization               1,421,617 / 2,741,414 = 51.9 % (target 52)
 ==============================  ===========================================
 
-A strip of 132 rows would give the top 51.8 % and 131 rows 52.2 %. The top's
+A strip of 119 rows would give the top 52.3 % and 121 rows 51.5 %. The top's
 utilization counts its standard cells and SRAMs over the die less the six tile
 outlines. The project's floorplan script measures it, because the sign-off
-command's figure counts the tiles too. The figures above are from the first
-placement (run record *First placement of the tile and the top*), before the
-clock tree and repair, and are taken again after them.
+command's figure counts the tiles too. The tile's figures above are from the
+first placement (run record *First placement of the tile and the top*). The
+strip was first derived there at 133 rows, and the top then placed at
+47.1 %, because synthesis and repair had since shrunk its logic. It was
+derived again from the placement of the clean sign-off run (run record
+*Clean sign-off run*), whose figures are given above. ``make
+floorplan-report`` gives the utilization after the clock tree and after
+routing too.
 
 9.2 Placement
 -------------
 
 The tiles sit in one row along the north edge, tile 0 at the west, in R0. Tile
-k has its origin at x = 20.16 + 921.60k um and y = 502.74 um, which are
+k has its origin at x = 20.16 + 921.60k um and y = 453.60 um, which are
 multiples of 0.48 um and of 0.42 um, so every tile's pins land on the top's
 tracks. The channels are hard placement blockages and hold only the straight
 crossing wires. One row under each tile is kept free of cells. The east column
@@ -685,7 +690,7 @@ first from the west in stripe order and the two survivor buffers last. They are
 spread over the wider die with 96.00 um at the west end, so the gaps grew to
 297.60 um against about 100 um in the plan. SRAM j has its origin at
 x = 96.00 + 714.24j um, which leaves 97.44 um at the east end. Each SRAM has a
-halo of 4.80 um. The logic band between the SRAM row and the tiles is 383.96 um
+halo of 4.80 um. The logic band between the SRAM row and the tiles is 334.82 um
 high. It holds the input registers and feeders under their tiles, the
 collector stages along the band, the register port and reset synchronizers at
 the west end, and the solve, output buffer control and stream logic at the
