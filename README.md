@@ -14,13 +14,17 @@ and the solve (`hillas_top`).
 
 ![Routed top level: six tiles along the north edge, the SRAM row on the south edge](runs/hillas_top_route.png)
 
-Both levels are **signed off** by the sign-off command: the whole `signoff run` of the tile and then of the top,
-each with every group, ends in SIGNOFF PASS on the layouts of *Routed ECO at both levels* (tile setup +0.015 ns,
-hold +0.054 ns, mutants 27 of 30; top setup +0.075 ns, hold +0.027 ns, drc and lvs clean). Two targets that the
-command doesn't measure stay open in the project's own checks: the clock skew over the whole block (0.842 ns at the
-slow corner against 0.8) and the top's placed utilization (47.1 % against 52 % within 4 points). The project's other checks pass: flat timing
-against the tile models (7,224 tile-port paths within 100 ps), chain latency, scan flush of all 16 chains, TopMetal2
-spacing, the IR sum of the levels and the four-state check.
+The block is **not signed off** on the committed scripts. The last whole `signoff run`s that ended in SIGNOFF PASS
+at both levels were on the layouts of *Routed ECO at both levels* (commit c8dd118: tile setup +0.015 ns, top setup
++0.075 ns and hold +0.027 ns, drc and lvs clean). Those layouts no longer follow from the committed files: the
+tile's constraints now carry its hold budgets and the top's strip is 120 rows instead of 133, so that its own area
+is used at 52 %. A clean `make signoff` from a fresh clone was started on these scripts (run record *Clean sign-off
+run*). Its tile failed setup by 0.047 ns on two chain inputs, which a hold-cell limit in the flow fixed: a tile
+built with the fix passed every sign-off group (setup +0.112 ns, hold +0.052 ns). The top of that run stopped in
+placement (a diverged global placement) and again at the clock balance, and was being rebuilt on the earlier
+tile when this was written. No top has yet been built, routed and signed off on the 120-row strip, and no clean
+run has yet ended in SIGNOFF PASS, so every top figure below that names *Routed ECO at both levels* is from the
+superseded layout.
 
 **RTL freeze.** The RTL is frozen at commit 404a388 ("Solve controls decoded a step ahead"), the last commit that
 changed `rtl/`. Every layout and sign-off figure below comes from that RTL. A later RTL change needs a reason from a
