@@ -31,14 +31,22 @@ Top on the closed tile          top     GDS, ECO         -0.136     -0.388     +
 Routed ECO                      tile    GDS, sign-off    +0.015     0          +0.054     0         0      556,139
 Routed ECO, clock trial         top     detailed route   -          -          -          -         3,732  -
 Routed ECO                      top     GDS, sign-off    +0.075     0          +0.027     -         0      1,201,300
+Clean sign-off run              tile    GDS, sign-off    -0.047     -0.055     +0.032     0         0      558,037
+Clean sign-off run, 120 rows    top     global route     -0.147     -0.430     +0.050     62        -      1,201,345
+Clean sign-off run              top     placement        -          -          -          -         -      -
+Tile with the hold-cell limit   tile    GDS, sign-off    +0.112     0          +0.052     0         0      560,385
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
 routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
 retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
 routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
-on the closed tile* and *Routed ECO at both levels*. The clock trial row's DRC
-figure is the detailed router's own count when that run was stopped. The first tile sign-off row is the whole ``signoff
+on the closed tile*, *Routed ECO at both levels* and *Clean sign-off run*. The clock trial row's DRC
+figure is the detailed router's own count when that run was stopped. The
+clean run's 120-row global route row is the experiment on the previous
+tile's views, its placement row the diverged placement that stopped the run,
+and the tile with the hold-cell limit was built from the clean run's
+placement in a clone of its own. The first tile sign-off row is the whole ``signoff
 run`` on the routed tile of commit e575297. From *First sign-off of the routed
 top* on, the flow scales wire capacitance as sign-off does (1.12 slow, 0.88
 fast), so its figures compare directly with sign-off's. Sign-off rows give
