@@ -178,7 +178,7 @@ the top*.
      - Sign-off's port-budget and clocks checks: port skew 0.201 ns in the
        tile (at most 0.3) and 0.341 ns at the top (at most 0.5), both pass.
 
-Findings D1 to D6 came up in the design work, after the reviews. They are
+Findings D1 to D9 came up in the design work, after the reviews. They are
 given in the table below with the fix and the run that covers each.
 
 .. list-table::
@@ -229,26 +229,71 @@ given in the table below with the fix and the run that covers each.
      - The tile's mutant draw: 25 of 30 caught (83.3 %) against 85 %. The five
        survivors change nothing that the top-level bench can see.
      - medium
-     - Two bench cases added (a second burst at the other cycle parity and a
-       halo-end event), and a test ``tile_ports`` that drives a stand-alone
-       tile at its own ports (padding on beat 0 alone, calibration words early
-       in their window, credits held back) against a model of the
-       specification. The three survivors change an output only while its
-       valid is low, need seven open rows (at most five occur) or read a
-       queue entry before it is written.
-     - Tile sign-off: 27 of 30 (90 %) and 20 of 20 in control (pass).
+     - Bench cases for a second burst at the other cycle parity and a
+       halo-end event, and a test ``tile_ports`` that drives a stand-alone
+       tile at its own ports against a model of the specification: padding
+       on beat 0 alone, calibration words early in both banks, credits held
+       back, chain inputs driven with noise while tile 0's chain outputs
+       must stay idle, halo outputs checked in every cycle, neighbour flags
+       only in their schedule cycles. The survivors left are equivalent
+       (section 2).
+     - Tile sign-off of *Clean sign-off run*: 28 of 30 (93.3 %) and 20 of
+       20 in control (pass). Draws with seeds 2 and 3: 30 of 30 and 28 of
+       30.
    * - D6
      - The tile and top clock skew. The tile's queue entries arrived up to
        0.42 ns after the mean, and the tile's skew was 0.58 ns against 0.5.
+       Over the whole block the skew was 0.842 ns against 0.8, the latest
+       being gated branches of ``u_results.sum_slot``.
      - medium
      - Queue gates at their registers with rebuilt branches, gated branches
        balanced on global-route parasitics, stray registers moved to leaves.
-     - Tile skew 0.377 ns and port skew 0.201 ns at sign-off (pass).
-       The top's skew over the whole block, tile flops included, is 0.842 ns
-       at the slow corner against 0.8 (``make clock-latency``, misses). An
-       ECO that moved the late gated leaves up their trees broke hold and
-       stalled the detailed route (run record *Routed ECO at both levels*).
-
+       At the top the balance now judges each gated branch against the
+       whole block (SRAM clock pins and the tiles' own earliest and latest
+       flops), moves a late gate only within 300 um and by at most 0.4 ns,
+       and pads early branches. The strip balance reads the tile's mean
+       insertion from its clock pin (1.205 ns), not from a figure that held
+       the clock driver (1.403 ns).
+     - Tile skew 0.413 ns and port skew 0.235 ns at sign-off (pass). The
+       top's block estimate at global route went from 1.251 to 0.728 ns in
+       *Clean sign-off run*. The routed figure (``make clock-latency``) is
+       open until that top is routed.
+   * - D7
+     - With the hold budgets in the tile's constraints, the chain inputs
+       need about 0.1 ns of delay at the fast corner, and their 0.95 ns
+       inside could not hold the delay cells that hold repair chose (up to
+       0.7 ns at the slow corner): -0.698 ns, then -0.047 ns at sign-off.
+     - high
+     - 0.5 ns of the chain's budget moved from ``chain_out_*`` (0.84 ns of
+       slack) to ``chain_in_*``, and hold repair at the tile takes only the
+       shortest delay cell and buffers at every stage.
+     - Tile sign-off of *Clean sign-off run* with the fix: setup
+       +0.112 ns, hold +0.052 ns (pass).
+   * - D8
+     - The strip of 120 rows: with half of Metal3 the first global route
+       overflowed 39,184 times and detoured strip nets over the tiles, and
+       placement at a density of 0.58 once diverged to six times the
+       wirelength.
+     - high
+     - The strip's Metal3 keeps 85 % (62 overflows), placement stays at
+       0.62, and the placement stage stops on a diverged placement. The west
+       end and the SRAM gaps stay sparsely used, since no module is yet
+       guided to its place in the data flow.
+     - *Clean sign-off run*: placed utilization 51.9 % of the top's own
+       area (``make check-floorplan``, passes), detailed route to zero
+       violations.
+   * - D9
+     - The top's GDS stream added the tile's cells to the top's cells of
+       the same name: 57 cells held every shape twice, and the top's router
+       vias got the tile's larger Metal5 enclosure of a via of the same
+       name.
+     - medium
+     - The tile is merged through a copy whose own cells carry the prefix
+       ``hillas_tile_`` and whose standard cells are left to the kit's.
+     - Hand-off GDS check without merged cells, and an XOR of the old and
+       new top GDS that differs only by the removed enclosure pieces on
+       Metal5. Sign-off drc and lvs have not yet run on a GDS streamed this
+       way.
 
 2. Surviving mutants
 ====================
