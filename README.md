@@ -30,58 +30,60 @@ superseded layout.
 changed `rtl/`. Every layout and sign-off figure below comes from that RTL. A later RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage from the freeze on.
 
-The cell counts are well above the plan's estimates: about 30,000 placed cells a tile against 15,000, and about
-59,000 in the top's own logic against 16,000, which is also above the 32,000 ceiling. `LANES` is 6: at three lanes
+The cell counts are well above the plan's estimates: about 30,000 placed cells a tile against 15,000, and
+52,345 at placement (about 58,000 after the clock tree and repair) in the top's own logic against 16,000, which is
+also above the 32,000 ceiling. `LANES` is 6: at three lanes
 the tile synthesized to 24,893 cells against 25,948 at six (4 % fewer), so neither setting comes near the estimate,
 and six keeps the planned 640-cycle event.
 
 ## Targets and results
 
 Each figure names the run that made it. The run records are in `runs/` (table in *Runs of record*), and the
-sign-off figures of each level are in `runs/signoff.csv`. Both levels' figures come from the layouts of *Routed ECO
-at both levels* and the whole sign-off runs on them.
+sign-off figures of each level are in `runs/signoff.csv`. *Tile with the hold-cell limit* is the tile of the
+committed scripts, built from the clean run's placement in a clone of its own and signed off whole there
+(commit f4f93d2). *Routed ECO* is the superseded layout of commit c8dd118, with the 133-row strip.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.015 ns (`chain_in_sum[20]`), no failing endpoint | tile sign-off |
-| Core clock, top, slow corner | 7.2727 ns | setup +0.075 ns (`u_outbuf.pix_slot[4].slot[32]`), no failing endpoint | top sign-off |
-| Hold, fast corner | met | tile +0.054 ns; top +0.027 ns | same runs |
-| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.089 ns (passes) | `make flat-timing` |
-| Hold on tile crossings (R6) | met at fast and slow | flat, worst +0.069 ns fast, +0.429 ns slow | `make flat-timing` |
-| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.40 ns mean, skew 0.377 ns (sign-off); in the top 1.44 ns latest, 0.378 ns | tile sign-off, `make clock-latency` |
-| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.866 ns latest, skew 0.842 ns at slow (misses), 0.554 ns at fast | `make clock-latency` on the top |
-| Port clock skew | sign-off's limit 0.3 ns | tile 0.201 ns | tile sign-off |
+| Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.112 ns, no failing endpoint | tile sign-off, *Tile with the hold-cell limit* |
+| Hold, tile, with the hold budgets | met at fast and slow | +0.052 ns | same run |
+| Core clock, top, slow corner | 7.2727 ns | +0.075 ns on the superseded layout; -0.295 ns at global route on the 120-row strip | *Routed ECO*; *Clean sign-off run* |
+| Hold, top, fast corner | met | +0.027 ns on the superseded layout; +0.034 ns at global route on the 120-row strip | same runs |
+| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.089 ns, superseded layout | `make flat-timing`, *Routed ECO* |
+| Hold on tile crossings (R6) | met at fast and slow | +0.069 ns fast, +0.429 ns slow, superseded layout | `make flat-timing`, *Routed ECO* |
+| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.036 to 1.442 ns from the pin, skew 0.413 ns at slow | *Tile with the hold-cell limit* |
+| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 0.842 ns on the superseded layout (misses); 0.728 ns estimated at global route on the 120-row strip, not yet routed | `make clock-latency`, *Routed ECO*; *Clean sign-off run* |
+| Port clock skew | sign-off's limit 0.3 ns | tile 0.235 ns | tile sign-off |
 | Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
-| Bench | every run passes | 6 of 6 tile runs and 5 of 5 top runs pass on RTL, synthesized and final netlists | sign-off bench, gatesim |
+| Bench | every run passes | 6 of 6 tile runs and 5 of 5 top runs pass on RTL; tile gatesim on synthesized and final netlists | sign-off bench, gatesim |
 | Coverage | 90 % lines and branches | 100 % lines, 100 % branches (tile); 99.7 % lines, 99.7 % branches (top) | sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | tile 27 of 30 and 20 of 20; top 26 of 30 and 15 of 20 | sign-off mutants |
-| Utilization | 58 % tile, 52 % top's own area | tile 58.4 % placed, 64 % routed; top 47.1 % placed (misses the 4-point band) | `make check-floorplan` |
+| Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top 26 of 30 and 15 of 20, the survivors equivalent (review, section 2) | sign-off mutants |
+| Utilization | 58 % tile, 52 % top's own area | tile 58.4 % placed; top 51.9 % placed on the 120-row strip | `make check-floorplan`, *Clean sign-off run* |
+| Outline | tile at most 890,000 um2, top at most 8,040,000 um2 | tile 882,528 um2; top 8,036,581 um2 (5,609.76 x 1,432.62 um) | floorplan, sign-off goals (tile) |
 | Channels between tiles | at most 25 um | 20.16 um | `make check-floorplan` |
 | East and west pins | same layer and track | 60 pairs on one Metal3 track | `make check-floorplan` |
-| Static IR drop | 3 % per rail, summed over the levels | tile 0.067 %; top 0.298 %; sum 0.34 % (VDD) and 0.37 % (VSS), passes | sign-off ir, `make ir-sum` |
+| Static IR drop | 3 % per rail, summed over the levels | tile 0.055 %; top 0.298 % on the superseded layout | sign-off ir |
 | Chain latency | at most 8 cycles | 7 cycles | `make chain-latency` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line is wider than 5 um; closest pair 33.8 um | `make tm2-spacing` |
-| Scan | every chain shifts | 16 chains at the top (12 of 2,346 flops in the tiles, 3 of 3,422 and 1 of 83 in the top) | `make scan-flush` |
-| DRC, LVS | clean | tile and top clean | sign-off drc, lvs |
-| Power | | tile 24.5 mW on the workload; top 214.9 mW, tiles included | sign-off power |
-| Cells | tile 15,000, top 16,000 planned | tile 30,096 placed; top 59,122 placed | sign-off placement |
-
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line is wider than 5 um, superseded layout | `make tm2-spacing` |
+| Scan | every chain shifts | 16 chains on the superseded layout | `make scan-flush` |
+| DRC, LVS | clean | tile clean; top clean on the superseded layout | sign-off drc, lvs |
+| Power | | tile 24.4 mW on the workload; top 214.9 mW, tiles included, superseded layout | sign-off power |
+| Cells | tile 15,000, top 16,000 planned | tile 30,483 placed; top 52,345 at placement on the 120-row strip | sign-off placement, floorplan |
 
 ## Open items
 
-The sign-off command has no open item at either level. The project's own checks that miss are listed here and in
-`signoff/pending`, with the run that shows them.
-
-The signed-off layouts were built stage by stage as the flow changed, and the top's two ECO stages were run more
-than once on the same database (the gate-enable ECO four times, the path ECO twice). A clean `make signoff`, which
-runs each stage once from the committed files, has not been run on these scripts, so its layouts may differ from
-the ones signed off.
+The project is not signed off: no clean `make signoff` has ended in SIGNOFF PASS at both levels. The open items are
+listed here, and the project's own misses also stand in `signoff/pending` with their figures.
 
 | Item | Figure | Run |
 |---|---|---|
-| Clock skew over the whole block | 0.842 ns at slow against 0.8; the late pins are the gated branches of `u_results.sum_slot`, about 0.4 ns after the strip's mean | `make clock-latency` |
-| Top placed utilization | 47.1 % against 52 % within 4 points | `make check-floorplan` |
-| Cell counts | 3.6 times the top's plan, twice the tile's | synthesis |
+| A clean `make signoff` at both levels | tile passes on the committed scripts; the top on the 120-row strip has not been routed to a signed-off layout | *Clean sign-off run* |
+| Clock skew over the whole block | 0.842 ns on the superseded layout; 0.728 ns estimated at global route on the 120-row strip | `make clock-latency` |
+| Placement of the strip's modules in data-flow order | the west end and the SRAM gaps stay sparsely used (`runs/hillas_top_strip_density.png`) | *Clean sign-off run* |
+| Sign-off drc and lvs on a top GDS with the tile merged through its prefixed copy | not run | - |
+| Release 1.0 (`make release`) | not run, since nothing is signed off | - |
+| Cell counts | about twice the tile's plan and 3.3 times the top's | synthesis |
+
 ## Documents
 
 The specification, the interface (ports, registers, record formats and the outcome wherever requests meet), the
@@ -98,12 +100,14 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench and coverage of both levels, mutants of the top, the four-state and chain latency checks, the failing cases of the IR and TopMetal2 checks, the tile's flow through placement with the floorplan and scan check, and the early sign-off of both levels |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants of both levels, the four-state and chain latency checks, the failing cases of the IR and TopMetal2 checks, the tile's flow through placement with the floorplan and scan check, and the early sign-off of both levels |
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid and placement of one level |
 | `make tile`, `make top` | one level to GDS, with the tile's abstract and Liberty views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, the project's own checks and the hand-off views |
 | `make own-checks` | the project's own checks on the built layouts, each with its failing case |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/flow/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists (also with supply pins), SPEF and plain SDC of both levels in `build/flow/handoff`, with a manifest and a read-back check in a fresh timing session |
+| `make release` | the sign-off command's release bars at both levels |
+| `make floorplan-report` | each level's utilization at placement, after the clock tree and after routing |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The test command of the project is `make ci`, which `.ci/run` calls. `make signoff SIGNOFF_FLAGS=--record` also
