@@ -12,7 +12,7 @@ The block has two levels: six hardened `hillas_tile` instances (one six-column s
 strip that holds the input registers and feeders, eight 256 x 32 SRAMs, the survivor collector, the register port
 and the solve (`hillas_top`).
 
-![Routed top level: six tiles along the north edge, the SRAM row on the south edge](runs/hillas_top_route.png)
+![Placed top level on the 120-row strip (clean sign-off run): six tiles along the north edge, the SRAM row on the south edge](runs/hillas_top_place.png)
 
 The block is **not signed off** on the committed scripts. The last whole `signoff run`s that ended in SIGNOFF PASS
 at both levels were on the layouts of *Routed ECO at both levels* (commit c8dd118: tile setup +0.015 ns, top setup
