@@ -93,32 +93,37 @@ on a missing netlist. It also shows the GDS check failing on a top GDS whose
 tile is reduced to its outline, and the pin table of section 2 failing on a tile
 whose east pin misses the y of its west partner.
 
-The figures below are from the current layouts, run *Routed ECO* at both
-levels.
+The figures below are from the layouts of run *Routed ECO* at both levels,
+which the committed scripts no longer produce (the top's strip is now 120
+rows and the tile's constraints carry its hold budgets).
 
 .. include:: integration_timing.rst
 
-The top's figures equal those of its sign-off run. The tile's functional hold
-at the fast corner misses by 64 ps at 52 endpoints, 48 of them the ``chain_in``
-registers, with the current constraints, which set the specification's tile
-hold budgets (165 ps at fast and 301 ps at slow on the halo and chain inputs).
-The tile's sign-off run predates those budgets and read a minimum input delay
-of 0. The layout has not been rebuilt since, so a chip that uses the tile by
-itself must repair that hold. Inside the top the crossings are timed on the tile's views with the top's
-own trees, which give the hold of +0.027 ns above.
+The top's figures equal those of its sign-off run. On those layouts the
+tile's functional hold at the fast corner misses by 64 ps at 52 endpoints,
+48 of them the ``chain_in`` registers, under the current constraints, which
+set the specification's tile hold budgets (165 ps at fast and 301 ps at slow
+on the halo and chain inputs). That tile was built before the budgets. A
+tile built from the committed scripts repairs hold against them and signs
+off at +0.052 ns hold and +0.112 ns setup (run record *Clean sign-off run*).
+Inside the top the crossings are timed on the tile's views with the top's own
+trees.
 
-1.3 Merged cells in the top's GDS
----------------------------------
+1.3 Cells in the top's GDS
+--------------------------
 
-The top's GDS is streamed with the tile's GDS read in, and cells that both
-bring are merged by name. In the current layout (run *Routed ECO*) 57 standard
-cells and vias of the tile hold each of their shapes twice. One via,
-``VIA_via4_5_2200_440_1_5_410_410``, is defined differently at the two levels
-and holds both definitions, so the top's own placements of it carry the tile's
-larger Metal5 enclosure (2.20 x 0.29 um instead of 1.93 x 0.20 um). The tile's
-geometry is unchanged. Sign-off DRC and LVS ran on this GDS and are clean. A
-chip that merges the block with its own standard-cell GDS must resolve cells by
-name rather than add their shapes.
+The top's GDS is streamed with the tile's GDS read in. The stream adds the
+shapes of cells of the same name together, so the flow reads the tile through
+a copy (``scripts/gds_tile_copy.py``) in which the tile's own cells, its
+router vias, carry the prefix ``hillas_tile_`` and its standard cells are left
+to the kit's definitions. The copy is checked cell for cell against the
+tile's GDS. The GDS of run *Routed ECO* predates this: 57 of the tile's
+standard cells and vias hold each shape twice there, and the top's own
+placements of ``VIA_via4_5_2200_440_1_5_410_410`` carry the tile's larger
+Metal5 enclosure (2.20 x 0.29 um instead of 1.93 x 0.20 um). Sign-off drc and
+lvs were clean on that GDS and have not yet run on one streamed through the
+copy. A chip that merges the block with its own standard-cell GDS must still
+resolve standard cells by name rather than add their shapes.
 
 1.4 Regeneration
 ----------------
@@ -127,10 +132,12 @@ The tables in sections 1.2, 2, 3, 5, 6 and 8 are generated from the layouts by
 ``make handoff-doc``, which runs after ``make handoff`` and ``make scan-flush``.
 ``scripts/pin_table.tcl`` writes the outline and pin tables from each level's
 routed database, and ``scripts/handoff_doc.py`` writes the others from the
-hand-off views, their check, the scan flush and the sign-off reports. The top
-is about to be rebuilt with a strip of 120 rows, so its outline, pin offsets,
-supply pins, reference arrivals, timing, IR drop, scan chain lengths and the
-figures of section 6 change with it.
+hand-off views, their check, the scan flush and the sign-off reports. They
+were last generated from the layouts of run *Routed ECO*. The top's strip is
+now 120 rows, so its outline, pin offsets, supply pins, reference arrivals,
+timing, IR drop, scan chain lengths and the figures of section 6 change once
+the top is built and signed off on it, and the tables must be generated again
+then.
 
 
 2. Outline and pins
