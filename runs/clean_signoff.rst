@@ -130,9 +130,63 @@ flow wrote with the clock port's driver included (1.403 ns against 1.205 ns
 from the pin), which set the strip about 0.2 ns late against the tiles. It
 now reads the tile's own figure.
 
+Top on the clean run's tile
+===========================
+
+After the placement fix the top was built again in the clean clone, on the
+tile of the clean run (the one with the setup miss, signed off OPEN), with the
+top's stage settings and the reworked balance taken from later commits. This
+build is not a clean run: the clone then held commit 8620667 with
+``flow/hillas_top/stage_settings.tcl`` of commit 8c6b691 and
+``flow/scripts/clock_taps.tcl`` of commit a2098de. Its balance first ran against the strip's
+own earliest register, an early gated branch 0.85 ns before the mean, which
+put the late limit under the strip's mean: 100 gates moved, one near the
+root, and the block's estimate went from 1.251 to 2.030 ns. That build was
+stopped. With the limit taken from the SRAM clock pins and the tiles'
+earliest flops and the move capped, the same tree went from 1.251 to
+0.728 ns.
+
+=====================================  ============  ============  ===========
+Top, 120 rows, clean run's tile        Setup (ns)    Hold (ns)     Overflow
+=====================================  ============  ============  ===========
+Clock tree (placement estimates)       +0.037        +0.024        -
+Global route                           -0.295        +0.034        152
+Detailed route                         -              -             0 violations
+Final stage, first extraction          -0.098        -0.145        -
+=====================================  ============  ============  ===========
+
+The detailed route ended with no violation after six iterations. The final
+stage's two antenna rounds took 26 violations to none.
+
 Not run
 =======
 
-The top's detailed route, final stage, ECO and sign-off on the clean run's
-tile, the project's own checks on those layouts and the hand-off views from
-them were not reached in this attempt.
+When this record was written the top's final stage and routed ECO were still
+running, so its routed timing, the block's routed clock skew, its sign-off,
+the project's own checks on its layout and the hand-off views from it were
+not yet available. None of the top's figures above is a sign-off figure.
+
+Wall time
+=========
+
+=====================================  ==========
+Part                                   Wall time
+=====================================  ==========
+Tile, empty folder to views            40 min
+Tile sign-off, whole                   19 to 25 min
+Tile from the repair stage (make)      21 min
+Top placement                          5 min
+Top clock tree                         5 min
+Top balance and global route           11 min
+Top detailed route with antennas       42 min
+Top final stage                        over 45 min
+=====================================  ==========
+
+The top's final stage spends most of its time in detailed routes after each
+repair and antenna round (about 13 minutes each at the top), and the whole
+top sign-off took 2 hours on the previous layout, 1 h 46 min of it in one
+single-threaded drc part. A clean run of both levels therefore needs about
+6 hours, more than the 5 that a session allows once the work of the session
+is counted. What would be tried next: one antenna round inside the route
+stage only, since the final stage's own rounds rerun the whole detailed
+route, and the top's sign-off started without drc beside the hand-off views.
