@@ -153,16 +153,24 @@ Clock tree (placement estimates)       +0.037        +0.024        -
 Global route                           -0.295        +0.034        152
 Detailed route                         -              -             0 violations
 Final stage, first extraction          -0.098        -0.145        -
+Final stage, end                       -0.037        +0.020        -
 =====================================  ============  ============  ===========
 
 The detailed route ended with no violation after six iterations. The final
-stage's two antenna rounds took 26 violations to none.
+stage's two antenna rounds took 26 violations to none, and its electrical
+round left four, which the routed ECO's diodes took. At the end of the final
+stage the strip's registers spread from 3.004 to 3.792 ns at the slow corner
+(0.788 ns, against 0.610 ns at global route), so the routed block skew, with
+the tiles and SRAMs counted, is not expected under 0.8 ns. The routed ECO
+found no gate enable under 0.05 ns, sized 32 cells on failing paths (buffers
+of the two smallest drives on long nets, by four steps) and placed five
+diodes.
 
 Not run
 =======
 
-When this record was written the top's final stage and routed ECO were still
-running, so its routed timing, the block's routed clock skew, its sign-off,
+When this record was written the top's routed ECO was ending, so its
+final timing, the block's routed clock skew, its sign-off,
 the project's own checks on its layout and the hand-off views from it were
 not yet available. None of the top's figures above is a sign-off figure.
 
@@ -179,7 +187,8 @@ Top placement                          5 min
 Top clock tree                         5 min
 Top balance and global route           11 min
 Top detailed route with antennas       42 min
-Top final stage                        over 45 min
+Top final stage                        53 min
+Top routed ECO, both parts             about 35 min
 =====================================  ==========
 
 The top's final stage spends most of its time in detailed routes after each
