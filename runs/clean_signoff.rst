@@ -154,6 +154,7 @@ Global route                           -0.295        +0.034        152
 Detailed route                         -              -             0 violations
 Final stage, first extraction          -0.098        -0.145        -
 Final stage, end                       -0.037        +0.020        -
+Routed ECO, end                        +0.040        +0.023        -
 =====================================  ============  ============  ===========
 
 The detailed route ended with no violation after six iterations. The final
@@ -164,13 +165,15 @@ stage the strip's registers spread from 3.004 to 3.792 ns at the slow corner
 the tiles and SRAMs counted, is not expected under 0.8 ns. The routed ECO
 found no gate enable under 0.05 ns, sized 32 cells on failing paths (buffers
 of the two smallest drives on long nets, by four steps) and placed five
-diodes.
+diodes in two rounds, and ended in the flow at +0.040 ns setup and +0.023 ns
+hold, with no slew or capacitance miss and no antenna violation.
 
 Not run
 =======
 
-When this record was written the top's routed ECO was ending, so its
-final timing, the block's routed clock skew, its sign-off,
+When this record was written the top's sign-off and the project's own
+checks on its layout had just started, so the block's routed clock skew, its
+sign-off,
 the project's own checks on its layout and the hand-off views from it were
 not yet available. None of the top's figures above is a sign-off figure.
 

@@ -12,7 +12,7 @@ The block has two levels: six hardened `hillas_tile` instances (one six-column s
 strip that holds the input registers and feeders, eight 256 x 32 SRAMs, the survivor collector, the register port
 and the solve (`hillas_top`).
 
-![Placed top level on the 120-row strip (clean sign-off run): six tiles along the north edge, the SRAM row on the south edge](runs/hillas_top_place.png)
+![Routed top level on the 120-row strip (clean sign-off run, top built on that run's tile): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
 
 The block is **not signed off** on the committed scripts. The last whole `signoff run`s that ended in SIGNOFF PASS
 at both levels were on the layouts of *Routed ECO at both levels* (commit c8dd118: tile setup +0.015 ns, top setup
@@ -22,8 +22,9 @@ is used at 52 %. A clean `make signoff` from a fresh clone was started on these 
 run*). Its tile failed setup by 0.047 ns on two chain inputs, which a hold-cell limit in the flow fixed: a tile
 built with the fix passed every sign-off group (setup +0.112 ns, hold +0.052 ns). The top of that run stopped in
 placement (a diverged global placement) and again at the clock balance, and was being rebuilt on the earlier
-tile when this was written. No top has yet been built, routed and signed off on the 120-row strip, and no clean
-run has yet ended in SIGNOFF PASS, so every top figure below that names *Routed ECO at both levels* is from the
+tile when this was written: it is routed, with +0.040 ns setup and +0.023 ns hold in the flow after the routed ECO,
+and its sign-off had not ended. No top has yet been signed off on the 120-row strip, and no clean run has yet ended
+in SIGNOFF PASS, so every top figure below that names *Routed ECO at both levels* is from the
 superseded layout.
 
 **RTL freeze.** The RTL is frozen at commit 404a388 ("Solve controls decoded a step ahead"), the last commit that
@@ -47,8 +48,8 @@ committed scripts, built from the clean run's placement in a clone of its own an
 |---|---|---|---|
 | Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.112 ns, no failing endpoint | tile sign-off, *Tile with the hold-cell limit* |
 | Hold, tile, with the hold budgets | met at fast and slow | +0.052 ns | same run |
-| Core clock, top, slow corner | 7.2727 ns | +0.075 ns on the superseded layout; -0.295 ns at global route on the 120-row strip | *Routed ECO*; *Clean sign-off run* |
-| Hold, top, fast corner | met | +0.027 ns on the superseded layout; +0.034 ns at global route on the 120-row strip | same runs |
+| Core clock, top, slow corner | 7.2727 ns | +0.075 ns at sign-off on the superseded layout; +0.040 ns in the flow after the routed ECO on the 120-row strip (not a sign-off figure) | *Routed ECO*; *Clean sign-off run* |
+| Hold, top, fast corner | met | +0.027 ns at sign-off on the superseded layout; +0.023 ns in the flow after the routed ECO on the 120-row strip | same runs |
 | Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.089 ns, superseded layout | `make flat-timing`, *Routed ECO* |
 | Hold on tile crossings (R6) | met at fast and slow | +0.069 ns fast, +0.429 ns slow, superseded layout | `make flat-timing`, *Routed ECO* |
 | Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.036 to 1.442 ns from the pin, skew 0.413 ns at slow | *Tile with the hold-cell limit* |
@@ -77,7 +78,7 @@ listed here, and the project's own misses also stand in `signoff/pending` with t
 
 | Item | Figure | Run |
 |---|---|---|
-| A clean `make signoff` at both levels | tile passes on the committed scripts; the top on the 120-row strip has not been routed to a signed-off layout | *Clean sign-off run* |
+| A clean `make signoff` at both levels | tile passes on the committed scripts; the top on the 120-row strip is routed (flow setup +0.040 ns, hold +0.023 ns) on the clean run's earlier tile, and its sign-off had not ended when this was written | *Clean sign-off run* |
 | Clock skew over the whole block | 0.842 ns on the superseded layout; 0.728 ns estimated at global route on the 120-row strip | `make clock-latency` |
 | Placement of the strip's modules in data-flow order | the west end and the SRAM gaps stay sparsely used (`runs/hillas_top_strip_density.png`) | *Clean sign-off run* |
 | Sign-off drc and lvs on a top GDS with the tile merged through its prefixed copy | not run | - |
