@@ -164,7 +164,7 @@ stage the strip's registers spread from 3.004 to 3.792 ns at the slow corner
 (0.788 ns, against 0.610 ns at global route), so the routed block skew, with
 the tiles and SRAMs counted, is not expected under 0.8 ns. The routed ECO
 found no gate enable under 0.05 ns, sized 32 cells on failing paths (buffers
-of the two smallest drives on long nets, by four steps) and placed five
+of the two smallest drives on long nets, by four steps) and placed eight
 diodes in two rounds, and ended in the flow at +0.040 ns setup and +0.023 ns
 hold, with no slew or capacitance miss and no antenna violation.
 
