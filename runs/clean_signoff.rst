@@ -168,12 +168,35 @@ of the two smallest drives on long nets, by four steps) and placed eight
 diodes in two rounds, and ended in the flow at +0.040 ns setup and +0.023 ns
 hold, with no slew or capacitance miss and no antenna violation.
 
+Clock and utilization on the routed top
+=======================================
+
+``make clock-latency`` on the routed top with the clean run's tile, flat
+with both levels' extracted parasitics::
+
+    CLOCKS flat slow clk  pins 38426  latency 3.003 to 3.791 ns (mean 3.404)  skew 0.788 ns
+    CLOCKS flat fast clk  pins 38426  latency 1.308 to 1.695 ns (mean 1.505)  skew 0.387 ns
+    CLOCKS flat slow u_tile_0  pins 4692  latency 1.064 to 1.466 ns (mean 1.252)  skew 0.402 ns
+
+The block's skew is within 0.8 ns at both corners, by 12 ps at the slow
+corner, where the latest pins are ``u_outbuf.beat_slot[0]``. The tile with
+the hold-cell limit reaches its latest flop 36 ps later (1.442 against
+1.406 ns from its pin), so on that tile the margin may not hold.
+
+``make floorplan-report``:
+
+==========  ==============  ===============  ==============
+Level       Placement       After the tree   Routed
+==========  ==============  ===============  ==============
+tile        58.7 %          64.3 %           64.4 %
+top         51.9 %          57.8 %           58.3 %
+==========  ==============  ===============  ==============
+
 Not run
 =======
 
 When this record was written the top's sign-off and the project's own
-checks on its layout had just started, so the block's routed clock skew, its
-sign-off,
+checks other than the clock check had just started, so its sign-off,
 the project's own checks on its layout and the hand-off views from it were
 not yet available. None of the top's figures above is a sign-off figure.
 

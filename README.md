@@ -53,13 +53,13 @@ committed scripts, built from the clean run's placement in a clone of its own an
 | Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.089 ns, superseded layout | `make flat-timing`, *Routed ECO* |
 | Hold on tile crossings (R6) | met at fast and slow | +0.069 ns fast, +0.429 ns slow, superseded layout | `make flat-timing`, *Routed ECO* |
 | Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.036 to 1.442 ns from the pin, skew 0.413 ns at slow | *Tile with the hold-cell limit* |
-| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 0.842 ns on the superseded layout (misses); 0.728 ns estimated at global route on the 120-row strip, not yet routed | `make clock-latency`, *Routed ECO*; *Clean sign-off run* |
+| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.003 to 3.791 ns, skew 0.788 ns at slow and 0.387 ns at fast on the routed 120-row strip with the clean run's tile (passes, 12 ps to spare); 0.842 ns on the superseded layout | `make clock-latency`, *Clean sign-off run* |
 | Port clock skew | sign-off's limit 0.3 ns | tile 0.235 ns | tile sign-off |
 | Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
 | Bench | every run passes | 6 of 6 tile runs and 5 of 5 top runs pass on RTL; tile gatesim on synthesized and final netlists | sign-off bench, gatesim |
 | Coverage | 90 % lines and branches | 100 % lines, 100 % branches (tile); 99.7 % lines, 99.7 % branches (top) | sign-off coverage |
 | Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top 26 of 30 and 15 of 20, the survivors equivalent (review, section 2) | sign-off mutants |
-| Utilization | 58 % tile, 52 % top's own area | tile 58.4 % placed; top 51.9 % placed on the 120-row strip | `make check-floorplan`, *Clean sign-off run* |
+| Utilization | 58 % tile, 52 % top's own area, at placement | tile 58.7 % placed, 64.3 % after the tree, 64.4 % routed; top 51.9 % placed, 57.8 % after the tree, 58.3 % routed | `make check-floorplan`, `make floorplan-report`, *Clean sign-off run* |
 | Outline | tile at most 890,000 um2, top at most 8,040,000 um2 | tile 882,528 um2; top 8,036,581 um2 (5,609.76 x 1,432.62 um) | floorplan, sign-off goals (tile) |
 | Channels between tiles | at most 25 um | 20.16 um | `make check-floorplan` |
 | East and west pins | same layer and track | 60 pairs on one Metal3 track | `make check-floorplan` |
@@ -79,7 +79,7 @@ listed here, and the project's own misses also stand in `signoff/pending` with t
 | Item | Figure | Run |
 |---|---|---|
 | A clean `make signoff` at both levels | tile passes on the committed scripts; the top on the 120-row strip is routed (flow setup +0.040 ns, hold +0.023 ns) on the clean run's earlier tile, and its sign-off had not ended when this was written | *Clean sign-off run* |
-| Clock skew over the whole block | 0.842 ns on the superseded layout; 0.728 ns estimated at global route on the 120-row strip | `make clock-latency` |
+| Clock skew over the whole block, with the fixed tile | 0.788 ns with the clean run's tile, whose latest flop is 36 ps earlier than the fixed tile's, so the margin may not hold | `make clock-latency` |
 | Placement of the strip's modules in data-flow order | the west end and the SRAM gaps stay sparsely used (`runs/hillas_top_strip_density.png`) | *Clean sign-off run* |
 | Sign-off drc and lvs on a top GDS with the tile merged through its prefixed copy | not run | - |
 | Release 1.0 (`make release`) | not run, since nothing is signed off | - |
