@@ -192,6 +192,29 @@ tile        58.7 %          64.3 %           64.4 %
 top         51.9 %          57.8 %           58.3 %
 ==========  ==============  ===============  ==============
 
+Top sign-off, first groups
+==========================
+
+The top's whole sign-off run on this layout passed its first 14 groups within
+three minutes, among them slack, electrical, antenna, crossings, equiv and
+macros. The worst paths of its timing reports:
+
+==============  ===========  =============================================
+Check           Slack (ns)   Path
+==============  ===========  =============================================
+setup, slow     +0.040       ``u_outbuf.u_sram_out_1.u_macro`` to
+                             ``u_outbuf.u_sram_out_1.capture_data[7]``
+setup, slow     +0.054       ``u_results.u_solve.u_cordic.x_reg[18]`` to
+                             ``y_reg[21]``
+hold, fast      +0.035       ``u_framer.thr_window[0]`` to
+                             ``u_collector_3.own_slot[10].slot[19]``
+hold, fast      +0.039       ``u_collector_5.beat_slot[2].slot[33]`` to
+                             ``own_slot[7].slot[8]``
+==============  ===========  =============================================
+
+The SRAM read path keeps 40 ps and hold 35 ps: both are thin, and the tile
+that this top was built on is not the tile of the committed scripts.
+
 Not run
 =======
 

@@ -48,8 +48,8 @@ committed scripts, built from the clean run's placement in a clone of its own an
 |---|---|---|---|
 | Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.112 ns, no failing endpoint | tile sign-off, *Tile with the hold-cell limit* |
 | Hold, tile, with the hold budgets | met at fast and slow | +0.052 ns | same run |
-| Core clock, top, slow corner | 7.2727 ns | +0.075 ns at sign-off on the superseded layout; +0.040 ns in the flow after the routed ECO on the 120-row strip (not a sign-off figure) | *Routed ECO*; *Clean sign-off run* |
-| Hold, top, fast corner | met | +0.027 ns at sign-off on the superseded layout; +0.023 ns in the flow after the routed ECO on the 120-row strip | same runs |
+| Core clock, top, slow corner | 7.2727 ns | +0.040 ns (`u_outbuf.u_sram_out_1` read to `capture_data[7]`), the sign-off's slack group on the routed 120-row strip with the clean run's tile | top sign-off, *Clean sign-off run* |
+| Hold, top, fast corner | met | +0.035 ns (`u_framer.thr_window[0]` to `u_collector_3`), same run | top sign-off, *Clean sign-off run* |
 | Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.089 ns, superseded layout | `make flat-timing`, *Routed ECO* |
 | Hold on tile crossings (R6) | met at fast and slow | +0.069 ns fast, +0.429 ns slow, superseded layout | `make flat-timing`, *Routed ECO* |
 | Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.036 to 1.442 ns from the pin, skew 0.413 ns at slow | *Tile with the hold-cell limit* |
