@@ -82,7 +82,7 @@ the top*.
      - Built as fixed. The views also carry early clock-to-output arcs and
        setup and hold tables over input and clock slew, because a single
        late arc hid up to 4.0 ns of chain hold.
-     - ``make flat-timing`` on the routed levels: 7,224 paths at both corners within 100 ps, worst -0.089 ns at ``u_tile_5/scan_in[1]`` (passes). Before the early arcs 3,346 paths were over, up to 4.0 ns on chain hold.
+     - ``make flat-timing`` on the routed levels: 7,224 paths at both corners within 100 ps, worst -0.068 ns on the routed 120-row top (passes; -0.089 ns on the earlier layout). Before the early arcs 3,346 paths were over, up to 4.0 ns on chain hold.
    * - R6
      - Tiles 2 and 3 part at the trunk root. At the fast corner OCV costs
        about 115 ps against the 55 ps budgeted for crossing hold.
@@ -94,7 +94,7 @@ the top*.
        The built trunk is longer than estimated, so crossing hold is also
        judged on the real trees.
      - Flat timing of every tile crossing at the fast and slow corners, and
-       the top's sign-off: worst flat hold slack on a tile crossing +0.069 ns at the fast corner and +0.429 ns at the slow corner, and the top's sign-off hold +0.027 ns (passes).
+       the top's sign-off: on the routed 120-row top with the clean run's tile, worst flat hold slack on a tile input +0.333 ns at the fast corner and +1.001 ns at the slow corner (was +0.069 ns and +0.429 ns before the budgets), and the top's sign-off hold +0.035 ns (passes).
    * - R7
      - Sign-off feeds the top's grid only at the TopMetal2 ends, and the strip
        drops about 25 mV (2.1 %) against its 1.5 % share.

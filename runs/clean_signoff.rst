@@ -215,11 +215,36 @@ hold, fast      +0.039       ``u_collector_5.beat_slot[2].slot[33]`` to
 The SRAM read path keeps 40 ps and hold 35 ps: both are thin, and the tile
 that this top was built on is not the tile of the committed scripts.
 
+Later groups and own checks
+===========================
+
+Later in the same sign-off run gatesim (10 of 10), power, routing, rtl, lvs
+(on the GDS merged through the prefixed tile copy), mutants, coverage,
+clocks, constrained, sdc and exceptions passed. The project's own checks on
+the layout passed too:
+
+======================  ==============================================
+Check                   Result
+======================  ==============================================
+``flat-timing``         7,224 tile-port paths within 100 ps, worst
+                        -0.068 ns; worst flat hold on a tile input
+                        +0.333 ns fast, +1.001 ns slow
+                        (``u_tile_3/chain_in_sum[0]``)
+``scan-flush``          tile 2 chains, 2,602 cycles; top 16 chains,
+                        38,501 flops, 3,678 cycles
+``tm2-spacing``         pass at both levels
+``clock-latency``       pass (above)
+``check-floorplan``     pass at both levels
+======================  ==============================================
+
+With the hold budgets inside the tile, crossing hold grew from +0.069 ns to
++0.333 ns at the fast corner.
+
 Not run
 =======
 
-When this record was written the top's sign-off and the project's own
-checks other than the clock check had just started, so its sign-off,
+When this record was written the top's sign-off drc, ir, levels and goals
+groups had not ended, so its verdict,
 the project's own checks on its layout and the hand-off views from it were
 not yet available. None of the top's figures above is a sign-off figure.
 

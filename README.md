@@ -50,24 +50,24 @@ committed scripts, built from the clean run's placement in a clone of its own an
 | Hold, tile, with the hold budgets | met at fast and slow | +0.052 ns | same run |
 | Core clock, top, slow corner | 7.2727 ns | +0.040 ns (`u_outbuf.u_sram_out_1` read to `capture_data[7]`), the sign-off's slack group on the routed 120-row strip with the clean run's tile | top sign-off, *Clean sign-off run* |
 | Hold, top, fast corner | met | +0.035 ns (`u_framer.thr_window[0]` to `u_collector_3`), same run | top sign-off, *Clean sign-off run* |
-| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.089 ns, superseded layout | `make flat-timing`, *Routed ECO* |
-| Hold on tile crossings (R6) | met at fast and slow | +0.069 ns fast, +0.429 ns slow, superseded layout | `make flat-timing`, *Routed ECO* |
+| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.068 ns (passes) on the routed 120-row top | `make flat-timing`, *Clean sign-off run* |
+| Hold on tile crossings (R6) | met at fast and slow | flat, worst on a tile input +0.333 ns fast, +1.001 ns slow (`u_tile_3/chain_in_sum[0]`), with the clean run's tile | `make flat-timing`, *Clean sign-off run* |
 | Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.036 to 1.442 ns from the pin, skew 0.413 ns at slow | *Tile with the hold-cell limit* |
 | Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.003 to 3.791 ns, skew 0.788 ns at slow and 0.387 ns at fast on the routed 120-row strip with the clean run's tile (passes, 12 ps to spare); 0.842 ns on the superseded layout | `make clock-latency`, *Clean sign-off run* |
 | Port clock skew | sign-off's limit 0.3 ns | tile 0.235 ns | tile sign-off |
 | Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
-| Bench | every run passes | 6 of 6 tile runs and 5 of 5 top runs pass on RTL; tile gatesim on synthesized and final netlists | sign-off bench, gatesim |
+| Bench | every run passes | tile and top bench pass on RTL; gatesim passes at both levels (top: 10 of 10 on the routed 120-row top) | sign-off bench, gatesim |
 | Coverage | 90 % lines and branches | 100 % lines, 100 % branches (tile); 99.7 % lines, 99.7 % branches (top) | sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top 26 of 30 and 15 of 20, the survivors equivalent (review, section 2) | sign-off mutants |
+| Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top passes in the run on the 120-row top (26 of 30 and 15 of 20 in the previous draw), the survivors equivalent (review, section 2) | sign-off mutants |
 | Utilization | 58 % tile, 52 % top's own area, at placement | tile 58.7 % placed, 64.3 % after the tree, 64.4 % routed; top 51.9 % placed, 57.8 % after the tree, 58.3 % routed | `make check-floorplan`, `make floorplan-report`, *Clean sign-off run* |
 | Outline | tile at most 890,000 um2, top at most 8,040,000 um2 | tile 882,528 um2; top 8,036,581 um2 (5,609.76 x 1,432.62 um) | floorplan, sign-off goals (tile) |
 | Channels between tiles | at most 25 um | 20.16 um | `make check-floorplan` |
 | East and west pins | same layer and track | 60 pairs on one Metal3 track | `make check-floorplan` |
 | Static IR drop | 3 % per rail, summed over the levels | tile 0.055 %; top 0.298 % on the superseded layout | sign-off ir |
 | Chain latency | at most 8 cycles | 7 cycles | `make chain-latency` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line is wider than 5 um, superseded layout | `make tm2-spacing` |
-| Scan | every chain shifts | 16 chains on the superseded layout | `make scan-flush` |
-| DRC, LVS | clean | tile clean; top clean on the superseded layout | sign-off drc, lvs |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes on the routed 120-row top | `make tm2-spacing`, *Clean sign-off run* |
+| Scan | every chain shifts | 16 chains, 38,501 flops, 3,678 shift cycles on the routed 120-row top; tile 2 chains | `make scan-flush`, *Clean sign-off run* |
+| DRC, LVS | clean | tile clean; top lvs clean on the routed 120-row top (GDS merged through the prefixed tile copy), its drc had not ended at writing; top drc clean on the superseded layout | sign-off drc, lvs |
 | Power | | tile 24.4 mW on the workload; top 214.9 mW, tiles included, superseded layout | sign-off power |
 | Cells | tile 15,000, top 16,000 planned | tile 30,483 placed; top 52,345 at placement on the 120-row strip | sign-off placement, floorplan |
 
