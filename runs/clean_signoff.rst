@@ -244,9 +244,10 @@ Not run
 =======
 
 When this record was written the top's sign-off drc, ir, levels and goals
-groups had not ended, so its verdict,
-the project's own checks on its layout and the hand-off views from it were
-not yet available. None of the top's figures above is a sign-off figure.
+groups had not ended, so its verdict, the IR sum of the levels and the
+hand-off views from this layout were not yet available. The top's slack
+figures above come from its sign-off's timing reports; the flow figures are
+marked as such. The top was not built on the tile of the committed scripts.
 
 Wall time
 =========
