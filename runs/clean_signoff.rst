@@ -240,12 +240,19 @@ Check                   Result
 With the hold budgets inside the tile, crossing hold grew from +0.069 ns to
 +0.333 ns at the fast corner.
 
+``make handoff`` on this layout wrote both levels' views, passed the GDS
+check against the prefixed tile copy, and its fresh timing session on the
+hand-off set gave the top +0.040 ns setup at slow and +0.035 ns hold at fast,
+the sign-off's figures. Its failing cases failed as they should. The tile's
+views in that set are the clean run's tile, whose slow setup is -0.047 ns.
+
 Not run
 =======
 
 When this record was written the top's sign-off drc, ir, levels and goals
-groups had not ended, so its verdict, the IR sum of the levels and the
-hand-off views from this layout were not yet available. The top's slack
+groups had not ended, so its verdict and the IR sum of the levels were not
+yet available, and the integration notes' tables were not generated again
+from this layout. The top's slack
 figures above come from its sign-off's timing reports; the flow figures are
 marked as such. The top was not built on the tile of the committed scripts.
 
