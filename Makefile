@@ -291,7 +291,7 @@ signoff-top: top
 # the end if any of them failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad fourstate fourstate-bad chain-latency chain-latency-bad \
               tm2-spacing tm2-spacing-bad ir-sum ir-sum-bad flat-timing flat-timing-bad \
-              clock-latency clock-latency-bad scan-flush scan-flush-bad
+              clock-latency clock-latency-bad scan-flush scan-flush-bad power-sources power-sources-bad
 
 own-checks: $(OWN_CHECKS)
 
