@@ -261,10 +261,11 @@ Over each tile the top's TopMetal1 straps lie on the tile's Metal5 supply pins
 and join them along their whole length. The block is fed at the ends of its
 TopMetal1 straps on the north and south edges and at the ends of its TopMetal2
 straps on the east and west edges. Those are the supply pins listed in section
-2.1. The top's sign-off configuration names them as its power sources, except
-some of the ``VSS`` strap ends on the north and south edges, so its IR figures
-rest on no more feeds than the chip gives. The chip's grid must join the block
-at those points. The Metal1 rail ends are not
+2.1. The top's sign-off configuration names every one of them as a power
+source, one point 1 um (TopMetal1) or 2 um (TopMetal2) inside the die edge. The
+list is generated from the routed grid by ``scripts/power_sources.tcl``, and
+``make power-sources`` fails when the configuration no longer matches the
+layout. The chip's grid must join the block at those points. The Metal1 rail ends are not
 fed in the block's analysis.
 
 The specification's 3 % static drop per rail is shared as 1.5 % in the tile,

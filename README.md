@@ -118,8 +118,9 @@ The project's own checks are `check-floorplan` (utilization, outline, pin sides 
 chains), `fourstate` (no control output unknown after reset), `chain-latency` (moment sums at most 8 cycles from
 tile 0 to the top's register), `scan-flush` (every chain of both routed netlists), `flat-timing` (the tile models
 against flat extracted timing on every tile-port path, and hold on every tile crossing), `clock-latency` (latency
-and skew of both levels), `ir-sum` (the two levels' static IR drop added per rail) and `tm2-spacing` (the kit's
-TM2.bR rule, which sign-off does not measure). Each has a `-bad` target that shows it failing on a bad input.
+and skew of both levels), `ir-sum` (the two levels' static IR drop added per rail), `tm2-spacing` (the kit's
+TM2.bR rule, which sign-off does not measure) and `power-sources` (the top's supply feed points in its sign-off
+configuration against the routed grid; `make power-sources-update` writes them after a floorplan change). Each has a `-bad` target that shows it failing on a bad input.
 
 ## Layout of the repository
 
