@@ -35,18 +35,21 @@ Clean sign-off run              tile    GDS, sign-off    -0.047     -0.055     +
 Clean sign-off run, 120 rows    top     global route     -0.147     -0.430     +0.050     62        -      1,201,345
 Clean sign-off run              top     placement        -          -          -          -         -      -
 Tile with the hold-cell limit   tile    GDS, sign-off    +0.112     0          +0.052     0         0      560,385
+Strip regions, unguided         top     global route     -0.491     -          -          8         -      1,026,110
+Strip regions, variant C        top     global route     -2.035     -          -          4,893     -      1,050,262
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
 routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
 retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
 routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
-on the closed tile*, *Routed ECO at both levels* and *Clean sign-off run*. The clock trial row's DRC
+on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run* and *Module regions for the top's strip*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The
 clean run's 120-row global route row is the experiment on the previous
 tile's views, its placement row the diverged placement that stopped the run,
 and the tile with the hold-cell limit was built from the clean run's
-placement in a clone of its own. The first tile sign-off row is the whole ``signoff
+placement in a clone of its own. The strip region rows are global routes of placed
+databases without a clock tree, at four threads (area is the placed cells'). The first tile sign-off row is the whole ``signoff
 run`` on the routed tile of commit e575297. From *First sign-off of the routed
 top* on, the flow scales wire capacitance as sign-off does (1.12 slow, 0.88
 fast), so its figures compare directly with sign-off's. Sign-off rows give
