@@ -249,10 +249,21 @@ views in that set are the clean run's tile, whose slow setup is -0.047 ns.
 Not run
 =======
 
-When this record was written the top's sign-off drc, ir, levels and goals
-groups had not ended, so its verdict and the IR sum of the levels were not
-yet available, and the integration notes' tables were not generated again
-from this layout. The top's slack
+The top's sign-off drc, ir, levels and goals groups had not ended when the
+session stopped, so this top has no verdict. Its ir group had failed at once
+in that run: the configuration's power sources still lay on the north edge
+of the 133-row die::
+
+    ERROR ir    0 of 2 items passed, 623 s
+      error drop/VDD: power.sources: ['TopMetal1', 48.96, 1480.76] lies on no wire of VDD
+
+The feed points are now generated from the routed grid (make power-sources,
+which failed on the old list). A separate ``signoff run --only ir,drc`` on
+the same layout with the generated list then passed both: ir 0.28 % on VDD
+and 0.30 % on VSS at 238 and 231 feed points, and drc with no error in any
+part, on the GDS merged through the prefixed tile copy (7,372 s, 7,063 s of
+it in one single-threaded part). The integration notes' tables were not
+generated again from this layout. The top's slack
 figures above come from its sign-off's timing reports; the flow figures are
 marked as such. The top was not built on the tile of the committed scripts.
 
