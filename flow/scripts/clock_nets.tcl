@@ -21,8 +21,12 @@ proc split_clock_fanout {limit} {
             }
             set loads {}
             set clocked 0
+            # Antenna diodes are no fanout, for the kit's limit as for
+            # sign-off. Counted, they once pushed the survivor SRAMs' clock
+            # net to 9 loads after routing, and its split buffer delayed
+            # both SRAM clocks (hold -0.377 ns at their data pins).
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
+                if {[$iterm isOutputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
                     continue
                 }
                 lappend loads $iterm
