@@ -178,7 +178,7 @@ the top*.
      - Sign-off's port-budget and clocks checks: port skew 0.201 ns in the
        tile (at most 0.3) and 0.341 ns at the top (at most 0.5), both pass.
 
-Findings D1 to D9 came up in the design work, after the reviews. They are
+Findings D1 to D10 came up in the design work, after the reviews. They are
 given in the table below with the fix and the run that covers each.
 
 .. list-table::
@@ -277,8 +277,11 @@ given in the table below with the fix and the run that covers each.
      - high
      - The strip's Metal3 keeps 85 % (62 overflows), placement stays at
        0.62, and the placement stage stops on a diverged placement. The west
-       end and the SRAM gaps stay sparsely used, since no module is yet
-       guided to its place in the data flow.
+       end and the SRAM gaps stay sparsely used. Module regions in data-flow
+       order were tried in three variants (run record *Module regions for
+       the top's strip*): the one that placed spread the strip as planned
+       but lost 2.5 ns of setup and gave 4,893 global-route overflows
+       against 8, so the placement stays unguided.
      - *Clean sign-off run*: placed utilization 51.9 % of the top's own
        area (``make check-floorplan``, passes), detailed route to zero
        violations.
@@ -292,8 +295,20 @@ given in the table below with the fix and the run that covers each.
        ``hillas_tile_`` and whose standard cells are left to the kit's.
      - Hand-off GDS check without merged cells, and an XOR of the old and
        new top GDS that differs only by the removed enclosure pieces on
-       Metal5. Sign-off drc and lvs have not yet run on a GDS streamed this
-       way.
+       Metal5. On the routed 120-row top of *Clean sign-off run*, streamed
+       this way, sign-off lvs passed and drc found no error in any part.
+
+   * - D10
+     - The top's sign-off configuration kept the power sources of the
+       133-row die, so its ir group stopped with ``power.sources: ['TopMetal1',
+       48.96, 1480.76] lies on no wire of VDD`` on the 120-row strip.
+     - medium
+     - The feed points are generated from the routed grid
+       (``scripts/power_sources.tcl``), one at every supply pin end, and
+       ``make power-sources`` fails when the configuration differs from the
+       layout (its failing case is the old list).
+     - ``signoff run --only ir,drc`` on the routed 120-row top of *Clean
+       sign-off run*: ir 0.28 % on VDD and 0.30 % on VSS (pass).
 
 2. Surviving mutants
 ====================
