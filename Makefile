@@ -296,7 +296,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad fourstate fourstate-bad chain-
 own-checks: $(OWN_CHECKS)
 
 # The tile's sign-off runs beside the top's build, and the top's sign-off
-# beside the project's own checks and the hand-off views. Each part's wall
+# beside the project's own checks and the hand-off views. The IR sum reads
+# both sign-off reports, so it runs once the top's sign-off has ended. Each part's wall
 # time goes to build/flow/signoff_times.txt.
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 
@@ -311,7 +312,8 @@ signoff:
 	status=0; \
 	( $(call timed,tile,$(MAKE) tile) ) || status=1; \
 	( $(call timed,tile-signoff+top,$(MAKE) -k -j 2 signoff-tile top) ) || status=1; \
-	( $(call timed,top-signoff+checks+handoff,$(MAKE) -k -j 3 signoff-top own-checks floorplan-report handoff) ) || status=1; \
+	( $(call timed,top-signoff+checks+handoff,$(MAKE) -k -j 3 signoff-top $(filter-out ir-sum,$(OWN_CHECKS)) floorplan-report handoff) ) || status=1; \
+	( $(call timed,ir-sum,$(MAKE) ir-sum) ) || status=1; \
 	echo "signoff end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 
