@@ -42,6 +42,7 @@ flat-timing:
 
 # The east_out_core clock-to-output arc of the tile's fast model is made
 # 50 % slower; this target passes only when the comparison fails on it.
+# Only the late arc is scaled, so the miss shows in setup, not in hold.
 flat-timing-bad:
 	$(call flat_parasitics,$(FLAT_BUILD)/timing_bad)
 	tclsh scripts/flat_bad_lib.tcl $(FLOW_BUILD)/hillas_tile/hillas_tile_fast.lib \
@@ -51,7 +52,7 @@ flat-timing-bad:
 	    > $(FLAT_BUILD)/timing_bad/flat_compare.log
 	cat $(FLAT_BUILD)/timing_bad/flat_compare.log
 	grep -q '^FLAT FAIL' $(FLAT_BUILD)/timing_bad/flat_compare.log
-	awk '$$1 ~ /^[-+][0-9]/ && $$2 == "hold" && $$3 == "fast" && $$4 ~ /east_out_core$$/ && ($$1 > 0.1 || $$1 < -0.1) { found = 1 } \
+	awk '$$1 ~ /^[-+][0-9]/ && $$3 == "fast" && $$4 ~ /east_out_core$$/ && ($$1 > 0.1 || $$1 < -0.1) { found = 1 } \
 	    END { exit !found }' $(FLAT_BUILD)/timing_bad/flat_compare.txt
 
 # ----------------------------------------------------------------------------
