@@ -94,7 +94,11 @@ the top*.
        The built trunk is longer than estimated, so crossing hold is also
        judged on the real trees.
      - Flat timing of every tile crossing at the fast and slow corners, and
-       the top's sign-off: on the routed 120-row top with the clean run's tile, worst flat hold slack on a tile input +0.333 ns at the fast corner and +1.001 ns at the slow corner (was +0.069 ns and +0.429 ns before the budgets), and the top's sign-off hold +0.035 ns (passes).
+       the top's sign-off. On the routed top of *Second clean sign-off run*
+       the worst flat hold slack on a halo or chain input is +0.362 ns at
+       the fast corner and +1.033 ns at the slow corner (+0.069 ns and
+       +0.429 ns before the budgets), on any tile input +0.199 ns fast, and
+       the top's sign-off hold +0.021 ns (passes).
    * - R7
      - Sign-off feeds the top's grid only at the TopMetal2 ends, and the strip
        drops about 25 mV (2.1 %) against its 1.5 % share.
@@ -178,7 +182,7 @@ the top*.
      - Sign-off's port-budget and clocks checks: port skew 0.201 ns in the
        tile (at most 0.3) and 0.341 ns at the top (at most 0.5), both pass.
 
-Findings D1 to D10 came up in the design work, after the reviews. They are
+Findings D1 to D12 came up in the design work, after the reviews. They are
 given in the table below with the fix and the run that covers each.
 
 .. list-table::
@@ -256,8 +260,10 @@ given in the table below with the fix and the run that covers each.
        the clock driver (1.403 ns).
      - Tile skew 0.413 ns and port skew 0.235 ns at sign-off (pass). The
        top's block estimate at global route went from 1.251 to 0.728 ns in
-       *Clean sign-off run*. The routed figure (``make clock-latency``) is
-       open until that top is routed.
+       *Clean sign-off run* (0.788 ns routed) and from 1.095 to 0.641 ns in
+       *Second clean sign-off run*, whose routed block skew is 0.765 ns at
+       the slow corner and 0.359 ns at the fast corner (``make
+       clock-latency``, passes).
    * - D7
      - With the hold budgets in the tile's constraints, the chain inputs
        need about 0.1 ns of delay at the fast corner, and their 0.95 ns
@@ -309,6 +315,28 @@ given in the table below with the fix and the run that covers each.
        layout (its failing case is the old list).
      - ``signoff run --only ir,drc`` on the routed 120-row top of *Clean
        sign-off run*: ir 0.28 % on VDD and 0.30 % on VSS (pass).
+
+   * - D11
+     - The final stage's clock fanout split counted antenna diodes as loads.
+       Two diodes from the route stage took the survivor SRAMs' clock net
+       to 9 loads, and the split put a 0.32 ns buffer ahead of both SRAM
+       clocks: the top's sign-off missed setup by 0.180 ns on their reads.
+     - high
+     - The split leaves antenna diodes out of its count, as the kit's limit
+       and sign-off do.
+     - *Second clean sign-off run* (the miss, listed in
+       ``signoff/pending``); the fixed final stage on that run's routed database had not ended when this was written.
+   * - D12
+     - Two own checks misjudged in ``make signoff``: the IR sum ran beside
+       the top's sign-off and read its report before it existed, and the
+       flat timing failing case asked for its miss in hold, while only the
+       late arc is slowed.
+     - low
+     - The IR sum runs after the top's sign-off, and the failing case looks
+       for the miss in setup or hold.
+     - The failing case's test on the second clean run's comparison finds
+       the slowed arc (-0.491 ns). The IR sum has not run on that run's
+       reports.
 
 2. Surviving mutants
 ====================

@@ -2,18 +2,18 @@ name,figure,value
 hillas_tile,bench_cycles,8960
 hillas_tile,bench_event_cycles,640
 hillas_tile,bench_lanes,6
-hillas_tile,cell_area_um2,556139
+hillas_tile,cell_area_um2,560385
 hillas_tile,core_area_um2,866387
 hillas_tile,die_area_um2,882528
 hillas_tile,excepted_endpoints,0
 hillas_tile,exceptions,2
-hillas_tile,hold_slack_ns,0.053528
+hillas_tile,hold_slack_ns,0.051758
 hillas_tile,period_ns,7.2727
-hillas_tile,power_mw,24.4865
-hillas_tile,setup_slack_ns,0.014671
+hillas_tile,power_mw,24.4019
+hillas_tile,setup_slack_ns,0.11249
 hillas_tile,synth_cells,26246
 hillas_tile,timed_endpoints,28520
-hillas_tile,wire_length_um,1.43436e+06
+hillas_tile,wire_length_um,1.45485e+06
 hillas_top,bench_cycles,8960
 hillas_top,bench_event_cycles,640
 hillas_top,bench_lanes,6

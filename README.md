@@ -14,18 +14,15 @@ and the solve (`hillas_top`).
 
 ![Routed top level on the 120-row strip (clean sign-off run, top built on that run's tile): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
 
-The block is **not signed off** on the committed scripts. The last whole `signoff run`s that ended in SIGNOFF PASS
-at both levels were on the layouts of *Routed ECO at both levels* (commit c8dd118: tile setup +0.015 ns, top setup
-+0.075 ns and hold +0.027 ns, drc and lvs clean). Those layouts no longer follow from the committed files: the
-tile's constraints now carry its hold budgets and the top's strip is 120 rows instead of 133, so that its own area
-is used at 52 %. A clean `make signoff` from a fresh clone was started on these scripts (run record *Clean sign-off
-run*). Its tile failed setup by 0.047 ns on two chain inputs, which a hold-cell limit in the flow fixed: a tile
-built with the fix passed every sign-off group (setup +0.112 ns, hold +0.052 ns). The top of that run stopped in
-placement (a diverged global placement) and again at the clock balance, and was being rebuilt on the earlier
-tile when this was written: it is routed, with +0.040 ns setup and +0.023 ns hold in the flow after the routed ECO,
-and its sign-off had not ended. No top has yet been signed off on the 120-row strip, and no clean run has yet ended
-in SIGNOFF PASS, so every top figure below that names *Routed ECO at both levels* is from the
-superseded layout.
+The block is **not signed off** on the committed scripts. The last clean `make signoff` (run record *Second clean
+sign-off run*, commit 841e76f, from a fresh clone with an empty build folder) signed off the tile (SIGNOFF PASS, 27
+groups, setup +0.112 ns, hold +0.052 ns) and built the top on it, whose sign-off failed the slack group: the reads of
+one survivor SRAM missed setup by up to 0.180 ns. The cause was found in the final stage. Its clock fanout split
+counted two antenna diodes that the route stage had put on the survivor SRAMs' clock net, and added a 0.32 ns buffer
+ahead of both SRAM clocks. The split now leaves diodes out, as the kit's limit and sign-off do (commit b18f394).
+The final stage and routed ECO were being run again with the fix on that run's routed database when this was written. No top has yet been signed off on the 120-row strip, and the committed scripts have not yet had a clean
+run of their own. The last whole `signoff run`s that ended in SIGNOFF PASS at both levels were on the superseded
+layouts of *Routed ECO at both levels* (commit c8dd118, 133-row strip).
 
 **RTL freeze.** The RTL is frozen at commit 404a388 ("Solve controls decoded a step ahead"), the last commit that
 changed `rtl/`. Every layout and sign-off figure below comes from that RTL. A later RTL change needs a reason from a
@@ -40,48 +37,48 @@ and six keeps the planned 640-cycle event.
 ## Targets and results
 
 Each figure names the run that made it. The run records are in `runs/` (table in *Runs of record*), and the
-sign-off figures of each level are in `runs/signoff.csv`. *Tile with the hold-cell limit* is the tile of the
-committed scripts, built from the clean run's placement in a clone of its own and signed off whole there
-(commit f4f93d2). *Routed ECO* is the superseded layout of commit c8dd118, with the 133-row strip.
+sign-off figures of each level are in `runs/signoff.csv`. *Second clean sign-off run* is the clean `make signoff` of
+commit 841e76f. *Routed ECO* is the superseded layout of commit c8dd118, with the 133-row strip.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.112 ns, no failing endpoint | tile sign-off, *Tile with the hold-cell limit* |
+| Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.112 ns, no failing endpoint | tile sign-off, *Second clean sign-off run* |
 | Hold, tile, with the hold budgets | met at fast and slow | +0.052 ns | same run |
-| Core clock, top, slow corner | 7.2727 ns | +0.040 ns (`u_outbuf.u_sram_out_1` read to `capture_data[7]`), the sign-off's slack group on the routed 120-row strip with the clean run's tile | top sign-off, *Clean sign-off run* |
-| Hold, top, fast corner | met | +0.035 ns (`u_framer.thr_window[0]` to `u_collector_3`), same run | top sign-off, *Clean sign-off run* |
-| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.068 ns (passes) on the routed 120-row top | `make flat-timing`, *Clean sign-off run* |
-| Hold on tile crossings (R6) | met at fast and slow | flat, worst on a tile input +0.333 ns fast, +1.001 ns slow (`u_tile_3/chain_in_sum[0]`), with the clean run's tile | `make flat-timing`, *Clean sign-off run* |
-| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.036 to 1.442 ns from the pin, skew 0.413 ns at slow | *Tile with the hold-cell limit* |
-| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.003 to 3.791 ns, skew 0.788 ns at slow and 0.387 ns at fast on the routed 120-row strip with the clean run's tile (passes, 12 ps to spare); 0.842 ns on the superseded layout | `make clock-latency`, *Clean sign-off run* |
+| Core clock, top, slow corner | 7.2727 ns | **-0.180 ns (fails)**, `u_outbuf.u_sram_out_1` read to `capture_data[28]`, behind the split buffer on both survivor SRAM clocks; the final stage and ECO with the fix are being run again on that run's routed database | top sign-off, *Second clean sign-off run* |
+| Hold, top, fast corner | met | +0.021 ns (`u_results.u_solve.alpha[3]` to `u_results.record[115]`) | top sign-off, *Second clean sign-off run* |
+| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.055 ns (passes) | `make flat-timing`, *Second clean sign-off run* |
+| Hold on tile crossings (R6) | met at fast and slow | flat, worst on a halo or chain input +0.362 ns fast, +1.033 ns slow; on any tile input +0.199 ns fast (`u_tile_2/surv_credit`) | `make flat-timing`, *Second clean sign-off run* |
+| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.027 to 1.442 ns from the pin, skew 0.413 ns at slow | tile, *Second clean sign-off run* |
+| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 3.505 to 4.270 ns, skew 0.765 ns at slow, 0.359 ns at fast (passes) | `make clock-latency`, *Second clean sign-off run* |
 | Port clock skew | sign-off's limit 0.3 ns | tile 0.235 ns | tile sign-off |
 | Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | bench workload |
-| Bench | every run passes | tile and top bench pass on RTL; gatesim passes at both levels (top: 10 of 10 on the routed 120-row top) | sign-off bench, gatesim |
-| Coverage | 90 % lines and branches | 100 % lines, 100 % branches (tile); 99.7 % lines, 99.7 % branches (top) | sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top passes in the run on the 120-row top (26 of 30 and 15 of 20 in the previous draw), the survivors equivalent (review, section 2) | sign-off mutants |
-| Utilization | 58 % tile, 52 % top's own area, at placement | tile 58.7 % placed, 64.3 % after the tree, 64.4 % routed; top 51.9 % placed, 57.8 % after the tree, 58.3 % routed | `make check-floorplan`, `make floorplan-report`, *Clean sign-off run* |
+| Bench | every run passes | tile and top bench pass on RTL; gatesim passes at both levels (tile 12 of 12, top 10 of 10) | sign-off bench, gatesim, *Second clean sign-off run* |
+| Coverage | 90 % lines and branches | 100 % lines and branches (tile); 99.7 % lines and branches (top) | sign-off coverage |
+| Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top 26 of 30 and 15 of 20, the survivors equivalent (review, section 2) | sign-off mutants, *Second clean sign-off run* |
+| Utilization | 58 % tile, 52 % top's own area, at placement | tile 58.7 % placed; top 51.9 % placed, 58.0 % after the tree, 58.8 % routed; tile 64.5 % after the tree, 64.7 % routed | `make check-floorplan`, `make floorplan-report`, *Second clean sign-off run* |
 | Outline | tile at most 890,000 um2, top at most 8,040,000 um2 | tile 882,528 um2; top 8,036,581 um2 (5,609.76 x 1,432.62 um) | floorplan, sign-off goals (tile) |
 | Channels between tiles | at most 25 um | 20.16 um | `make check-floorplan` |
 | East and west pins | same layer and track | 60 pairs on one Metal3 track | `make check-floorplan` |
-| Static IR drop | 3 % per rail, summed over the levels | tile 0.055 %; top 0.298 % on the superseded layout | sign-off ir |
+| Static IR drop | 3 % per rail, summed over the levels | tile 0.055 %; top 0.28 % VDD, 0.30 % VSS at every supply pin end | sign-off ir, *Second clean sign-off run* |
 | Chain latency | at most 8 cycles | 7 cycles | `make chain-latency` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes on the routed 120-row top | `make tm2-spacing`, *Clean sign-off run* |
-| Scan | every chain shifts | 16 chains, 38,501 flops, 3,678 shift cycles on the routed 120-row top; tile 2 chains | `make scan-flush`, *Clean sign-off run* |
-| DRC, LVS | clean | tile clean; top lvs clean on the routed 120-row top (GDS merged through the prefixed tile copy), its drc had not ended at writing; top drc clean on the superseded layout | sign-off drc, lvs |
-| Power | | tile 24.4 mW on the workload; top 214.9 mW, tiles included, superseded layout | sign-off power |
-| Cells | tile 15,000, top 16,000 planned | tile 30,483 placed; top 52,345 at placement on the 120-row strip | sign-off placement, floorplan |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes at both levels | `make tm2-spacing`, *Second clean sign-off run* |
+| Scan | every chain shifts | 16 chains on the routed top, 2 on the tile | `make scan-flush`, *Second clean sign-off run* |
+| DRC, LVS | clean | tile clean; top lvs clean (GDS merged through the prefixed tile copy), top drc had not ended when this was written (it found no error on the first clean run's 120-row top) | sign-off drc, lvs |
+| Power | | tile 24.4 mW on the workload; top not yet reported by the running sign-off | sign-off power |
+| Cells | tile 15,000, top 16,000 planned | tile 30,483 placed; top 52,414 at placement | sign-off placement, floorplan |
 
 ## Open items
 
-The project is not signed off: no clean `make signoff` has ended in SIGNOFF PASS at both levels. The open items are
-listed here, and the project's own misses also stand in `signoff/pending` with their figures.
+The project is not signed off: no clean `make signoff` has ended in SIGNOFF PASS at both levels. The top's setup miss
+of the clean run stands in `signoff/pending` with its figure and cause until a clean run of the committed scripts
+shows whether the fix closes it.
 
 | Item | Figure | Run |
 |---|---|---|
-| A clean `make signoff` at both levels | tile passes on the committed scripts; the top on the 120-row strip is routed (flow setup +0.040 ns, hold +0.023 ns) on the clean run's earlier tile, and its sign-off had not ended when this was written | *Clean sign-off run* |
-| Clock skew over the whole block, with the fixed tile | 0.788 ns with the clean run's tile, whose latest flop is 36 ps earlier than the fixed tile's, so the margin may not hold | `make clock-latency` |
-| Placement of the strip's modules in data-flow order | the west end and the SRAM gaps stay sparsely used (`runs/hillas_top_strip_density.png`) | *Clean sign-off run* |
-| Sign-off drc and lvs on a top GDS with the tile merged through its prefixed copy | not run | - |
+| A clean `make signoff` at both levels on the committed scripts | tile passes; the top of commit 841e76f fails setup by 0.180 ns, whose cause is fixed after the run; the fixed final stage is being run on the clean run's routed database | *Second clean sign-off run* |
+| Run time of a clean run | about 6 hours (4 h 2 min to the top's GDS, then about 2 hours of top sign-off, most of it in one single-threaded drc part) | *Second clean sign-off run* |
+| Placement of the strip's modules in data-flow order | three region variants tried; the one that placed lost 2.5 ns of setup and gave 4,893 overflows, so the strip stays unguided and its west end and SRAM gaps sparsely used | *Module regions for the top's strip* |
+| Top latency | the strip's tree came out 0.44 ns longer than in the first clean run, cause not found (latest flop 4.270 ns against 4.6) | *Second clean sign-off run* |
 | Release 1.0 (`make release`) | not run, since nothing is signed off | - |
 | Cell counts | about twice the tile's plan and 3.3 times the top's | synthesis |
 
