@@ -150,6 +150,15 @@ Top with the fix, from the routed database
 
 The final stage and the routed ECO were run again with the fix on the run's routed database, by the commands of the make recipes, at eight threads. They had not ended when this was written.
 
+Not run
+=======
+
+The IR sum of the two levels did not run (see above). ``runs/signoff.csv``
+holds this run's tile figures; its top figures are still those of *Routed
+ECO at both levels*, since the top's sign-off writes its figures only when
+it ends. The integration notes' tables were not generated again from this
+layout, and ``make release`` was not run.
+
 Wall time
 =========
 
@@ -157,7 +166,16 @@ The parts of the run took the wall times below (from the flow's logs and
 ``build/flow/signoff_times.txt``).
 
 =====================================  ==========
-Part                                   Wall time
+Part                                   Not run
+=======
+
+The IR sum of the two levels did not run (see above). ``runs/signoff.csv``
+holds this run's tile figures; its top figures are still those of *Routed
+ECO at both levels*, since the top's sign-off writes its figures only when
+it ends. The integration notes' tables were not generated again from this
+layout, and ``make release`` was not run.
+
+Wall time
 =====================================  ==========
 Tile, empty folder to views            40 min
 Tile sign-off, whole                   17 min

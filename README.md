@@ -12,7 +12,7 @@ The block has two levels: six hardened `hillas_tile` instances (one six-column s
 strip that holds the input registers and feeders, eight 256 x 32 SRAMs, the survivor collector, the register port
 and the solve (`hillas_top`).
 
-![Routed top level on the 120-row strip (clean sign-off run, top built on that run's tile): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
+![Routed top level on the 120-row strip (second clean sign-off run, commit 841e76f): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
 
 The block is **not signed off** on the committed scripts. The last clean `make signoff` (run record *Second clean
 sign-off run*, commit 841e76f, from a fresh clone with an empty build folder) signed off the tile (SIGNOFF PASS, 27
