@@ -325,7 +325,7 @@ given in the table below with the fix and the run that covers each.
      - The split leaves antenna diodes out of its count, as the kit's limit
        and sign-off do.
      - *Second clean sign-off run* (the miss, listed in
-       ``signoff/pending``); the fixed final stage on that run's routed database had not ended when this was written.
+       ``signoff/pending``); with the fix, the final stage on that run's routed database ended at -0.043 ns setup and +0.033 ns hold in the flow (was -0.356 and +0.016 ns), before the routed ECO. Not yet signed off.
    * - D12
      - Two own checks misjudged in ``make signoff``: the IR sum ran beside
        the top's sign-off and read its report before it existed, and the

@@ -148,7 +148,32 @@ zero) and +0.021 ns hold at fast, the sign-off's figures.
 Top with the fix, from the routed database
 ==========================================
 
-The final stage and the routed ECO were run again with the fix on the run's routed database, by the commands of the make recipes, at eight threads. They had not ended when this was written.
+The final stage and the routed ECO were run again with the fix on the run's routed database, by the commands of the make recipes, at eight threads. The split added no buffer (``CLOCK fanout buffers added 0``), the first
+repair round ended at -0.011 ns setup and -0.109 ns hold instead of -0.313
+and -0.377 ns, and the stage ended as follows::
+
+    CLOCK clk slow registers 10266 latency min 3.534 mean 3.843 max 4.177 skew 0.644 ns
+    worst slack max -0.043      (TNS -0.107 ns)
+    worst slack min 0.033
+    ROUTE slew violations 1
+    ROUTE capacitance violations 1
+
+Its worst endpoints are still SRAM reads (``u_sram_out_1.capture_data[28]``
+-0.043 ns, ``u_sram_cal_2.capture_data[7]`` -0.033 ns,
+``u_sram_out_1.capture_data[6]`` -0.031 ns). In *Clean sign-off run* the
+routed ECO took the top from -0.037 ns to +0.040 ns. The ECO of this trial
+had not ended when this was written, and none of it was signed off.
+
+=====================================  ==========  ==========
+Top, flow figures                      Run         With fix
+=====================================  ==========  ==========
+Clock split buffers at the final stage 4           0
+Setup after the first repair round     -0.313 ns   -0.011 ns
+Hold after the first repair round      -0.377 ns   -0.109 ns
+Setup at the end of the final stage    -0.356 ns   -0.043 ns
+Hold at the end of the final stage     +0.016 ns   +0.033 ns
+Latest flop, slow                      4.271 ns    4.177 ns
+=====================================  ==========  ==========
 
 Not run
 =======

@@ -20,7 +20,7 @@ groups, setup +0.112 ns, hold +0.052 ns) and built the top on it, whose sign-off
 one survivor SRAM missed setup by up to 0.180 ns. The cause was found in the final stage. Its clock fanout split
 counted two antenna diodes that the route stage had put on the survivor SRAMs' clock net, and added a 0.32 ns buffer
 ahead of both SRAM clocks. The split now leaves diodes out, as the kit's limit and sign-off do (commit b18f394).
-The final stage and routed ECO were being run again with the fix on that run's routed database when this was written. No top has yet been signed off on the 120-row strip, and the committed scripts have not yet had a clean
+The final stage run again with the fix on that run's routed database (outside `make`, at eight threads) added no split buffer and ended at -0.043 ns setup and +0.033 ns hold in the flow, against -0.356 ns and +0.016 ns in the run; its routed ECO had not ended when this was written. No top has yet been signed off on the 120-row strip, and the committed scripts have not yet had a clean
 run of their own. The last whole `signoff run`s that ended in SIGNOFF PASS at both levels were on the superseded
 layouts of *Routed ECO at both levels* (commit c8dd118, 133-row strip).
 
@@ -44,7 +44,7 @@ commit 841e76f. *Routed ECO* is the superseded layout of commit c8dd118, with th
 |---|---|---|---|
 | Core clock, tile, slow corner | 7.2727 ns, 5 % OCV, 220 ps | setup +0.112 ns, no failing endpoint | tile sign-off, *Second clean sign-off run* |
 | Hold, tile, with the hold budgets | met at fast and slow | +0.052 ns | same run |
-| Core clock, top, slow corner | 7.2727 ns | **-0.180 ns (fails)**, `u_outbuf.u_sram_out_1` read to `capture_data[28]`, behind the split buffer on both survivor SRAM clocks; the final stage and ECO with the fix are being run again on that run's routed database | top sign-off, *Second clean sign-off run* |
+| Core clock, top, slow corner | 7.2727 ns | **-0.180 ns (fails)**, `u_outbuf.u_sram_out_1` read to `capture_data[28]`, behind the split buffer on both survivor SRAM clocks; with the fix, the final stage on that run's routed database ends at -0.043 ns in the flow (3 endpoints, before the routed ECO, not signed off) | top sign-off, *Second clean sign-off run* |
 | Hold, top, fast corner | met | +0.021 ns (`u_results.u_solve.alpha[3]` to `u_results.record[115]`) | top sign-off, *Second clean sign-off run* |
 | Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.055 ns (passes) | `make flat-timing`, *Second clean sign-off run* |
 | Hold on tile crossings (R6) | met at fast and slow | flat, worst on a halo or chain input +0.362 ns fast, +1.033 ns slow; on any tile input +0.199 ns fast (`u_tile_2/surv_credit`) | `make flat-timing`, *Second clean sign-off run* |
@@ -75,7 +75,7 @@ shows whether the fix closes it.
 
 | Item | Figure | Run |
 |---|---|---|
-| A clean `make signoff` at both levels on the committed scripts | tile passes; the top of commit 841e76f fails setup by 0.180 ns, whose cause is fixed after the run; the fixed final stage is being run on the clean run's routed database | *Second clean sign-off run* |
+| A clean `make signoff` at both levels on the committed scripts | tile passes; the top of commit 841e76f fails setup by 0.180 ns, whose cause is fixed after the run; with the fix the final stage ends at -0.043 ns in the flow, before the routed ECO | *Second clean sign-off run* |
 | Run time of a clean run | about 6 hours (4 h 2 min to the top's GDS, then about 2 hours of top sign-off, most of it in one single-threaded drc part) | *Second clean sign-off run* |
 | Placement of the strip's modules in data-flow order | three region variants tried; the one that placed lost 2.5 ns of setup and gave 4,893 overflows, so the strip stays unguided and its west end and SRAM gaps sparsely used | *Module regions for the top's strip* |
 | Top latency | the strip's tree came out 0.44 ns longer than in the first clean run, cause not found (latest flop 4.270 ns against 4.6) | *Second clean sign-off run* |
