@@ -109,7 +109,7 @@ crossings, equiv, parasitics, electrical, corners, macros, coverage,
 exceptions, clocks, constrained, sdc, gatesim (10 of 10), power, routing,
 rtl, ir (0.28 % on VDD and 0.30 % on VSS at the generated feed points), lvs
 (GDS merged through the prefixed tile copy) and mutants (26 of 30 and 15 of
-20 in control, the same survivors as before). The drc, levels and goals groups had not ended when this was written. The miss stands in
+20 in control, the same survivors as before). The drc, levels and goals groups had not ended when this was written. Eight of drc's nine parts (back, front, wells and five extra parts) had ended with no error, and its longest part, which runs single-threaded, was still running. The miss stands in
 ``signoff/pending`` with its figure and cause.
 
 The project's own checks ran beside the top's sign-off. Their results on

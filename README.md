@@ -63,7 +63,7 @@ commit 841e76f. *Routed ECO* is the superseded layout of commit c8dd118, with th
 | Chain latency | at most 8 cycles | 7 cycles | `make chain-latency` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes at both levels | `make tm2-spacing`, *Second clean sign-off run* |
 | Scan | every chain shifts | 16 chains on the routed top, 2 on the tile | `make scan-flush`, *Second clean sign-off run* |
-| DRC, LVS | clean | tile clean; top lvs clean (GDS merged through the prefixed tile copy), top drc had not ended when this was written (it found no error on the first clean run's 120-row top) | sign-off drc, lvs |
+| DRC, LVS | clean | tile clean; top lvs clean (GDS merged through the prefixed tile copy), top drc: eight of its nine parts ended with no error, the longest (single-threaded) part had not ended when this was written; the whole drc found no error on the first clean run's 120-row top | sign-off drc, lvs |
 | Power | | tile 24.4 mW on the workload; top not yet reported by the running sign-off | sign-off power |
 | Cells | tile 15,000, top 16,000 planned | tile 30,483 placed; top 52,414 at placement | sign-off placement, floorplan |
 
