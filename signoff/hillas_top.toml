@@ -6,6 +6,13 @@ design  = "designs/hillas_top.json"
 # The die is 8.3 mm2, and the kit's decks alone ran over an hour on it.
 patience = 3
 
+# The kit's extra rules are left out of the top's runs, as a release of over
+# 10,000 cells leaves them out. One of their parts runs single-threaded for
+# about two hours on this die, longer than all other groups together. They
+# run on the top's layout by 'make drc-extra', outside 'make signoff'.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/hillas_top/1_2_yosys.v"
 odb   = "build/flow/hillas_top/6_final.odb"
