@@ -69,9 +69,10 @@ commit 841e76f. *Routed ECO* is the superseded layout of commit c8dd118, with th
 
 ## Open items
 
-The project is not signed off: no clean `make signoff` has ended in SIGNOFF PASS at both levels. The top's setup miss
-of the clean run stands in `signoff/pending` with its figure and cause until a clean run of the committed scripts
-shows whether the fix closes it.
+The project is not signed off: no clean `make signoff` has ended in SIGNOFF PASS at both levels. The pending list is
+empty for the next clean run of the committed scripts, since a row under which nothing fails fails its group: the top's
+setup miss of the second clean run (-0.180 ns, cause fixed after that run) returns to it with its figure if that run
+shows it again.
 
 | Item | Figure | Run |
 |---|---|---|
