@@ -296,9 +296,9 @@ OWN_CHECKS := check-floorplan check-floorplan-bad fourstate fourstate-bad chain-
 own-checks: $(OWN_CHECKS)
 
 # The tile's sign-off runs beside the top's build, and the top's sign-off
-# beside the project's own checks and the hand-off views. The IR sum reads
-# both sign-off reports, so it runs once the top's sign-off has ended. Each part's wall
-# time goes to build/flow/signoff_times.txt.
+# beside the project's own checks. The IR sum and the hand-off manifest read
+# both sign-off reports, so they run once the top's sign-off has ended. Each
+# part's wall time goes to build/flow/signoff_times.txt.
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 
 define timed
@@ -312,8 +312,8 @@ signoff:
 	status=0; \
 	( $(call timed,tile,$(MAKE) tile) ) || status=1; \
 	( $(call timed,tile-signoff+top,$(MAKE) -k -j 2 signoff-tile top) ) || status=1; \
-	( $(call timed,top-signoff+checks+handoff,$(MAKE) -k -j 3 signoff-top $(filter-out ir-sum,$(OWN_CHECKS)) floorplan-report handoff) ) || status=1; \
-	( $(call timed,ir-sum,$(MAKE) ir-sum) ) || status=1; \
+	( $(call timed,top-signoff+checks,$(MAKE) -k -j 3 signoff-top $(filter-out ir-sum,$(OWN_CHECKS)) floorplan-report) ) || status=1; \
+	( $(call timed,ir-sum+handoff,$(MAKE) -k -j 2 ir-sum handoff) ) || status=1; \
 	echo "signoff end $$(date -u +%FT%TZ) status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 

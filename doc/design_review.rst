@@ -94,11 +94,11 @@ the top*.
        The built trunk is longer than estimated, so crossing hold is also
        judged on the real trees.
      - Flat timing of every tile crossing at the fast and slow corners, and
-       the top's sign-off. On the routed top of *Second clean sign-off run*
+       the top's sign-off. On the routed top of *Third clean sign-off run*
        the worst flat hold slack on a halo or chain input is +0.362 ns at
-       the fast corner and +1.033 ns at the slow corner (+0.069 ns and
-       +0.429 ns before the budgets), on any tile input +0.199 ns fast, and
-       the top's sign-off hold +0.021 ns (passes).
+       the fast corner and +1.032 ns at the slow corner (+0.069 ns and
+       +0.429 ns before the budgets, in earlier runs), on any tile input
+       +0.191 ns fast, and the top's sign-off hold +0.010 ns (passes).
    * - R7
      - Sign-off feeds the top's grid only at the TopMetal2 ends, and the strip
        drops about 25 mV (2.1 %) against its 1.5 % share.
@@ -263,7 +263,8 @@ given in the table below with the fix and the run that covers each.
        *Clean sign-off run* (0.788 ns routed) and from 1.095 to 0.641 ns in
        *Second clean sign-off run*, whose routed block skew is 0.765 ns at
        the slow corner and 0.359 ns at the fast corner (``make
-       clock-latency``, passes).
+       clock-latency``, passes); in *Third clean sign-off run* 0.663 ns at
+       the slow corner and 0.324 ns at the fast corner (passes).
    * - D7
      - With the hold budgets in the tile's constraints, the chain inputs
        need about 0.1 ns of delay at the fast corner, and their 0.95 ns
@@ -324,8 +325,11 @@ given in the table below with the fix and the run that covers each.
      - high
      - The split leaves antenna diodes out of its count, as the kit's limit
        and sign-off do.
-     - *Second clean sign-off run* (the miss, listed in
-       ``signoff/pending``); with the fix, the final stage on that run's routed database ended at -0.043 ns setup and +0.033 ns hold in the flow (was -0.356 and +0.016 ns), before the routed ECO. Not yet signed off.
+     - *Second clean sign-off run* (the miss, -0.180 ns). *Third clean
+       sign-off run*, with the fix: no split buffer, the final stage ends
+       at -0.043 ns setup and +0.033 ns hold in the flow (was -0.356 and
+       +0.016 ns), and the top's sign-off slack group passes at +0.077 ns
+       setup and +0.010 ns hold.
    * - D12
      - Two own checks misjudged in ``make signoff``: the IR sum ran beside
        the top's sign-off and read its report before it existed, and the
@@ -334,9 +338,31 @@ given in the table below with the fix and the run that covers each.
      - low
      - The IR sum runs after the top's sign-off, and the failing case looks
        for the miss in setup or hold.
-     - The failing case's test on the second clean run's comparison finds
-       the slowed arc (-0.491 ns). The IR sum has not run on that run's
-       reports.
+     - *Third clean sign-off run*: the flat timing failing case finds the
+       slowed arc (-0.491 ns in setup at the fast corner) and fails as it
+       should; the IR sum ran after the top's sign-off on both reports
+       (VDD 0.338 %, VSS 0.352 %, pass).
+   * - D13
+     - The kit's extra DRC rules took about two hours of the top's sign-off
+       in one single-threaded part, so a clean run did not fit in a
+       session.
+     - medium
+     - The top's sign-off configuration sets them aside (``[decks]
+       extra_rules = false``), as the top's release does, and ``make
+       drc-extra`` runs them into a folder of its own, outside ``make
+       signoff``; its failing case is a run whose extra parts wrote no
+       marker database.
+     - On the layout of the same final stage and ECO run on the second
+       clean run's routed database, the drc group with the extra rules
+       passed in 6,890 s. Not run on the third clean run's GDS.
+   * - D14
+     - The global router's incremental runs in the final stage write their
+       congestion report under an unreadable file name in the project's
+       root, so the hand-off manifest counts the tree as modified.
+     - low
+     - Open: the file holds the router's overflow list of one net, not
+       design data; the manifest counts two paths that differ from the commit.
+     - Seen in the second and third clean runs.
 
 2. Surviving mutants
 ====================

@@ -93,21 +93,19 @@ on a missing netlist. It also shows the GDS check failing on a top GDS whose
 tile is reduced to its outline, and the pin table of section 2 failing on a tile
 whose east pin misses the y of its west partner.
 
-The figures below are from the layouts of run *Routed ECO* at both levels,
-which the committed scripts no longer produce (the top's strip is now 120
-rows and the tile's constraints carry its hold budgets).
+The figures below are from the layouts of run *Third clean sign-off run*
+(commit 33352f0, the release layouts), read back by that run's ``make
+handoff``.
 
 .. include:: integration_timing.rst
 
-The top's figures equal those of its sign-off run. On those layouts the
-tile's functional hold at the fast corner misses by 64 ps at 52 endpoints,
-48 of them the ``chain_in`` registers, under the current constraints, which
-set the specification's tile hold budgets (165 ps at fast and 301 ps at slow
-on the halo and chain inputs). That tile was built before the budgets. A
-tile built from the committed scripts repairs hold against them and signs
-off at +0.052 ns hold and +0.112 ns setup (run record *Clean sign-off run*).
-Inside the top the crossings are timed on the tile's views with the top's own
-trees.
+The top's figures equal those of its sign-off run, and so do the tile's but
+for the last digit of rounding. The tile's constraints carry the
+specification's tile hold budgets (165 ps at fast and 301 ps at slow on the
+halo and chain inputs), and the tile repairs hold against them. Inside the
+top the crossings are timed on the tile's views with the top's own trees;
+flat timing of the same layouts gives the worst crossing hold as +0.191 ns at
+the fast corner (``make flat-timing``).
 
 1.3 Cells in the top's GDS
 --------------------------
@@ -117,12 +115,8 @@ shapes of cells of the same name together, so the flow reads the tile through
 a copy (``scripts/gds_tile_copy.py``) in which the tile's own cells, its
 router vias, carry the prefix ``hillas_tile_`` and its standard cells are left
 to the kit's definitions. The copy is checked cell for cell against the
-tile's GDS. The GDS of run *Routed ECO* predates this: 57 of the tile's
-standard cells and vias hold each shape twice there, and the top's own
-placements of ``VIA_via4_5_2200_440_1_5_410_410`` carry the tile's larger
-Metal5 enclosure (2.20 x 0.29 um instead of 1.93 x 0.20 um). Sign-off drc and
-lvs were clean on that GDS and have not yet run on one streamed through the
-copy. A chip that merges the block with its own standard-cell GDS must still
+tile's GDS. On the top's GDS of run *Third clean sign-off run*, streamed this way,
+sign-off lvs and drc (the kit's main rules) passed. A chip that merges the block with its own standard-cell GDS must still
 resolve standard cells by name rather than add their shapes.
 
 1.4 Regeneration

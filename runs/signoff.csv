@@ -17,17 +17,17 @@ hillas_tile,wire_length_um,1.45485e+06
 hillas_top,bench_cycles,8960
 hillas_top,bench_event_cycles,640
 hillas_top,bench_lanes,6
-hillas_top,cell_area_um2,1.20125e+06
-hillas_top,core_area_um2,8.31232e+06
-hillas_top,die_area_um2,8.31232e+06
+hillas_top,cell_area_um2,1.21502e+06
+hillas_top,core_area_um2,8.03665e+06
+hillas_top,die_area_um2,8.03665e+06
 hillas_top,event_cycles_at_six_lanes,640
-hillas_top,excepted_endpoints,17226
+hillas_top,excepted_endpoints,17218
 hillas_top,exceptions,16
-hillas_top,hold_slack_ns,0.026593
+hillas_top,hold_slack_ns,0.009788
 hillas_top,max_delays_ns,7.2727
 hillas_top,period_ns,7.2727
-hillas_top,power_mw,214.906
-hillas_top,setup_slack_ns,0.074613
+hillas_top,power_mw,215.418
+hillas_top,setup_slack_ns,0.077247
 hillas_top,synth_cells,51364
-hillas_top,timed_endpoints,61930
-hillas_top,wire_length_um,5.16499e+06
+hillas_top,timed_endpoints,61926
+hillas_top,wire_length_um,5.24518e+06

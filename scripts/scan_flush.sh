@@ -20,7 +20,9 @@ FLOW_BUILD=${FLOW_BUILD:-build/flow}
 SCAN_BUILD=${SCAN_BUILD:-build/scan}
 MARGIN=${MARGIN:-256}
 HOLD=${HOLD:-16}
-TIME_LIMIT=${TIME_LIMIT:-900}
+# The top's flush took 614 to 689 s beside its sign-off, and over 900 s
+# once a release check ran beside them as well: the limit allows for that.
+TIME_LIMIT=${TIME_LIMIT:-1800}
 WORK=$SCAN_BUILD/${LEVEL}_$MODE
 LOG=$WORK/scan_flush.log
 rm -rf "$WORK"
