@@ -163,6 +163,23 @@ crossing hold (flat)    halo and chain inputs +0.362 ns fast
 The clock-latency failing case failed as it should (tile skew 1.001 ns over
 0.5 on the slowed copy).
 
+Release checks
+==============
+
+``signoff run --release`` ran on the run's layouts, each into its own
+folder. The tile's, run beside the top's build once the tile's sign-off had
+written its record, ended in SIGNOFF PASS with 28 groups (the record
+compared, the extra rules left out as the release leaves them out over
+10,000 cells). The top's first release run, started beside the top's
+``--record`` sign-off, failed only its record group: it compared the run's
+figures with the top's last recorded ones, those of *Routed ECO at both
+levels* on the 133-row die (the second clean run's top sign-off never
+ended), since this run had not yet written its own (``die_area_um2: 8.0367e+06, recorded as 8.3123e+06``,
+and ``excepted_endpoints: 17218, recorded as 17226``). It was run again once
+the record was written, and ended in ``SIGNOFF PASS hillas_top: 30 passed;
+not applicable: lock, frozen, rebuilt, faults`` (record 19 of 19). Both
+release runs used the commands of ``make release``, each started by hand.
+
 Extra DRC rules
 ===============
 

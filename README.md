@@ -17,9 +17,9 @@ and the solve (`hillas_top`).
 The block is **signed off at both levels** on commit 33352f0. One clean `make signoff SIGNOFF_FLAGS=--record` from a
 fresh clone with an empty build folder (run record *Third clean sign-off run*, 5 h 8 min at eight threads) built
 both levels to GDS and ended in `SIGNOFF PASS hillas_tile` (27 groups) and `SIGNOFF PASS hillas_top` (29 groups:
-setup +0.077 ns, hold +0.010 ns). `make signoff` itself ended with status 1, on one project check: the top's scan
-flush hit its 900 s time-out while the machine also ran a release check beside the sign-off; run again alone on the
-same layouts it passed (16 chains, 614 s), and its time-out is now 1,800 s. Every other project check passed in the run. The top's sign-off configuration sets the
+setup +0.077 ns, hold +0.010 ns), and `signoff run --release` then passed at both levels (28 and 30 groups). `make signoff` itself ended with status 1, on one project check: the top's scan
+flush hit its 900 s time-out while the machine also ran a release check beside the sign-off; run again on the
+same layouts, with only the top's release check beside it at the lowest priority, it passed (16 chains, 614 s), and its time-out is now 1,800 s. Every other project check passed in the run. The top's sign-off configuration sets the
 kit's extra DRC rules aside, as the top's release does; they passed on the layout of the same final stage and ECO
 made from the previous clean run's routed database, not on this run's GDS (see *Open items*).
 
@@ -96,8 +96,8 @@ the scan flush's time-out, so a fresh clone of the release commit or of a later 
 | `hillas_tile`, `signoff run` in `make signoff` | SIGNOFF PASS, 27 groups | *Third clean sign-off run* |
 | `hillas_tile`, `signoff run --release` | SIGNOFF PASS, 28 groups (the record compared) | same layouts, beside the top's build |
 | `hillas_top`, `signoff run` in `make signoff` | SIGNOFF PASS, 29 groups | *Third clean sign-off run* |
-| `hillas_top`, `signoff run --release` | a first run beside the `--record` run failed only the record group, which it compared with the previous run's figures before this run had written its own (die area 8.0367e+06 against 8.3123e+06 recorded); run again: RELEASE_TOP | same layouts |
-| Project checks | all pass; `scan-flush` of the top timed out in the run (900 s) and passed when run again alone on the same layouts (614 s) | *Third clean sign-off run* |
+| `hillas_top`, `signoff run --release` | a first run beside the `--record` run failed only the record group, which it compared with the top's last recorded figures (133-row die) before this run had written its own (die area 8.0367e+06 against 8.3123e+06 recorded); run again once the record was written: SIGNOFF PASS, 30 groups (record 19 of 19) | same layouts |
+| Project checks | all pass; `scan-flush` of the top timed out in the run (900 s) and passed when run again on the same layouts (614 s) | *Third clean sign-off run* |
 | Hand-off views | 16 files for `hillas_tile`, 13 for `hillas_top`, each with its sha256 in the manifest (`runs/release_1_0_manifest.txt`); the fresh timing session on the hand-off set equals sign-off at every level, mode and corner | `make handoff` |
 
 Open at the release: the items of *Open items* above.
