@@ -295,7 +295,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad fourstate fourstate-bad chain-
 
 own-checks: $(OWN_CHECKS)
 
-# The tile's sign-off runs beside the top's build, and the top's sign-off
+# The tile's views and GDS are written side by side once its final database
+# is built. The tile's sign-off runs beside the top's build, and the top's sign-off
 # beside the project's own checks. The IR sum and the hand-off manifest read
 # both sign-off reports, so they run once the top's sign-off has ended. Each
 # part's wall time goes to build/flow/signoff_times.txt.
@@ -310,7 +311,7 @@ endef
 signoff:
 	mkdir -p $(BUILD) && echo "signoff start $$(date -u +%FT%TZ) commit $$(git rev-parse HEAD)" >> $(SIGNOFF_TIMES)
 	status=0; \
-	( $(call timed,tile,$(MAKE) tile) ) || status=1; \
+	( $(call timed,tile,$(MAKE) -j 3 tile) ) || status=1; \
 	( $(call timed,tile-signoff+top,$(MAKE) -k -j 2 signoff-tile top) ) || status=1; \
 	( $(call timed,top-signoff+checks,$(MAKE) -k -j 3 signoff-top $(filter-out ir-sum,$(OWN_CHECKS)) floorplan-report) ) || status=1; \
 	( $(call timed,ir-sum+handoff,$(MAKE) -k -j 2 ir-sum handoff) ) || status=1; \

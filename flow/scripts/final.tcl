@@ -54,9 +54,10 @@ proc reroute_changed {before reports label} {
     }
     puts "ECO $label nets rerouted [dict size $touched]"
     # The routed wires fill the top's strip, so the patch is left to the
-    # detailed router where global routing still sees overflow.
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $reports/6_final_${label}_congestion.rpt
+    # detailed router where global routing still sees overflow. The
+    # incremental global route takes no congestion report: given a file, it
+    # wrote its report under an unreadable name into the working folder.
+    global_route -end_incremental -allow_congestion
     detailed_route \
         -output_drc $reports/6_final_${label}_drc.rpt \
         -droute_end_iter 64 \

@@ -85,7 +85,8 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental {*}$congestion -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+# The incremental global route takes no congestion report (see final.tcl).
+global_route -end_incremental {*}$congestion
 
 # ----------------------------------------------------------------------------
 # Antennas
