@@ -206,6 +206,13 @@ with no marker, in 6,890 s, of which ``extra0`` took 1 h 55 min::
 
 On the tile, whose sign-off keeps the extra rules, drc passed in 678 s.
 
+After the run, ``make drc-extra`` ran on this run's top GDS (sha256
+4f7aa40e..., the ``hillas_top.gds`` of the release manifest), at the lowest
+priority beside the next clean run. The drc group passed with the extra
+rules, all parts with no marker, in 7,831 s (``extra0`` from 07:15 to 09:21
+UTC), and the project's judgement passed (``DRC_EXTRA PASS 6 extra parts,
+drc group passed``); excerpt in ``runs/drc_extra_release_1_0.txt``.
+
 Wall time
 =========
 

@@ -20,8 +20,9 @@ both levels to GDS and ended in `SIGNOFF PASS hillas_tile` (27 groups) and `SIGN
 setup +0.077 ns, hold +0.010 ns), and `signoff run --release` then passed at both levels (28 and 30 groups). `make signoff` itself ended with status 1, on one project check: the top's scan
 flush hit its 900 s time-out while the machine also ran a release check beside the sign-off; run again on the
 same layouts, with only the top's release check beside it at the lowest priority, it passed (16 chains, 614 s), and its time-out is now 1,800 s. Every other project check passed in the run. The top's sign-off configuration sets the
-kit's extra DRC rules aside, as the top's release does; they passed on the layout of the same final stage and ECO
-made from the previous clean run's routed database, not on this run's GDS (see *Open items*).
+kit's extra DRC rules aside, as the top's release does; `make drc-extra` ran them on this run's top GDS (the
+release manifest's `hillas_top.gds`) afterwards, and the drc group passed with them (7,831 s,
+`runs/drc_extra_release_1_0.txt`).
 
 **RTL freeze.** The RTL is frozen at commit 404a388 ("Solve controls decoded a step ahead"), the last commit that
 changed `rtl/`. Every layout and sign-off figure below comes from that RTL. A later RTL change needs a reason from a
@@ -63,7 +64,7 @@ named.
 | Chain latency | at most 8 cycles | 7 cycles | `make chain-latency` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes at both levels | `make tm2-spacing` |
 | Scan | every chain shifts | 16 chains on the routed top, 2 on the tile | `make scan-flush` |
-| DRC, LVS | clean | tile drc and lvs pass; top lvs passes, drc passes on the kit's main rules (extra rules: see *Open items*) | sign-off drc, lvs |
+| DRC, LVS | clean | tile drc and lvs pass; top lvs passes, drc passes on the kit's main rules in sign-off and with the extra rules in `make drc-extra` (7,831 s) | sign-off drc, lvs |
 | Power | | tile 24.4 mW on the workload; top 215.4 mW on the workload (typical corner) | sign-off power |
 | Cells | tile 15,000, top 16,000 planned | tile 30,483 placed; top 52,414 at placement | sign-off placement, floorplan |
 
@@ -75,7 +76,6 @@ weakness found while building them.
 
 | Item | Figure | Run |
 |---|---|---|
-| The kit's extra DRC rules | set aside in the top's sign-off configuration, as the top's release sets them aside; run by `make drc-extra` (not part of `make signoff`). On the same final stage and ECO run on the second clean run's routed database they found no error (drc group PASS, 6,890 s), but they have not run on this run's GDS | *Third clean sign-off run*, section *Extra DRC rules* |
 | Thin margins | top hold +0.010 ns at an SRAM data pin, top setup +0.077 ns, tile hold +0.052 ns | *Third clean sign-off run* |
 | Placement of the strip's modules in data-flow order | three region variants tried; the one that placed lost 2.5 ns of setup and gave 4,893 overflows, so the strip stays unguided and its west end and SRAM gaps sparsely used | *Module regions for the top's strip* |
 | Top latency | the strip's tree came out 0.44 ns longer in the second and third clean runs than in the first, cause not found (latest flop 4.178 ns against 4.6) | *Second clean sign-off run* |
