@@ -14,14 +14,15 @@ and the solve (`hillas_top`).
 
 ![Routed top level on the 120-row strip (third clean sign-off run, commit 33352f0): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
 
-The block is **signed off at both levels** on commit 33352f0. One clean `make signoff SIGNOFF_FLAGS=--record` from a
-fresh clone with an empty build folder (run record *Third clean sign-off run*, 5 h 8 min at eight threads) built
-both levels to GDS and ended in `SIGNOFF PASS hillas_tile` (27 groups) and `SIGNOFF PASS hillas_top` (29 groups:
-setup +0.077 ns, hold +0.010 ns), and `signoff run --release` then passed at both levels (28 and 30 groups). `make signoff` itself ended with status 1, on one project check: the top's scan
-flush hit its 900 s time-out while the machine also ran a release check beside the sign-off; run again on the
-same layouts, with only the top's release check beside it at the lowest priority, it passed (16 chains, 614 s), and its time-out is now 1,800 s. Every other project check passed in the run. The top's sign-off configuration sets the
-kit's extra DRC rules aside, as the top's release does; `make drc-extra` ran them on this run's top GDS (the
-release manifest's `hillas_top.gds`) afterwards, and the drc group passed with them (7,831 s,
+The block is **signed off at both levels** on commit 125db9c (release 1.0.1). One clean `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder (run record *Fourth clean sign-off run*, 5 h 6
+min at eight threads) built both levels to GDS, ended in `SIGNOFF PASS hillas_tile` (27 groups) and `SIGNOFF PASS
+hillas_top` (29 groups: setup +0.077 ns, hold +0.010 ns), passed every project check and wrote the hand-off views,
+and `make signoff` ended with status 0. `signoff run --release` passed at both levels on its layouts (see *Release
+1.0.1*). Its layouts are those of *Third clean sign-off run* (commit 33352f0, release 1.0): the tile's final DEF,
+netlist and views have the same checksums, and the top's final DEF differs only in net names that hold the path of
+the checkout. The top's sign-off configuration sets the kit's extra DRC rules aside, as the top's release does;
+`make drc-extra` ran them on the release 1.0 top GDS, and the drc group passed with them (7,831 s,
 `runs/drc_extra_release_1_0.txt`).
 
 **RTL freeze.** The RTL is frozen at commit 404a388 ("Solve controls decoded a step ahead"), the last commit that
@@ -39,7 +40,8 @@ and six keeps the planned 640-cycle event.
 Each figure names the run that made it. The run records are in `runs/` (table in *Runs of record*), and the
 sign-off figures of each level are in `runs/signoff.csv`. *Third clean sign-off run* is the clean `make signoff` of
 commit 33352f0, from a fresh clone with an empty build folder; every figure below is from it unless another run is
-named.
+named. *Fourth clean sign-off run* (commit 125db9c) built the same layouts and gave the same figure for every row
+that it measured: all of them, the pictures and the integration tables excepted, which were made from the third run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -79,11 +81,9 @@ weakness found while building them.
 | Thin margins | top hold +0.010 ns at an SRAM data pin, top setup +0.077 ns, tile hold +0.052 ns | *Third clean sign-off run* |
 | Placement of the strip's modules in data-flow order | three region variants tried; the one that placed lost 2.5 ns of setup and gave 4,893 overflows, so the strip stays unguided and its west end and SRAM gaps sparsely used | *Module regions for the top's strip* |
 | Top latency | the strip's tree came out 0.44 ns longer in the second and third clean runs than in the first, cause not found (latest flop 4.178 ns against 4.6) | *Second clean sign-off run* |
-| Stray congestion reports | the global router's incremental runs in the final stage write a report under an unreadable file name into the project's root, so the hand-off manifest counts the tree as modified (two paths) | *Third clean sign-off run* |
-| Run time of a clean run | 5 h 8 min at eight threads against about five hours; the top's final stage (1 h 51 min, about 50 minutes of it antenna rounds) is the longest part | *Third clean sign-off run* |
-| Hand-off manifest of the release run | `make handoff` ran beside the top's sign-off and could not read its report, so the run's top manifest does not compare its files with the sign-off inputs; `make signoff` now runs the hand-off after the sign-off; `make handoff` run again on the release layouts wrote the same views (same sha256) with the comparison (`runs/release_1_0_manifest.txt`) | *Third clean sign-off run* |
-| Scan flush time-out | the top's flush needs 614 to 689 s beside the sign-off; in the run it passed 900 s under extra load and failed; the limit is now 1,800 s | *Third clean sign-off run* |
 | Cell counts | about twice the tile's plan and 3.3 times the top's | synthesis |
+| Run time of a clean run | 5 h 6 min at eight threads against about five hours; the top's final stage (1 h 55 min, about 50 minutes of it three antenna rounds that each rerun the detailed router over the whole top) is the longest part | *Fourth clean sign-off run* |
+| Checkout paths in net names | 30 net names of the top's routed netlist (from one function of the collector stage) hold the absolute path of the checkout that synthesized it, so two checkouts' hand-off netlist and DEF differ in those names though not in layout (the GDS checksums differ too; whether only by the stream's date was not read) | *Fourth clean sign-off run* |
 
 ## Release 1.0
 
@@ -102,6 +102,26 @@ the scan flush's time-out, so a fresh clone of the release commit or of a later 
 
 Open at the release: the items of *Open items* above.
 
+
+## Release 1.0.1
+
+Release 1.0.1 is commit **125db9c**, the commit of *Fourth clean sign-off run*. Against release 1.0 it changes no
+layout: `make signoff` writes the hand-off views after the top's sign-off, the scan flush's time-out is 1,800 s,
+the tile's views are written side by side, and the global router's incremental runs take no congestion report
+(which they had written under an unreadable name into the working folder). Its `make signoff` from a fresh clone
+ended with status 0.
+
+| Part | Verdict | Run |
+|---|---|---|
+| `hillas_tile`, `signoff run` in `make signoff` | SIGNOFF PASS, 27 groups | *Fourth clean sign-off run* |
+| `hillas_tile`, `signoff run --release` | SIGNOFF PASS, 28 groups (record 17 of 17) | same layouts, beside the top's build |
+| `hillas_top`, `signoff run` in `make signoff` | SIGNOFF PASS, 29 groups | *Fourth clean sign-off run* |
+| `hillas_top`, `signoff run --release` | SIGNOFF PASS, 30 groups (record 19 of 19), 11:52 to 12:25 UTC | same layouts, beside the top's sign-off |
+| Project checks | all pass, each failing case fails (scan flush of the top 577 s) | *Fourth clean sign-off run* |
+| Extra DRC rules | drc group PASS with them on the release 1.0 top GDS (7,831 s); not run on this run's GDS, whose layout is the same | `make drc-extra` |
+| Hand-off views | 16 files for `hillas_tile`, 13 for `hillas_top`, each with its sha256; both manifests name the commit as a clean tree (`runs/release_1_0_1_manifest.txt`); the fresh timing session on the hand-off set equals sign-off at every level, mode and corner | `make handoff` in `make signoff` |
+
+Open at the release: the items of *Open items* above.
 
 ## Documents
 
