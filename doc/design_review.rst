@@ -354,15 +354,20 @@ given in the table below with the fix and the run that covers each.
        marker database.
      - On the layout of the same final stage and ECO run on the second
        clean run's routed database, the drc group with the extra rules
-       passed in 6,890 s. Not run on the third clean run's GDS.
+       passed in 6,890 s. On the third clean run's top GDS (release 1.0)
+       ``make drc-extra`` passed in 7,831 s; not run on the fourth clean
+       run's GDS, whose layout is the same.
    * - D14
      - The global router's incremental runs in the final stage write their
        congestion report under an unreadable file name in the project's
        root, so the hand-off manifest counts the tree as modified.
      - low
-     - Open: the file holds the router's overflow list of one net, not
-       design data; the manifest counts two paths that differ from the commit.
-     - Seen in the second and third clean runs.
+     - The incremental global routes take no congestion report (commit
+       125db9c); the file held the router's overflow list of one net, not
+       design data.
+     - Seen in the second and third clean runs; *Fourth clean sign-off
+       run* wrote no such file, and both hand-off manifests name a clean
+       tree.
 
 2. Surviving mutants
 ====================
