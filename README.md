@@ -88,8 +88,8 @@ weakness found while building them.
 ## Release 1.0
 
 Release 1.0 is commit **33352f0**, the commit of *Third clean sign-off run*. Later commits change only documents and
-run records, the order of `make signoff`'s last steps (the hand-off views now wait for the top's sign-off report) and
-the scan flush's time-out, so a fresh clone of the release commit or of a later one builds the same layouts
+run records, the order of `make signoff`'s last steps (the hand-off views now wait for the top's sign-off report),
+the scan flush's time-out, the tile's views written side by side and the incremental global routes' report option, so a fresh clone of the release commit or of a later one builds the same layouts
 (*Fourth clean sign-off run* built them from release 1.0.1, below).
 
 | Part | Verdict | Run |
