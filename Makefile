@@ -36,6 +36,8 @@ define stream_gds
 	    -rd seal_file= -rd layer_map= -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log | grep -E 'ERROR|WARN' || true
 	test -s $(1)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_dates.py $(1)/6_final.gds | tee $(1)/logs/6_gds_dates.log
+	grep -q '^GDS_DATES PASS' $(1)/logs/6_gds_dates.log || { rm -f $(1)/6_final.gds; exit 1; }
 endef
 
 -include model/cases.mk
@@ -56,7 +58,7 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call source_stamp,tile_1_2_yosys_v,$(TILE_RTL) flow/hillas_tile/config.mk))
+$(eval $(call source_stamp,tile_1_2_yosys_v,$(TILE_RTL) flow/hillas_tile/config.mk scripts/netlist_paths.py))
 $(eval $(call source_stamp,tile_2_floorplan_odb,flow/scripts/floorplan_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_3_pdn_odb,flow/scripts/pdn_tile.tcl $(STAGE_TCL)))
 $(eval $(call source_stamp,tile_3_place_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
@@ -69,7 +71,7 @@ $(eval $(call source_stamp,tile_clock_spread,flow/scripts/tile_clock_spread.tcl 
 $(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,top_1_2_yosys_v,$(RTL) flow/hillas_top/config.mk))
+$(eval $(call source_stamp,top_1_2_yosys_v,$(RTL) flow/hillas_top/config.mk scripts/netlist_paths.py))
 $(eval $(call source_stamp,top_2_floorplan_odb,flow/scripts/floorplan_top.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_3_pdn_odb,flow/scripts/pdn_top.tcl $(STAGE_TCL)))
 $(eval $(call source_stamp,top_3_place_odb,flow/hillas_top/stage_settings.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
@@ -78,7 +80,8 @@ $(eval $(call source_stamp,top_5_1_grt_odb,flow/hillas_top/stage_settings.tcl fl
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_1_repair_odb,flow/hillas_top/stage_settings.tcl flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_final_odb,flow/hillas_top/stage_settings.tcl flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_6_final_gds,scripts/gds_tile_copy.py))
+$(eval $(call source_stamp,top_6_final_gds,scripts/gds_tile_copy.py scripts/gds_dates.py))
+$(eval $(call source_stamp,tile_6_final_gds,scripts/gds_dates.py))
 
 FORCE:
 
@@ -107,6 +110,8 @@ $(TILE)/1_2_yosys.v: $(STAMPS)/tile_1_2_yosys_v.sha
 	mkdir -p $(TILE)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hillas_tile/config.mk RESULTS_DIR=$(CURDIR)/$(TILE) \
 	    clean_synth $(CURDIR)/$(TILE)/1_2_yosys.v 2>&1 | tee $(TILE)/logs/1_synth.log > /dev/null
+	$(PYTHON_EXE) scripts/netlist_paths.py $(TILE)/1_2_yosys.v $(CURDIR) | tee $(TILE)/logs/1_netlist_paths.log
+	grep -q '^NETLIST_PATHS PASS' $(TILE)/logs/1_netlist_paths.log || { rm -f $@; exit 1; }
 
 $(TILE)/2_floorplan.odb: $(TILE)/1_2_yosys.v $(STAMPS)/tile_2_floorplan_odb.sha
 	rm -f $@
@@ -174,7 +179,7 @@ $(TILE)/clock_spread.txt: $(TILE)/6_final.odb $(TILE)/6_final.spef $(STAMPS)/til
 	$(OPENROAD) flow/scripts/tile_clock_spread.tcl 2>&1 | tee $(TILE)/logs/clock_spread.log | grep -E '^(CLOCK|Error)'
 	test -s $@
 
-$(TILE)/6_final.gds: $(TILE)/6_final.def
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(STAMPS)/tile_6_final_gds.sha
 	$(call stream_gds,$(TILE),hillas_tile,,)
 
 $(TILE)/hillas_tile.lef: $(TILE)/6_final.odb $(TILE)/6_final.spef $(STAMPS)/tile_hillas_tile_lef.sha
@@ -203,6 +208,8 @@ $(TOP)/1_2_yosys.v: $(STAMPS)/top_1_2_yosys_v.sha
 	mkdir -p $(TOP)/logs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hillas_top/config.mk RESULTS_DIR=$(CURDIR)/$(TOP) \
 	    clean_synth $(CURDIR)/$(TOP)/1_2_yosys.v 2>&1 | tee $(TOP)/logs/1_synth.log > /dev/null
+	$(PYTHON_EXE) scripts/netlist_paths.py $(TOP)/1_2_yosys.v $(CURDIR) | tee $(TOP)/logs/1_netlist_paths.log
+	grep -q '^NETLIST_PATHS PASS' $(TOP)/logs/1_netlist_paths.log || { rm -f $@; exit 1; }
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(TILE)/hillas_tile.lef $(TILE)/hillas_tile_slow.lib $(TILE)/hillas_tile_fast.lib $(STAMPS)/top_2_floorplan_odb.sha
 	rm -f $@

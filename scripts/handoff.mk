@@ -95,6 +95,10 @@ handoff-views:
 	        grep "^HANDOFF_SDC" $$log; \
 	    fi'
 
+# No view may name the checkout it was built in (scripts/netlist_paths.py
+# takes the path out of the synthesized netlists)
+	$(HANDOFF_PYTHON) scripts/handoff_paths.py $(CURDIR) $(HANDOFF_DIR)/hillas_tile $(HANDOFF_DIR)/hillas_top
+
 # Manifests
 	for level in hillas_tile hillas_top; do \
 	    $(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR)/$$level --level $$level --flow $(HANDOFF_FLOW) \
@@ -124,8 +128,9 @@ handoff-check:
 
 # The top's set with a renamed reference pin in its SDC, with one net left
 # out of its parasitics and without its netlist, the top's GDS with the tile
-# reduced to its outline, and a tile whose east pin misses its west partner;
-# each must fail for that reason.
+# reduced to its outline, a tile whose east pin misses its west partner, and
+# views that name the checkout plainly and escaped; each must fail for that
+# reason.
 handoff-check-bad:
 	rm -rf $(HANDOFF_WORK)/bad
 	mkdir -p $(HANDOFF_WORK)/bad
@@ -164,7 +169,14 @@ handoff-check-bad:
 	! PIN_LEVEL=hillas_tile PIN_INPUT=tests/cases/handoff/hillas_tile_pins_bad.def PIN_OUT=$(HANDOFF_WORK)/bad/pins.rst \
 	    THREADS=1 openroad -no_init -no_splash -exit scripts/pin_table.tcl > $(HANDOFF_WORK)/bad/pins.log 2>&1
 	grep -q '^PIN_TABLE FAIL west pin west_in_core .* differ' $(HANDOFF_WORK)/bad/pins.log
-	grep -h '^\(HANDOFF_CHECK\|HANDOFF_GDS\|GDS_TILE_COPY\|PIN_TABLE\) FAIL' $(HANDOFF_WORK)/bad/*.log
+	mkdir -p $(HANDOFF_WORK)/bad/paths
+	head -n 20 $(HANDOFF_DIR)/hillas_top/hillas_top.v > $(HANDOFF_WORK)/bad/paths/plain.v
+	echo '// $(CURDIR)/rtl/hillas_collector_stage.v' >> $(HANDOFF_WORK)/bad/paths/plain.v
+	echo '*1 u_collector_0/own_step$$func$$$(subst /,\/,$(CURDIR))\/rtl\/hillas_collector_stage.v:156' \
+	    > $(HANDOFF_WORK)/bad/paths/escaped.spef
+	! $(HANDOFF_PYTHON) scripts/handoff_paths.py $(CURDIR) $(HANDOFF_WORK)/bad/paths > $(HANDOFF_WORK)/bad/paths.log
+	grep -q '^HANDOFF_PATHS FAIL: .* named in 2 files' $(HANDOFF_WORK)/bad/paths.log
+	grep -h '^\(HANDOFF_CHECK\|HANDOFF_GDS\|GDS_TILE_COPY\|PIN_TABLE\|HANDOFF_PATHS\) FAIL' $(HANDOFF_WORK)/bad/*.log
 
 # ----------------------------------------------------------------------------
 # Integration note tables
