@@ -182,7 +182,7 @@ the top*.
      - Sign-off's port-budget and clocks checks: port skew 0.201 ns in the
        tile (at most 0.3) and 0.341 ns at the top (at most 0.5), both pass.
 
-Findings D1 to D12 came up in the design work, after the reviews. They are
+Findings D1 to D15 came up in the design work, after the reviews. They are
 given in the table below with the fix and the run that covers each.
 
 .. list-table::
@@ -368,6 +368,26 @@ given in the table below with the fix and the run that covers each.
      - Seen in the second and third clean runs; *Fourth clean sign-off
        run* wrote no such file, and both hand-off manifests name a clean
        tree.
+   * - D15
+     - The top's synthesized netlist names the results of one inlined
+       function of the collector stage after the source file's absolute
+       path, so 30 net names of the routed netlist, DEF, SPEF and GDS
+       depend on the checkout, and every GDS stream carries its date; the
+       hand-off checksums of one commit differ between builds.
+     - low
+     - The checkout path is taken out of both levels' synthesized
+       netlists and the GDS dates are set to zero (commit 200ec88);
+       ``make handoff`` fails when a hand-off file names the checkout,
+       and its failing cases and ``make repro-bad`` show the three
+       scripts failing on bad inputs.
+     - *Fifth clean sign-off run*: no hand-off file names the checkout;
+       the tile's GDS equals the fourth clean run's with its dates set to
+       zero, byte for byte; the top's DEF equals the fourth run's with the
+       30 names mapped. The new flow's tile placement differs from the
+       old flow's in two flop orientations (gone in the final DEF); no
+       whole hand-off set was built in a second checkout. Open: the SPEF
+       files' date and the SDC headers' checksums still change from
+       build to build.
 
 2. Surviving mutants
 ====================

@@ -44,7 +44,8 @@ The target fails when a view is missing or older than its routed database, when
 a corner's parasitics are not the nominal extraction with the wire capacitance
 scaled as sign-off scales it (1.12 at slow, 1.0 at typical, 0.88 at fast), or
 when the top's GDS does not contain the tile's and the SRAM's complete layout
-cell for cell, front-end layers included. The top's abstract is written only
+cell for cell, front-end layers included, or when any hand-off file names the
+absolute path of the checkout that built it. The top's abstract is written only
 after the tile and SRAM masters in the top's database are found equal, shape
 for shape, to the tile's LEF and the kit's SRAM LEF. The manifest names the
 commit of the checkout that wrote the views and whether its tree was clean. The
@@ -52,6 +53,15 @@ layouts may have been built from an earlier commit, so the manifest also counts
 the stage sources named in the flow's stamps that differ from the checkout, and
 for each origin it states whether it was an input of the last whole sign-off
 run of either level with the same sha256.
+
+No view holds the checkout's path and the GDS files carry zero dates. Two
+kinds of file still change from build to build of one layout, so their
+checksums do not repeat: the SPEF files carry the date of extraction, and the
+SDC headers name the commit and the checksums of the routed database and the
+parasitics. In *Fifth clean sign-off run* the tile's LEF, both netlists and
+three Liberty views had the checksums of release 1.0.1, and its GDS was
+release 1.0.1's with the dates set to zero; no whole hand-off set was built in
+a second checkout.
 
 The hand-off set leaves out the kit's own views, which the chip reads from the
 kit. The standard-cell Liberty is the flow platform's copy in

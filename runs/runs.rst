@@ -46,13 +46,16 @@ Third clean sign-off run        top     GDS, sign-off    +0.077     0          +
 Fourth clean sign-off run       tile    GDS, sign-off    +0.112     0          +0.052     0         0      560,385
 Fourth clean sign-off run       top     global route     -0.255     -0.270     +0.050     185       -      1,206,767
 Fourth clean sign-off run       top     GDS, sign-off    +0.077     0          +0.010     -         0      1,215,000
+Fifth clean sign-off run        tile    GDS, sign-off    +0.112     0          +0.052     0         0      560,385
+Fifth clean sign-off run        top     global route     -0.255     -0.270     +0.050     185       -      1,206,767
+Fifth clean sign-off run        top     GDS, sign-off    +0.077     0          +0.010     -         0      1,215,000
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
 routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
 retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
 routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
-on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run* and *Fourth clean sign-off run*. The clock trial row's DRC
+on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run* and *Fifth clean sign-off run*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The
 clean run's 120-row global route row is the experiment on the previous
 tile's views, its placement row the diverged placement that stopped the run,

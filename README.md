@@ -14,16 +14,19 @@ and the solve (`hillas_top`).
 
 ![Routed top level on the 120-row strip (third clean sign-off run, commit 33352f0): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
 
-The block is **signed off at both levels** on commit 125db9c (release 1.0.1). One clean `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder (run record *Fourth clean sign-off run*, 5 h 6
-min at eight threads) built both levels to GDS, ended in `SIGNOFF PASS hillas_tile` (27 groups) and `SIGNOFF PASS
+The block is **signed off at both levels** on commit 200ec88 (release 1.0.2). One clean `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder (run record *Fifth clean sign-off run*,
+4 h 3 min at eight threads) built both levels to GDS, ended in `SIGNOFF PASS hillas_tile` (27 groups) and `SIGNOFF PASS
 hillas_top` (29 groups: setup +0.077 ns, hold +0.010 ns), passed every project check and wrote the hand-off views,
 and `make signoff` ended with status 0. `signoff run --release` passed at both levels on its layouts (see *Release
-1.0.1*). Its layouts are those of *Third clean sign-off run* (commit 33352f0, release 1.0): the tile's final DEF,
-netlist and views have the same checksums, and the top's final DEF differs only in net names that hold the path of
-the checkout. The top's sign-off configuration sets the kit's extra DRC rules aside, as the top's release does;
-`make drc-extra` ran them on the release 1.0 top GDS, and the drc group passed with them (7,831 s,
-`runs/drc_extra_release_1_0.txt`).
+1.0.2*). Its layouts are those of *Third clean sign-off run* (commit 33352f0, release 1.0) and *Fourth clean sign-off
+run* (release 1.0.1): the tile's final DEF, netlist and views have the same checksums, the tile's GDS is the fourth
+run's with its dates set to zero, and the top's final DEF differs only in 30 net names, which now hold the source
+file's path relative to the checkout instead of the checkout's absolute path. No hand-off file names the checkout,
+and the GDS no longer changes with the date of streaming; the SPEF files and the SDC headers still change from build
+to build (see *Open items*). The top's sign-off configuration sets the
+kit's extra DRC rules aside, as the top's release does; `make drc-extra` ran them on the release 1.0 top GDS, and
+the drc group passed with them (7,831 s, `runs/drc_extra_release_1_0.txt`).
 
 **RTL freeze.** The RTL is frozen at commit 404a388 ("Solve controls decoded a step ahead"), the last commit that
 changed `rtl/`. Every layout and sign-off figure below comes from that RTL. A later RTL change needs a reason from a
@@ -40,8 +43,9 @@ and six keeps the planned 640-cycle event.
 Each figure names the run that made it. The run records are in `runs/` (table in *Runs of record*), and the
 sign-off figures of each level are in `runs/signoff.csv`. *Third clean sign-off run* is the clean `make signoff` of
 commit 33352f0, from a fresh clone with an empty build folder; every figure below is from it unless another run is
-named. *Fourth clean sign-off run* (commit 125db9c) built the same layouts and gave the same figure for every row
-that it measured: all of them, the pictures and the integration tables excepted, which were made from the third run.
+named. *Fourth clean sign-off run* (commit 125db9c) and *Fifth clean sign-off run* (commit 200ec88, release
+1.0.2) built the same layouts and gave the same figure for every row that they measured: all of them, the pictures
+and the integration tables excepted, which were made from the third run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -82,15 +86,23 @@ weakness found while building them.
 | Placement of the strip's modules in data-flow order | three region variants tried; the one that placed lost 2.5 ns of setup and gave 4,893 overflows, so the strip stays unguided and its west end and SRAM gaps sparsely used | *Module regions for the top's strip* |
 | Top latency | the strip's tree came out 0.44 ns longer in the second and third clean runs than in the first, cause not found (latest flop 4.178 ns against 4.6) | *Second clean sign-off run* |
 | Cell counts | about twice the tile's plan and 3.3 times the top's | synthesis |
-| Run time of a clean run | 5 h 6 min at eight threads against about five hours; the top's final stage (1 h 55 min, about 50 minutes of it three antenna rounds that each rerun the detailed router over the whole top) is the longest part | *Fourth clean sign-off run* |
-| Checkout paths in net names | 30 net names of the top's routed netlist (from one function of the collector stage) hold the absolute path of the checkout that synthesized it, so two checkouts' hand-off netlist and DEF differ in those names though not in layout (the GDS checksums differ too; whether only by the stream's date was not read) | *Fourth clean sign-off run* |
+| Build-dependent bytes in hand-off files | the SPEF files carry the date of extraction, and the SDC headers name the commit and the sha256 of the routed database and parasitics (the database's bytes differ between two builds of one layout), so those files' checksums change from build to build; of the tile's 16 files, the LEF, both netlists and the Liberty views repeat release 1.0.1's checksums | *Fifth clean sign-off run* |
+| Placement against source attributes | the new flow's tile placement differs from the release 1.0.1 flow's in the orientation of two flops although the netlists differ only in the text of source attributes (cause in the placer not looked for); the difference is gone in the final DEF, and each flow placed the tile alike in checkouts of different paths; no stage after placement and no whole hand-off set was compared across checkouts | *Fifth clean sign-off run* |
+
+Closed since release 1.0.1: the 30 net names of the top that held the checkout's absolute path (they now hold
+`rtl/hillas_collector_stage.v`) and the GDS checksums that changed with the date of streaming (the dates are now
+zero), with `make handoff` failing when a hand-off file names the checkout; and the run time of a clean run, 4 h 3
+min in *Fifth clean sign-off run* with nothing but its release runs and two short placements beside it (the fourth
+run's 5 h 6 min had `make drc-extra` running beside the top's build).
 
 ## Release 1.0
 
-Release 1.0 is commit **33352f0**, the commit of *Third clean sign-off run*. Later commits change only documents and
-run records, the order of `make signoff`'s last steps (the hand-off views now wait for the top's sign-off report),
-the scan flush's time-out, the tile's views written side by side and the incremental global routes' report option, so a fresh clone of the release commit or of a later one builds the same layouts
-(*Fourth clean sign-off run* built them from release 1.0.1, below).
+Release 1.0 is commit **33352f0**, the commit of *Third clean sign-off run*. Later commits change only documents,
+run records, the checks' failing cases, the order of `make signoff`'s last steps (the hand-off views now wait for the top's sign-off report),
+the scan flush's time-out, the tile's views written side by side, the incremental global routes' report option, the
+checkout path taken out of the synthesized netlists and the dates taken out of the GDS, so a fresh clone of the
+release commit or of a later one builds the same layouts (*Fourth clean sign-off run* built them from release
+1.0.1 and *Fifth clean sign-off run* from release 1.0.2, below, the latter with 30 net names changed).
 
 | Part | Verdict | Run |
 |---|---|---|
@@ -122,6 +134,26 @@ ended with status 0.
 | Extra DRC rules | drc group PASS with them on the release 1.0 top GDS (7,831 s); not run on this run's GDS, whose layout is the same | `make drc-extra` |
 | Hand-off views | 16 files for `hillas_tile`, 13 for `hillas_top`, each with its sha256; both manifests name the commit as a clean tree (`runs/release_1_0_1_manifest.txt`); the fresh timing session on the hand-off set equals sign-off at every level, mode and corner | `make handoff` in `make signoff` |
 
+Open at the release: the items of *Open items* above, the checkout paths in net names among them.
+
+## Release 1.0.2
+
+Release 1.0.2 is commit **200ec88**, the commit of *Fifth clean sign-off run*. Against release 1.0.1 it changes no
+cell or wire: the synthesized netlists of both levels hold no checkout path (30 net names of the top now read
+`rtl/hillas_collector_stage.v` where they held the checkout's absolute path), the GDS streams carry zero dates, and
+`make handoff` fails when a hand-off file names the checkout. Its `make signoff` from a fresh clone ended with
+status 0.
+
+| Part | Verdict | Run |
+|---|---|---|
+| `hillas_tile`, `signoff run` in `make signoff` | SIGNOFF PASS, 27 groups | *Fifth clean sign-off run* |
+| `hillas_tile`, `signoff run --release` | SIGNOFF PASS, 28 groups (record 17 of 17), 14:12 to 14:29 UTC | same layouts, beside the top's build |
+| `hillas_top`, `signoff run` in `make signoff` | SIGNOFF PASS, 29 groups (setup +0.077 ns, hold +0.010 ns) | *Fifth clean sign-off run* |
+| `hillas_top`, `signoff run --release` | SIGNOFF PASS, 30 groups (record 19 of 19), 16:38 to 17:05 UTC | same layouts, beside the top's sign-off |
+| Project checks | all pass, each failing case fails (scan flush of the top 434 s; no hand-off file names the checkout) | *Fifth clean sign-off run* |
+| Extra DRC rules | drc group PASS with them on the release 1.0 top GDS (7,831 s); not run on this run's GDS, whose DEF is the same but for 30 net names | `make drc-extra` |
+| Hand-off views | 16 files for `hillas_tile`, 13 for `hillas_top`, each with its sha256; both manifests name the commit as a clean tree (`runs/release_1_0_2_manifest.txt`); the fresh timing session on the hand-off set equals sign-off at every level, mode and corner | `make handoff` in `make signoff` |
+
 Open at the release: the items of *Open items* above.
 
 ## Documents
@@ -140,12 +172,12 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants of both levels, the four-state and chain latency checks, the failing cases of the IR and TopMetal2 checks, the tile's flow through placement with the floorplan and scan check, and the early sign-off of both levels |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants of both levels, the four-state and chain latency checks, the failing cases of the IR and TopMetal2 checks and of the scripts that keep checkout paths and dates out of the hand-off views (`make repro-bad`), the tile's flow through placement with the floorplan and scan check, and the early sign-off of both levels |
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid and placement of one level |
 | `make tile`, `make top` | one level to GDS, with the tile's abstract and Liberty views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, the project's own checks and the hand-off views |
 | `make own-checks` | the project's own checks on the built layouts, each with its failing case |
-| `make handoff` | GDS, LEF, Liberty, netlists (also with supply pins), SPEF and plain SDC of both levels in `build/flow/handoff`, with a manifest and a read-back check in a fresh timing session |
+| `make handoff` | GDS, LEF, Liberty, netlists (also with supply pins), SPEF and plain SDC of both levels in `build/flow/handoff`, with a manifest, a read-back check in a fresh timing session and a check that no file names the checkout |
 | `make release` | the sign-off command's release bars at both levels |
 | `make drc-extra` | the top's drc group with the kit's extra rules, which the top's sign-off configuration sets aside (about two hours); `make drc-extra-bad` shows its judgement failing |
 | `make floorplan-report` | each level's utilization at placement, after the clock tree and after routing |
