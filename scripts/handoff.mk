@@ -14,6 +14,9 @@ HANDOFF_TILE    := $(HANDOFF_FLOW)/hillas_tile
 HANDOFF_TOP     := $(HANDOFF_FLOW)/hillas_top
 HANDOFF_REPORTS := build/flow/signoff_tile/report.json build/signoff/hillas_top/report.json
 
+# The hand-off SPEF is the flow's with its *DATE line cleared, so that two
+# extractions of one layout give the same file; the GDS dates are cleared by
+# the stream (scripts/gds_dates.py).
 # Sign-off extracts the slow corner with 12 % more wire capacitance and the
 # fast corner with 12 % less; the flow's corner files must be exactly that
 # scaling of its nominal extraction.
@@ -70,7 +73,10 @@ handoff-views:
 	    cp $(HANDOFF_FLOW)/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	    cp $(HANDOFF_FLOW)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        cp $(HANDOFF_FLOW)/$$level/6_final_$$corner.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
+	        source=$(HANDOFF_FLOW)/$$level/6_final_$$corner.spef; copy=$(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
+	        sed -e '1,10s/^\*DATE ".*"$$/*DATE ""/' $$source > $$copy; \
+	        test $$(cmp -l $$source $$copy 2>/dev/null | wc -l) -gt 0 -a "$$(diff $$source $$copy | grep -c '^[<>]')" = 2 \
+	            || { echo "HANDOFF FAIL $$copy: not $$source with its one *DATE line cleared"; exit 1; }; \
 	    done; \
 	done
 	cp $(HANDOFF_TILE)/hillas_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/hillas_tile_$(corner).lib) \

@@ -59,7 +59,7 @@ def origins_of(level, flow):
         f"{level}_pg.v": f"{folder}/6_final.odb (write_verilog -include_pwr_gnd)",
     }
     for corner in CORNERS:
-        origins[f"{level}_{corner}.spef"] = f"{folder}/6_final_{corner}.spef"
+        origins[f"{level}_{corner}.spef"] = f"{folder}/6_final_{corner}.spef (*DATE cleared)"
         for mode in MODES:
             origins[f"{level}_{mode}_{corner}.sdc"] = f"constraints/{level}.{mode}.sdc (scripts/handoff_sdc.tcl, {corner})"
     if level == "hillas_tile":

@@ -13,6 +13,7 @@ set output [setting HANDOFF_OUT build/handoff_work/sdc/${level}_${mode}_$corner.
 set_thread_count [setting THREADS 1]
 
 set database  [need $flow_build/$level/6_final.odb]
+set def       [need $flow_build/$level/6_final.def]
 set spef      [need $flow_build/$level/6_final_$corner.spef]
 set sdc       [need constraints/$level.$mode.sdc]
 set libraries [corner_libraries $level $corner $flow_build/hillas_tile/hillas_tile_$corner.lib]
@@ -97,8 +98,12 @@ lappend header "# at this corner with the parasitics below and propagated clocks
 lappend header "#"
 lappend header "# Constraints  $sdc (sha256 [sha256 $sdc])"
 lappend header "# Variables    [join [lmap {name value} $environment {string cat $name = $value}] { }]"
-lappend header "# Database     $database (sha256 [sha256 $database])"
-lappend header "# Parasitics   $spef (sha256 [sha256 $spef])"
+# The database's bytes differ between two builds of one layout and the flow's
+# SPEF carries its date, so the header names the checksums of the routed DEF
+# and of the hand-off copy of the SPEF, which repeat.
+set spef_copy [need [file join [file dirname $output] ${level}_$corner.spef]]
+lappend header "# Database     $database, written as $def (sha256 [sha256 $def])"
+lappend header "# Parasitics   $spef, handed off as [file tail $spef_copy] (sha256 [sha256 $spef_copy])"
 foreach library $libraries {
     lappend header "# Liberty      $library"
 }
