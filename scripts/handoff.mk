@@ -17,6 +17,11 @@ HANDOFF_REPORTS := build/flow/signoff_tile/report.json build/signoff/hillas_top/
 # The hand-off SPEF is the flow's with its *DATE line cleared, so that two
 # extractions of one layout give the same file; the GDS dates are cleared by
 # the stream (scripts/gds_dates.py).
+# The copy fails unless exactly the one *DATE line differs from the flow's.
+spef_copy = sed -e '1,10s/^\*DATE ".*"$$/*DATE ""/' $(1) > $(2); \
+	test $$(cmp -l $(1) $(2) 2>/dev/null | wc -l) -gt 0 -a "$$(diff $(1) $(2) | grep -c '^[<>]')" = 2 \
+	    || { echo "HANDOFF FAIL $(2): not $(1) with its one *DATE line cleared"; false; }
+
 # Sign-off extracts the slow corner with 12 % more wire capacitance and the
 # fast corner with 12 % less; the flow's corner files must be exactly that
 # scaling of its nominal extraction.
@@ -73,10 +78,7 @@ handoff-views:
 	    cp $(HANDOFF_FLOW)/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
 	    cp $(HANDOFF_FLOW)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        source=$(HANDOFF_FLOW)/$$level/6_final_$$corner.spef; copy=$(HANDOFF_DIR)/$$level/$${level}_$$corner.spef; \
-	        sed -e '1,10s/^\*DATE ".*"$$/*DATE ""/' $$source > $$copy; \
-	        test $$(cmp -l $$source $$copy 2>/dev/null | wc -l) -gt 0 -a "$$(diff $$source $$copy | grep -c '^[<>]')" = 2 \
-	            || { echo "HANDOFF FAIL $$copy: not $$source with its one *DATE line cleared"; exit 1; }; \
+	        $(call spef_copy,$(HANDOFF_FLOW)/$$level/6_final_$$corner.spef,$(HANDOFF_DIR)/$$level/$${level}_$$corner.spef) || exit 1; \
 	    done; \
 	done
 	cp $(HANDOFF_TILE)/hillas_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/hillas_tile_$(corner).lib) \
@@ -134,9 +136,9 @@ handoff-check:
 
 # The top's set with a renamed reference pin in its SDC, with one net left
 # out of its parasitics and without its netlist, the top's GDS with the tile
-# reduced to its outline, a tile whose east pin misses its west partner, and
-# views that name the checkout plainly and escaped; each must fail for that
-# reason.
+# reduced to its outline, a tile whose east pin misses its west partner, a
+# SPEF without a *DATE line to clear, and views that name the checkout
+# plainly and escaped; each must fail for that reason.
 handoff-check-bad:
 	rm -rf $(HANDOFF_WORK)/bad
 	mkdir -p $(HANDOFF_WORK)/bad
@@ -175,6 +177,10 @@ handoff-check-bad:
 	! PIN_LEVEL=hillas_tile PIN_INPUT=tests/cases/handoff/hillas_tile_pins_bad.def PIN_OUT=$(HANDOFF_WORK)/bad/pins.rst \
 	    THREADS=1 openroad -no_init -no_splash -exit scripts/pin_table.tcl > $(HANDOFF_WORK)/bad/pins.log 2>&1
 	grep -q '^PIN_TABLE FAIL west pin west_in_core .* differ' $(HANDOFF_WORK)/bad/pins.log
+	grep -v '^\*DATE' $(HANDOFF_DIR)/hillas_tile/hillas_tile_typ.spef > $(HANDOFF_WORK)/bad/undated.spef
+	! { $(call spef_copy,$(HANDOFF_WORK)/bad/undated.spef,$(HANDOFF_WORK)/bad/undated_copy.spef); } > $(HANDOFF_WORK)/bad/spef_date.log
+	grep -q '^HANDOFF FAIL .*undated_copy.spef: not .* with its one \*DATE line cleared' $(HANDOFF_WORK)/bad/spef_date.log
+	rm -f $(HANDOFF_WORK)/bad/undated.spef $(HANDOFF_WORK)/bad/undated_copy.spef
 	mkdir -p $(HANDOFF_WORK)/bad/paths
 	head -n 20 $(HANDOFF_DIR)/hillas_top/hillas_top.v > $(HANDOFF_WORK)/bad/paths/plain.v
 	echo '// $(CURDIR)/rtl/hillas_collector_stage.v' >> $(HANDOFF_WORK)/bad/paths/plain.v
@@ -182,7 +188,7 @@ handoff-check-bad:
 	    > $(HANDOFF_WORK)/bad/paths/escaped.spef
 	! $(HANDOFF_PYTHON) scripts/handoff_paths.py $(CURDIR) $(HANDOFF_WORK)/bad/paths > $(HANDOFF_WORK)/bad/paths.log
 	grep -q '^HANDOFF_PATHS FAIL: .* named in 2 files' $(HANDOFF_WORK)/bad/paths.log
-	grep -h '^\(HANDOFF_CHECK\|HANDOFF_GDS\|GDS_TILE_COPY\|PIN_TABLE\|HANDOFF_PATHS\) FAIL' $(HANDOFF_WORK)/bad/*.log
+	grep -h '^\(HANDOFF_CHECK\|HANDOFF_GDS\|GDS_TILE_COPY\|PIN_TABLE\|HANDOFF_PATHS\|HANDOFF\) FAIL' $(HANDOFF_WORK)/bad/*.log
 
 # ----------------------------------------------------------------------------
 # Integration note tables
