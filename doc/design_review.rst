@@ -385,9 +385,10 @@ given in the table below with the fix and the run that covers each.
        zero, byte for byte; the top's DEF equals the fourth run's with the
        30 names mapped. The new flow's tile placement differs from the
        old flow's in two flop orientations (gone in the final DEF); no
-       whole hand-off set was built in a second checkout. Open: the SPEF
-       files' date and the SDC headers' checksums still change from
-       build to build.
+       whole hand-off set was built in a second checkout. The run's SPEF
+       dates and SDC headers still changed per build; with commit
+       152598b (hand-off only) the tile's 16 hand-off files of two
+       builds are identical; the top's set was not compared.
 
 2. Surviving mutants
 ====================

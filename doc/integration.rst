@@ -54,14 +54,13 @@ the stage sources named in the flow's stamps that differ from the checkout, and
 for each origin it states whether it was an input of the last whole sign-off
 run of either level with the same sha256.
 
-No view holds the checkout's path and the GDS files carry zero dates. Two
-kinds of file still change from build to build of one layout, so their
-checksums do not repeat: the SPEF files carry the date of extraction, and the
-SDC headers name the commit and the checksums of the routed database and the
-parasitics. In *Fifth clean sign-off run* the tile's LEF, both netlists and
-three Liberty views had the checksums of release 1.0.1, and its GDS was
-release 1.0.1's with the dates set to zero; no whole hand-off set was built in
-a second checkout.
+No view holds the checkout's path, the GDS files carry zero dates, the SPEF
+copies have their ``*DATE`` line cleared, and the SDC headers name the commit
+and the checksums of the routed DEF and of the SPEF copy, so two builds of one
+layout at one commit give the same checksums. This was shown for the tile
+alone (*Fifth clean sign-off run*, section *Hand-off after the run*: its 16
+files from two builds identical); the top's set was not compared across
+builds. Release 1.0.2's own manifest predates the SPEF and SDC change.
 
 The hand-off set leaves out the kit's own views, which the chip reads from the
 kit. The standard-cell Liberty is the flow platform's copy in

@@ -207,6 +207,38 @@ detailed route, the top's beside the top's sign-off) ran beside it. The
 open item of a clean run over about five hours is closed by this run, on
 a machine with nothing else running.
 
+Hand-off after the run
+======================
+
+The run's hand-off set showed that the SPEF files (``*DATE``) and the SDC
+headers (the sha256 of the routed database, whose bytes differ between two
+builds of one layout, and of the dated SPEF) still change from build to
+build (section *Margins and what would be tried next*). Commit 152598b,
+after the run, changes only the hand-off: the SPEF copies have their
+``*DATE`` line cleared (the copy step fails unless exactly that line
+differs), and the SDC headers name the sha256 of the routed DEF and of the
+hand-off SPEF copy. ``make handoff`` of that commit was then run on two
+builds of the tile's layout:
+
+- in this run's clone (3 min 45 s): every check passed, both manifests name
+  commit 152598b as a clean tree, no file names the checkout, and the fresh
+  timing session read the sign-off figures again (top func +0.0772 ns setup
+  slow, +0.0098 ns hold fast; tile +0.1125 ns and +0.0518 ns);
+- in the fourth clean run's clone (2 min 47 s), after ``scripts/gds_dates.py``
+  had been applied to that build's tile GDS, which the release 1.0.1 flow had
+  streamed with dates: it stopped, as it must, at the path check, on the
+  top's GDS, both netlists and three SPEF files, which hold that clone's
+  path; the tile's files had been written by then.
+
+The tile's 16 hand-off files of the two builds have the same sha256, file
+for file. Commit ac38b7c then moved the SPEF copy step into one macro and
+added its failing case (a SPEF without a ``*DATE`` line); its ``make
+handoff`` in this run's clone passed (3 min 53 s), the failing case failed,
+and the tile's files kept their sha256 but for the six SDC files, whose
+headers name the new commit. The top's set was not compared across builds, since the fourth
+run's top carries the old net names. The manifest in
+``runs/release_1_0_2_manifest.txt`` is the run's own, from commit 200ec88.
+
 Margins and what would be tried next
 ====================================
 
@@ -226,9 +258,10 @@ headers name the commit and the sha256 of the routed database and of the
 parasitics, and the database itself differs in its bytes between two builds
 of the same layout (seen in the tile's floorplan, grid and placement
 databases of the third, fourth and fifth runs and in its final database of
-the fourth and fifth; not looked into). Of the tile's 16 hand-off files, the LEF,
-both netlists and the three Liberty views have the same sha256 as release
-1.0.1's; the GDS differs by its dates alone; the SPEF files by their date
-line; the SDC files by their headers. Next would be a SPEF date written
-as a constant and SDC headers that name the routed DEF's checksum instead
-of the database's, each with a new clean run.
+the fourth and fifth; not looked into). Of the tile's 16 hand-off files of
+this run, the LEF, both netlists and the three Liberty views have the same
+sha256 as release 1.0.1's; the GDS differs by its dates alone; the SPEF
+files by their date line; the SDC files by their headers. Commit 152598b
+clears the first two causes in the hand-off (section *Hand-off after the
+run*); the database's changing bytes stay unexplained, and the release's
+own ``make signoff`` was not run again on that commit.

@@ -23,8 +23,9 @@ and `make signoff` ended with status 0. `signoff run --release` passed at both l
 run* (release 1.0.1): the tile's final DEF, netlist and views have the same checksums, the tile's GDS is the fourth
 run's with its dates set to zero, and the top's final DEF differs only in 30 net names, which now hold the source
 file's path relative to the checkout instead of the checkout's absolute path. No hand-off file names the checkout,
-and the GDS no longer changes with the date of streaming; the SPEF files and the SDC headers still change from build
-to build (see *Open items*). The top's sign-off configuration sets the
+and the GDS no longer changes with the date of streaming. The run's SPEF files and SDC headers still changed from
+build to build; commit 152598b, after the release, changes the hand-off alone so that they do not (see *Open
+items*). The top's sign-off configuration sets the
 kit's extra DRC rules aside, as the top's release does; `make drc-extra` ran them on the release 1.0 top GDS, and
 the drc group passed with them (7,831 s, `runs/drc_extra_release_1_0.txt`).
 
@@ -86,7 +87,7 @@ weakness found while building them.
 | Placement of the strip's modules in data-flow order | three region variants tried; the one that placed lost 2.5 ns of setup and gave 4,893 overflows, so the strip stays unguided and its west end and SRAM gaps sparsely used | *Module regions for the top's strip* |
 | Top latency | the strip's tree came out 0.44 ns longer in the second and third clean runs than in the first, cause not found (latest flop 4.178 ns against 4.6) | *Second clean sign-off run* |
 | Cell counts | about twice the tile's plan and 3.3 times the top's | synthesis |
-| Build-dependent bytes in hand-off files | the SPEF files carry the date of extraction, and the SDC headers name the commit and the sha256 of the routed database and parasitics (the database's bytes differ between two builds of one layout), so those files' checksums change from build to build; of the tile's 16 files, the LEF, both netlists and the Liberty views repeat release 1.0.1's checksums | *Fifth clean sign-off run* |
+| Hand-off checksums across builds | the run's SPEF files carried the date of extraction and its SDC headers the sha256 of the routed database, whose bytes differ between builds of one layout; commit 152598b (after the release) clears the SPEF date and names the DEF's checksum, and with it the tile's 16 hand-off files of two builds are identical; the top's set was not compared across builds, and `make signoff` was not run on that commit | *Fifth clean sign-off run*, section *Hand-off after the run* |
 | Placement against source attributes | the new flow's tile placement differs from the release 1.0.1 flow's in the orientation of two flops although the netlists differ only in the text of source attributes (cause in the placer not looked for); the difference is gone in the final DEF, and each flow placed the tile alike in checkouts of different paths; no stage after placement and no whole hand-off set was compared across checkouts | *Fifth clean sign-off run* |
 
 Closed since release 1.0.1: the 30 net names of the top that held the checkout's absolute path (they now hold
@@ -153,6 +154,11 @@ status 0.
 | Project checks | all pass, each failing case fails (scan flush of the top 434 s; no hand-off file names the checkout) | *Fifth clean sign-off run* |
 | Extra DRC rules | drc group PASS with them on the release 1.0 top GDS (7,831 s); not run on this run's GDS, whose DEF is the same but for 30 net names | `make drc-extra` |
 | Hand-off views | 16 files for `hillas_tile`, 13 for `hillas_top`, each with its sha256; both manifests name the commit as a clean tree (`runs/release_1_0_2_manifest.txt`); the fresh timing session on the hand-off set equals sign-off at every level, mode and corner | `make handoff` in `make signoff` |
+
+Commit 152598b, after the release, changes only `make handoff`: the SPEF copies have their `*DATE` line cleared and
+the SDC headers name the checksums of the routed DEF and of the SPEF copy. Its `make handoff` on this run's layouts
+passed with the sign-off figures in the fresh timing session; its manifests are not those of
+`runs/release_1_0_2_manifest.txt`, which the release run wrote.
 
 Open at the release: the items of *Open items* above.
 
