@@ -139,7 +139,8 @@ end of 12    ``east_out_bright`` and ``east_out_time`` loaded (column 5).
 
 Counted from cycle 0 of row 39, the core test of row 39 is in cycle 17, row 38
 is decided in cycle 28 (marker in 34) and row 39 in cycle 35 (marker in 41).
-The moments are exact in cycle 46.
+The first-order moments are exact in cycle 46 and the second-order moments in
+cycle 48 (section 4.4).
 
 2.2 Edge-column exchange
 ------------------------
@@ -207,8 +208,8 @@ records and one trailer, so an event never waits for room inside its own half.
 Rows 38 and 39 are decided without further input, together with row 37, within
 a few cycles of the last beat. The survivor queue of each tile must therefore
 hold at least three rows of six records with their row-end markers, which is 21
-entries. It is built with 42 entries of 33 bits, and the tile starts with 4
-collector credits after reset. A row is open from its first beat to its
+entries. It is built with 42 entries of 25 bits (section 3.5), and the tile
+starts with 4 collector credits after reset. A row is open from its first beat to its
 survivor decision, and at 16-cycle rows up to five rows are open. ``surv_room``
 is high while
 
@@ -246,6 +247,53 @@ already in flight are dropped at the east end. The row's end flag carries a
 dropped bit, so the overflow reaches the trailer, and the record and the
 trailer flag it.
 
+
+3.5 Stored record forms
+-----------------------
+
+A record leaves the engine as the 32-bit word of *Hillas engine interface*,
+section 3, but most of its pixel index follows from where the record is held.
+Every tile decides its rows in order, 0 to 39 in every event, and ends each
+row with a marker, also a row with no survivor, a padded row and a row of an
+event cut short by ``wave_tlast``. Queues and links keep that order, and every
+collector stage sends all of a row (west records, own records, row end) before
+any record of the next row. A place that counts the row ends it has passed
+therefore knows the row of every record it holds, and the survivor path stores
+the shorter forms listed below.
+
+=========================  ==========================  =======================  ======
+Place                      Record                      Marker or row end        Bits
+=========================  ==========================  =======================  ======
+Tile survivor queue        charge, time, core,         row (6 bits)             25
+                           stripe column (0 to 5)
+Collector own queue        charge, time, core,         dropped, last            25
+                           stripe column (0 to 5)
+Collector link, beat FIFO  two records of charge,      count, end, dropped      58
+and output buffer input    time, core and camera       and last on the beat
+                           column (0 to 35)
+Output SRAM word           32-bit record               trailer                  32
+=========================  ==========================  =======================  ======
+
+The rows are kept by counters that a core reset clears together with the
+queues and links that they describe, since both are in the ``clk`` reset
+domain.
+
+* The tile's queue output holds the row of the record at its head. It is 0
+  after reset and becomes the marker's row plus one (0 after row 39) when a
+  marker is sent. ``surv_data`` gets the pixel index 36 row + 6 ``tile_index``
+  + column, so the port carries the record of *Hillas engine interface*,
+  section 10, unchanged.
+* Each collector stage counts the row ends that it sends east, from 0 after
+  reset, wrapping after 39 and back to 0 after a row end with the last flag.
+  Every record that the stage sends belongs to the counted row. An own record
+  gets camera column 6k + its stripe column in stage k.
+* The output buffer counts the row ends that it receives in the same way and
+  writes the pixel index 36 row + camera column into each SRAM word.
+
+The forms save 8 bits in each of the 43 entries and head of a tile's queue
+(344 flops a tile), 8 bits in each of the 94 entries of the own queues, and 10
+bits in each beat of the link registers and beat FIFOs (about 300 flops in the
+top). The depths are unchanged.
 
 4. Arithmetic
 =============
@@ -310,6 +358,21 @@ Sq = sum q, Su = sum q u, Sv = sum q v, Suu = sum q u^2, Svv = sum q v^2 and
 Suv = sum q u v. The reachable maxima are Sq < 2^27 and every other sum < 2^40.
 Each accumulator is split into two halves with a registered carry, resolved at
 the end of the event.
+
+The products of a survivor are formed in two steps. The first step gives q u
+and q v, with multipliers of 16 x 7 and 16 x 6 bits. The second step
+multiplies q u by u and by v and q v by v, with multipliers of 23 x 7,
+23 x 6 and 22 x 6 bits. Multiplying q by the squares u^2, u v and v^2
+instead would take multipliers of 16 x 13, 16 x 12 and 16 x 11 bits, with
+almost twice the partial products. The largest products are
+q u < 65,535 x 71 < 2^23, q u^2 < 65,535 x 5,041 < 2^29, q u v <
+65,535 x 2,769 < 2^28 and q v^2 < 65,535 x 1,521 < 2^27. The second step adds
+two pipeline stages, so the second-order sums are exact in cycle 48, after the
+first-order sums in cycle 46. The chain reads Suu, the first of them, from
+tile 0 in cycle 49 (section 2.3), and a tile reads its own sum of index i in
+cycle 46 + k + i, so every sum is exact before it is read. The next event's
+first survivor reaches the second-step accumulators no earlier than cycle 75,
+after the clear of cycle 51 + k.
 
 4.5 Solve functions
 -------------------
