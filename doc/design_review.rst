@@ -68,11 +68,11 @@ the top*.
        times (top) the planned cell count, so the outline was derived again
        from the placed area: tile 901.44 x 979.02 um, die 5,609.76 x
        1,432.62 um (a strip of 120 rows, derived again from the placement of
-       the clean sign-off run). Placed utilization 58 % (tile) and 51.9 %
-       (top's own area). After the tree and repairs the routed tile holds
-       64 %.
+       the clean sign-off run). On the release layouts placed utilization
+       is 58.7 % (tile) and 51.9 % (top's own area), and after the tree and
+       repairs the routed tile holds 64.7 %.
      - Floorplan check on each placed level (passes) and sign-off's placement
-       group (passes at both levels).
+       group (passes at both levels), in *Fifth clean sign-off run*.
    * - R5
      - The combinational chain add behind ``chain_in`` folds into a setup arc,
        giving about 180 ps more slack than flat timing on five hops.
@@ -82,7 +82,11 @@ the top*.
      - Built as fixed. The views also carry early clock-to-output arcs and
        setup and hold tables over input and clock slew, because a single
        late arc hid up to 4.0 ns of chain hold.
-     - ``make flat-timing`` on the routed levels: 7,224 paths at both corners within 100 ps, worst -0.068 ns on the routed 120-row top (passes; -0.089 ns on the earlier layout). Before the early arcs 3,346 paths were over, up to 4.0 ns on chain hold.
+     - ``make flat-timing`` on the release layouts in *Fifth clean sign-off
+       run*: 7,224 paths at both corners within 100 ps, worst -0.055 ns
+       (passes). Earlier layouts gave -0.068 ns (*Clean sign-off run*) and
+       -0.089 ns (*Routed ECO at both levels*). Before the early arcs 3,346
+       paths were over, up to 4.0 ns on chain hold.
    * - R6
      - Tiles 2 and 3 part at the trunk root. At the fast corner OCV costs
        about 115 ps against the 55 ps budgeted for crossing hold.
@@ -106,7 +110,9 @@ the top*.
      - The top's configuration names the TopMetal1 and TopMetal2 ends as
        sources, and the straps are sized for 1.5 %.
      - Sources named as fixed.
-     - Sign-off's ir at both levels and ``make ir-sum``: tile 0.067 %, top 0.298 %, sum 0.34 % on VDD and 0.37 % on VSS (passes).
+     - Sign-off's ir at both levels and ``make ir-sum`` in *Fifth clean
+       sign-off run*: tile 0.055 %, top 0.283 % on VDD and 0.297 % on VSS,
+       sum 0.338 % on VDD and 0.352 % on VSS (passes).
    * - R8
      - A tile pitch of 682 um is 1,420.83 tracks and a strip of 262 um is not
        a whole number of rows, so pins fall off the top's tracks.
@@ -116,7 +122,13 @@ the top*.
      - Built as fixed. Pitch 921.60 um (1,920 tracks, 16 strap pitches),
        tile 259 rows, strip 120 rows.
      - The floorplan check's pin checks (pass) and the top's routing:
-       no router violation, and the kit's M5.b errors of the first routed top (signal vias beside the grid's via pads) were met by routing obstructions. The top's drc on the layout of *Routed ECO at both levels* was clean.
+       no router violation, and the kit's M5.b errors of the first routed
+       top (signal vias beside the grid's via pads) were met by routing
+       obstructions. The top's drc on the layout of *Routed ECO at both
+       levels* was clean. On the release layouts it passes on the kit's
+       main rules (*Fifth clean sign-off run*) and with the extra rules
+       (``make drc-extra`` on the release 1.0 GDS, *Third clean sign-off
+       run*).
    * - R9
      - An asynchronous reset during a register access writes a value that
        was never sent, or moves SRAM enables in their hold window.
@@ -179,8 +191,9 @@ the top*.
      - Every budget counts from the mean arrival at the block's port
        registers, and the integration notes state it for each port group.
      - Built as fixed in the constraints of both levels.
-     - Sign-off's port-budget and clocks checks: port skew 0.201 ns in the
-       tile (at most 0.3) and 0.341 ns at the top (at most 0.5), both pass.
+     - Sign-off's port-budget and clocks checks in *Fifth clean sign-off
+       run*: port skew 0.235 ns in the tile (at most 0.3) and 0.267 ns at
+       the top (at most 0.5), both pass.
 
 Findings D1 to D15 came up in the design work, after the reviews. They are
 given in the table below with the fix and the run that covers each.
@@ -207,7 +220,12 @@ given in the table below with the fix and the run that covers each.
      - medium
      - None in the budgets. The crossing is timed in the top on the tile's
        views.
-     - Flat timing of every crossing passes at both corners (worst flat setup slack on a tile pin +0.224 ns at the slow corner).
+     - The top's sign-off times every crossing on the tile's views and
+       passes setup at +0.077 ns (*Fifth clean sign-off run*). Flat timing
+       of the crossings passes at both corners. The worst flat setup slack
+       on a tile pin was +0.224 ns at the slow corner on the layout of *Top
+       on the closed tile*, and it was not recorded for the release
+       layouts.
    * - D3
      - Hold at the top's SRAM ``A_DIN`` pins, which need about 0.83 ns at the
        fast corner: -0.520 ns with ideal clocks.
@@ -228,7 +246,8 @@ given in the table below with the fix and the run that covers each.
        sizes weak drivers on the last failing paths.
      - Sign-off: tile +0.015 ns (was -0.056 ns), top +0.075 ns (was
        -0.136 ns on four SRAM read endpoints), both pass (run record *Routed
-       ECO at both levels*).
+       ECO at both levels*). On the release layouts tile +0.112 ns and top
+       +0.077 ns (*Fifth clean sign-off run*).
    * - D5
      - The tile's mutant draw: 25 of 30 caught (83.3 %) against 85 %. The five
        survivors change nothing that the top-level bench can see.
@@ -258,13 +277,15 @@ given in the table below with the fix and the run that covers each.
        and pads early branches. The strip balance reads the tile's mean
        insertion from its clock pin (1.205 ns), not from a figure that held
        the clock driver (1.403 ns).
-     - Tile skew 0.413 ns and port skew 0.235 ns at sign-off (pass). The
-       top's block estimate at global route went from 1.251 to 0.728 ns in
-       *Clean sign-off run* (0.788 ns routed) and from 1.095 to 0.641 ns in
-       *Second clean sign-off run*, whose routed block skew is 0.765 ns at
+     - Tile skew 0.413 ns and port skew 0.235 ns at sign-off (pass, *Fifth
+       clean sign-off run*). The top's block estimate at global route went
+       from 1.251 to 0.728 ns in *Clean sign-off run* (0.788 ns routed) and
+       from 1.095 to 0.641 ns in *Second clean sign-off run*, whose routed
+       block skew is 0.765 ns at
        the slow corner and 0.359 ns at the fast corner (``make
-       clock-latency``, passes); in *Third clean sign-off run* 0.663 ns at
-       the slow corner and 0.324 ns at the fast corner (passes).
+       clock-latency``, passes); in *Third clean sign-off run* and *Fifth
+       clean sign-off run* 0.663 ns at the slow corner and 0.324 ns at the
+       fast corner (passes).
    * - D7
      - With the hold budgets in the tile's constraints, the chain inputs
        need about 0.1 ns of delay at the fast corner, and their 0.95 ns
@@ -304,6 +325,8 @@ given in the table below with the fix and the run that covers each.
        new top GDS that differs only by the removed enclosure pieces on
        Metal5. On the routed 120-row top of *Clean sign-off run*, streamed
        this way, sign-off lvs passed and drc found no error in any part.
+       On the release 1.0.2 GDS of *Fifth clean sign-off run* lvs and drc
+       (the kit's main rules) pass.
 
    * - D10
      - The top's sign-off configuration kept the power sources of the
@@ -355,8 +378,9 @@ given in the table below with the fix and the run that covers each.
      - On the layout of the same final stage and ECO run on the second
        clean run's routed database, the drc group with the extra rules
        passed in 6,890 s. On the third clean run's top GDS (release 1.0)
-       ``make drc-extra`` passed in 7,831 s; not run on the fourth clean
-       run's GDS, whose layout is the same.
+       ``make drc-extra`` passed in 7,831 s. It was not run on the GDS of
+       the fourth and fifth clean runs (releases 1.0.1 and 1.0.2), whose
+       layout is the same but for 30 net names in the fifth.
    * - D14
      - The global router's incremental runs in the final stage write their
        congestion report under an unreadable file name in the project's
@@ -384,11 +408,14 @@ given in the table below with the fix and the run that covers each.
        the tile's GDS equals the fourth clean run's with its dates set to
        zero, byte for byte; the top's DEF equals the fourth run's with the
        30 names mapped. The new flow's tile placement differs from the
-       old flow's in two flop orientations (gone in the final DEF); no
-       whole hand-off set was built in a second checkout. The run's SPEF
-       dates and SDC headers still changed per build; with commit
-       152598b (hand-off only) the tile's 16 hand-off files of two
-       builds are identical; the top's set was not compared.
+       old flow's in two flop orientations (gone in the final DEF). The
+       run's SPEF dates and SDC headers still changed per build. With
+       commit 152598b (hand-off only) the tile's 16 hand-off files of two
+       builds are identical. A rebuild of commit 69c3d80 on a second
+       machine matched the release 1.0.2 manifests in the GDS, LEF and
+       netlists of both levels and the tile's Liberty views (run record
+       *Releases*), and the top's SPEF and SDC files of two builds of one
+       commit were not compared.
 
 2. Surviving mutants
 ====================

@@ -57,10 +57,15 @@ run of either level with the same sha256.
 No view holds the checkout's path, the GDS files carry zero dates, the SPEF
 copies have their ``*DATE`` line cleared, and the SDC headers name the commit
 and the checksums of the routed DEF and of the SPEF copy, so two builds of one
-layout at one commit give the same checksums. This was shown for the tile
-alone (*Fifth clean sign-off run*, section *Hand-off after the run*: its 16
-files from two builds identical); the top's set was not compared across
-builds. Release 1.0.2's own manifest predates the SPEF and SDC change.
+layout at one commit give the same checksums. Every hand-off file of the
+tile was shown equal in two builds (run record *Fifth clean sign-off run*,
+section *Hand-off after the run*). A rebuild of commit 69c3d80 on a second
+machine gave the same GDS, LEF and netlists of both levels and the same
+tile Liberty views as the manifests of release 1.0.2 (run record
+*Releases*, section *Rebuild of release 1.0.2 on a second machine*). Its
+SPEF and SDC files differ from those manifests, which predate the SPEF and
+SDC change, and the top's SPEF and SDC files of two builds of one commit
+have not been compared.
 
 The hand-off set leaves out the kit's own views, which the chip reads from the
 kit. The standard-cell Liberty is the flow platform's copy in
@@ -102,9 +107,11 @@ on a missing netlist. It also shows the GDS check failing on a top GDS whose
 tile is reduced to its outline, and the pin table of section 2 failing on a tile
 whose east pin misses the y of its west partner.
 
-The figures below are from the layouts of run *Third clean sign-off run*
-(commit 33352f0, the release layouts), read back by that run's ``make
-handoff``.
+The figures below are from the layouts of run record *Third clean sign-off
+run* (commit 33352f0), read back by that run's ``make handoff``. Releases
+1.0.1 and 1.0.2 have the same layouts (run record *Releases*), and the
+fresh timing session of *Fifth clean sign-off run* read the same worst
+setup and hold of the top.
 
 .. include:: integration_timing.rst
 
@@ -112,9 +119,10 @@ The top's figures equal those of its sign-off run, and so do the tile's but
 for the last digit of rounding. The tile's constraints carry the
 specification's tile hold budgets (165 ps at fast and 301 ps at slow on the
 halo and chain inputs), and the tile repairs hold against them. Inside the
-top the crossings are timed on the tile's views with the top's own trees;
-flat timing of the same layouts gives the worst crossing hold as +0.191 ns at
-the fast corner (``make flat-timing``).
+top the crossings are timed on the tile's views with the top's own trees.
+Flat timing of the same layouts in *Third clean sign-off run* (``make
+flat-timing``) gives the worst crossing hold as +0.191 ns at the fast
+corner on any tile input and +0.362 ns on a halo or chain input.
 
 1.3 Cells in the top's GDS
 --------------------------
@@ -124,9 +132,12 @@ shapes of cells of the same name together, so the flow reads the tile through
 a copy (``scripts/gds_tile_copy.py``) in which the tile's own cells, its
 router vias, carry the prefix ``hillas_tile_`` and its standard cells are left
 to the kit's definitions. The copy is checked cell for cell against the
-tile's GDS. On the top's GDS of run *Third clean sign-off run*, streamed this way,
-sign-off lvs and drc (the kit's main rules) passed. A chip that merges the block with its own standard-cell GDS must still
-resolve standard cells by name rather than add their shapes.
+tile's GDS. On the top's GDS of run record *Third clean sign-off run* (release
+1.0), streamed this way, sign-off lvs and drc on the kit's main rules passed,
+and so did ``make drc-extra`` with the kit's extra rules. Sign-off lvs and
+drc on the main rules passed again on the release 1.0.2 GDS of *Fifth clean
+sign-off run*. A chip that merges the block with its own standard-cell GDS
+must still resolve standard cells by name rather than add their shapes.
 
 1.4 Regeneration
 ----------------
@@ -136,20 +147,20 @@ The tables in sections 1.2, 2, 3, 5, 6 and 8 are generated from the layouts by
 ``scripts/pin_table.tcl`` writes the outline and pin tables from each level's
 routed database, and ``scripts/handoff_doc.py`` writes the others from the
 hand-off views, their check, the scan flush and the sign-off reports. They
-were last generated from the layouts of run *Routed ECO*. The top's strip is
-now 120 rows, so its outline, pin offsets, supply pins, reference arrivals,
-timing, IR drop, scan chain lengths and the figures of section 6 change once
-the top is built and signed off on it, and the tables must be generated again
-then.
+were last generated from the layouts of run record *Third clean sign-off run*
+(the 120-row strip, die 5,609.76 x 1,432.62 um), which releases 1.0 to 1.0.2
+share. ``make signoff`` does not run ``make handoff-doc``, so the tables must
+be generated again after any change of layout.
 
 
 2. Outline and pins
 ===================
 
 The figures of this section are read from the routed databases of run
-*Routed ECO*. Pin offsets are measured from the die origin at the south-west
-corner. The placement of the pin groups is derived in *Hillas engine
-specification*, section 9.3.
+record *Third clean sign-off run*, the layouts of releases 1.0 to 1.0.2. Pin
+offsets are measured from the die origin at the south-west corner. The
+placement of the pin groups is derived in *Hillas engine specification*,
+section 9.3.
 
 2.1 Top
 -------
@@ -193,9 +204,10 @@ in *Hillas engine specification*, section 12.2. They assume an
 ``sg13g2_buf_4`` driving every input, the clocks included, 20 fF on every
 output, 220 ps of setup and 50 ps of hold uncertainty, and 5 % derates.
 
-The reference arrivals below come from the hand-off constraints of the current
-layouts (run *Routed ECO*). The chip should align to the mean. The late and
-early figures are what the hand-off constraints time against.
+The reference arrivals below come from the hand-off constraints that run
+record *Third clean sign-off run* wrote for the release layouts. The chip
+should align to the mean. The late and early figures are what the hand-off
+constraints time against.
 
 .. include:: integration_clocks.rst
 
@@ -273,8 +285,9 @@ fed in the block's analysis.
 
 The specification's 3 % static drop per rail is shared as 1.5 % in the tile,
 fed at its Metal5 pins, and 1.5 % in the top, fed at its feed points with ideal
-sources. The drops of the last whole sign-off runs on the current layouts (run
-*Routed ECO*) are listed below.
+sources. The drops that both levels' sign-off found in run record *Third
+clean sign-off run* are listed below. *Fifth clean sign-off run*, which
+built release 1.0.2, found the same drops.
 
 .. include:: integration_ir.rst
 
@@ -289,7 +302,8 @@ The top uses every metal layer of the kit inside its outline, cells and
 signals on Metal1 to Metal5 and its grid on Metal5, TopMetal1 and TopMetal2.
 Its abstract therefore obstructs every layer over the whole outline, and the
 chip may route no wire over the block. The chip's straps join the block only at its feed
-points. The figures below are from the current layouts (run *Routed ECO*).
+points. The figures below are from the top's abstract and GDS of run
+record *Third clean sign-off run*, the layout of releases 1.0 to 1.0.2.
 
 .. include:: integration_abstract.rst
 
@@ -355,7 +369,9 @@ Every flip-flop of the block is on one of 16 chains, and no chain mixes clocks.
 Chains 2t and 2t + 1 run through tile t, chains 12 to 14 through the top's
 ``clk`` flops and chain 15 through its ``cfg_clk`` flops. Every clock gate is a
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gate is open
-during shift.
+during shift. The chains below are those that the scan flush traced on the
+routed netlists of run record *Third clean sign-off run*, the layouts of
+releases 1.0 to 1.0.2.
 
 .. include:: integration_scan.rst
 

@@ -720,9 +720,10 @@ Top's own cells and SRAMs       1,025,713 + 8 x 49,488 = 1,421,617 um2
 Top's own area needed at 52 %   1,421,617 / 0.52 = 2,733,879 um2
 Strip height                    120 rows = 453.60 um
 Die height                      979.02 + 453.60 = 1,432.62 um (379 rows)
-Die area                        8,036,581 um2, aspect 3.92
-Top's own area                  8,036,581 - 6 x 882,528 = 2,741,414 um2
-Top's utilization               1,421,617 / 2,741,414 = 51.9 % (target 52)
+Die area                        5,609.76 x 1,432.62 = 8,036,654 um2,
+                                aspect 3.92
+Top's own area                  8,036,654 - 6 x 882,528 = 2,741,486 um2
+Top's utilization               1,421,617 / 2,741,486 = 51.9 % (target 52)
 ==============================  ===========================================
 
 A strip of 119 rows would give the top 52.3 % and 121 rows 51.5 %. The top's
@@ -733,9 +734,11 @@ first placement (run record *First placement of the tile and the top*). The
 strip was first derived there at 133 rows, and the top then placed at
 47.1 %, because synthesis and repair had since shrunk its logic. It was
 derived again from the placement of the clean sign-off run (run record
-*Clean sign-off run*), whose figures are given above. ``make
-floorplan-report`` gives the utilization after the clock tree and after
-routing too.
+*Clean sign-off run*), whose figures are given above. The layouts of
+releases 1.0 to 1.0.2 have this outline (run record *Releases*), and their
+top placed at 51.9 % of its own area (run record *Fifth clean sign-off
+run*). ``make floorplan-report`` gives the utilization after the clock tree
+and after routing too.
 
 9.2 Placement
 -------------
@@ -820,7 +823,10 @@ Trunk tap mismatch              at most 50 ps
 The tile's tree is kept at about 1.2 ns, well inside 2.0 ns, to keep the derate
 error of the tile's views small (section 12.6). The trunk estimates were made
 for the planned die of 4,227 um, and the die as placed is 5,610 um wide, so
-they are taken again from the built trunk.
+they are taken again from the built trunk. On the release layouts the
+block's flops are clocked 3.514 to 4.178 ns after the root at the slow
+corner, a skew of 0.663 ns, and the skew is 0.324 ns at the fast corner
+(``make clock-latency``, run record *Fifth clean sign-off run*).
 
 The trees are built in three steps at both levels. The tree builder clocks the
 registers and clock gates, with leaf clusters of at most eight sinks because of
@@ -831,9 +837,12 @@ and their branches are rebuilt afterwards as one strong buffer beside the gate
 and one buffer for each group of at most eight registers. Once the design is
 globally routed, every gated branch whose registers arrive more than 80 ps
 after the mean of all registers is moved one buffer up the tree, and one that
-arrives more than 80 ps early gets a buffer in front of its gate. The built
-tile tree has a mean insertion of 1.40 ns and a skew of 0.38 ns at the slow
-corner (run record *Tile closure on sign-off parasitics and balanced clocks*).
+arrives more than 80 ps early gets a buffer in front of its gate. The tile
+tree of the release layouts reaches its flops 1.027 to 1.442 ns after the
+tile's clock pin at the slow corner, in the tile flow of run record *Second
+clean sign-off run*, whose tile the later clean runs built again exactly.
+The tile's sign-off reads a skew of 0.413 ns (run record *Third clean
+sign-off run*).
 
 At the top the same step judges each gated branch against the whole block:
 the strip's registers, the SRAMs' clock pins and each tile's earliest and

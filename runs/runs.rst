@@ -55,7 +55,9 @@ The records are *First placement of the tile and the top*, *Tile clock tree,
 routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
 retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
 routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
-on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run* and *Fifth clean sign-off run*. The clock trial row's DRC
+on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run* and *Fifth clean sign-off run*.
+The releases that the third, fourth and fifth clean runs built, and a rebuild
+of release 1.0.2 on a second machine, are in *Releases*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The
 clean run's 120-row global route row is the experiment on the previous
 tile's views, its placement row the diverged placement that stopped the run,

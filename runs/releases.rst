@@ -1,0 +1,258 @@
+========
+Releases
+========
+
+Each release of the block is the commit of one clean ``make signoff`` from
+a fresh clone with an empty build folder, and its layouts passed ``signoff
+run --release`` at both levels. The three releases have the same layouts
+but for 30 net names, and release 1.0.2 is the signed-off one. They are
+listed below.
+
+=======  ========  ============================  =================================
+Release  Commit    Built by                      Layouts
+=======  ========  ============================  =================================
+1.0      33352f0   *Third clean sign-off run*    120-row strip, die 5,609.76 x
+                                                 1,432.62 um
+1.0.1    125db9c   *Fourth clean sign-off run*   those of release 1.0
+1.0.2    200ec88   *Fifth clean sign-off run*    those of release 1.0, with 30 net
+                                                 names of the top changed
+=======  ========  ============================  =================================
+
+Design state
+============
+
+The releases are built from the RTL frozen at commit 404a388 ("Solve
+controls decoded a step ahead"), the last commit before them that changed
+``rtl/``. Every layout and sign-off figure of the releases comes from that
+RTL. A later RTL change needs a reason from a report, a review or a failing
+test, and CI runs coverage from the freeze on.
+
+The cell counts are well above the plan's estimates: about 30,000 placed
+cells a tile against 15,000, and 52,345 at placement (about 58,000 after the
+clock tree and repair) in the top's own logic against 16,000, which is also
+above the 32,000 ceiling. The 52,345 cells are those of the placement of
+*Clean sign-off run*, from which the outline was derived. The committed
+flow's baseline placement in *Module regions for the top's strip* holds
+52,414. ``LANES`` is 6. At three lanes the tile synthesized to 24,893 cells
+against 25,948 at six (4 % fewer), so neither setting comes near the
+estimate, and six keeps the planned 640-cycle event.
+
+Layouts of the releases
+=======================
+
+*Third clean sign-off run* is the clean ``make signoff`` of commit 33352f0.
+*Fourth clean sign-off run* (commit 125db9c) and *Fifth clean sign-off run*
+(commit 200ec88) built the same layouts and gave the same figure for every
+target that they measured. The pictures and the integration tables were made
+from the third run alone. The targets table of the README (section *Targets
+and results*) names for each figure the run whose record gives it.
+
+In the fifth run the tile's final DEF, netlist and views have the same
+checksums as in the third and fourth, and the tile's GDS is the fourth run's
+with its dates set to zero. The top's final DEF differs from the fourth
+run's only in 30 net names, which now hold the source file's path relative
+to the checkout instead of the checkout's absolute path. No hand-off file of
+release 1.0.2 names the checkout, and its GDS no longer changes with the
+date of streaming. The run's SPEF files and SDC headers still changed from
+build to build. Commit 152598b, after the release, changes the hand-off
+alone so that they do not (section *Release 1.0.2*).
+
+The top's sign-off configuration sets the kit's extra DRC rules aside, as
+the top's release does. ``make drc-extra`` ran them on the release 1.0 top
+GDS, and the drc group passed with them in 7,831 s (*Third clean sign-off
+run*, section *Extra DRC rules*, excerpt in
+``runs/drc_extra_release_1_0.txt``). They were not run on the GDS of
+releases 1.0.1 and 1.0.2.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 33352f0, the commit of *Third clean sign-off run*.
+Later commits change only documents, run records, the checks' failing
+cases, the order of ``make signoff``'s last steps (the hand-off views now
+wait for the top's sign-off report), the scan flush's time-out, the tile's
+views written side by side, the incremental global routes' report option,
+the checkout path taken out of the synthesized netlists, the dates taken
+out of the GDS, and the SPEF and SDC copies of the hand-off. A fresh clone
+of the release commit or of a later one therefore builds the same layouts.
+*Fourth clean sign-off run* built them from release 1.0.1 and *Fifth clean
+sign-off run* from release 1.0.2, the latter with 30 net names changed.
+
+The verdicts of the release are listed below.
+
+===============================  ============================  ==============================================
+Part                             Run                           Verdict
+===============================  ============================  ==============================================
+Tile, ``signoff run``            *Third clean sign-off run*    SIGNOFF PASS, 27 groups
+Tile, ``signoff run --release``  same layouts, beside the      SIGNOFF PASS, 28 groups (the record compared)
+                                 top's build
+Top, ``signoff run``             *Third clean sign-off run*    SIGNOFF PASS, 29 groups
+Top, ``signoff run --release``   same layouts                  A first run beside the ``--record`` run failed
+                                                               only the record group, which it compared with
+                                                               the top's last recorded figures (133-row die)
+                                                               before this run had written its own (die area
+                                                               8.0367e+06 against 8.3123e+06 recorded). Run
+                                                               again once the record was written, it ended in
+                                                               SIGNOFF PASS, 30 groups (record 19 of 19).
+Project checks                   *Third clean sign-off run*    All pass. ``scan-flush`` of the top timed out
+                                                               in the run (900 s), so ``make signoff`` ended
+                                                               with status 1, and it passed when run again on
+                                                               the same layouts (614 s).
+Hand-off views                   ``make handoff``              16 files for ``hillas_tile`` and 13 for
+                                                               ``hillas_top``, each with its sha256 in the
+                                                               manifest (``runs/release_1_0_manifest.txt``).
+                                                               The fresh timing session on the hand-off set
+                                                               equals sign-off at every level, mode and corner.
+===============================  ============================  ==============================================
+
+Open at the release were the open items of the README (section *Open
+items*) of that commit.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit 125db9c, the commit of *Fourth clean sign-off run*.
+Against release 1.0 it changes no layout. ``make signoff`` writes the
+hand-off views after the top's sign-off, the scan flush's time-out is
+1,800 s, the tile's views are written side by side, and the global router's
+incremental runs take no congestion report (which they had written under an
+unreadable name into the working folder). Its ``make signoff`` from a fresh
+clone ended with status 0. The verdicts are listed below.
+
+===============================  ============================  ==============================================
+Part                             Run                           Verdict
+===============================  ============================  ==============================================
+Tile, ``signoff run``            *Fourth clean sign-off run*   SIGNOFF PASS, 27 groups
+Tile, ``signoff run --release``  same layouts, beside the      SIGNOFF PASS, 28 groups (record 17 of 17)
+                                 top's build
+Top, ``signoff run``             *Fourth clean sign-off run*   SIGNOFF PASS, 29 groups
+Top, ``signoff run --release``   same layouts, beside the      SIGNOFF PASS, 30 groups (record 19 of 19),
+                                 top's sign-off                11:52 to 12:25 UTC
+Project checks                   *Fourth clean sign-off run*   All pass, and each failing case fails (scan
+                                                               flush of the top 577 s).
+Extra DRC rules                  ``make drc-extra``            drc group PASS with them on the release 1.0 top
+                                                               GDS (7,831 s). Not run on this run's GDS, whose
+                                                               layout is the same.
+Hand-off views                   ``make handoff`` in           16 files for ``hillas_tile`` and 13 for
+                                 ``make signoff``              ``hillas_top``, each with its sha256. Both
+                                                               manifests name the commit as a clean tree
+                                                               (``runs/release_1_0_1_manifest.txt``). The
+                                                               fresh timing session on the hand-off set equals
+                                                               sign-off at every level, mode and corner.
+===============================  ============================  ==============================================
+
+Open at the release were the open items of the README of that commit, the
+checkout paths in net names among them.
+
+Release 1.0.2
+=============
+
+Release 1.0.2 is commit 200ec88, the commit of *Fifth clean sign-off run*,
+and it is signed off at both levels. Against release 1.0.1 it changes no
+cell or wire. The synthesized netlists of both levels hold no checkout path
+(30 net names of the top now read ``rtl/hillas_collector_stage.v`` where
+they held the checkout's absolute path), the GDS streams carry zero dates,
+and ``make handoff`` fails when a hand-off file names the checkout. Its
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an empty
+build folder, at eight threads, took 4 h 3 min and ended with status 0. It
+built both levels to GDS, ended in ``SIGNOFF PASS hillas_tile`` and
+``SIGNOFF PASS hillas_top``, passed every project check and wrote the
+hand-off views. The verdicts are listed below.
+
+===============================  ============================  ==============================================
+Part                             Run                           Verdict
+===============================  ============================  ==============================================
+Tile, ``signoff run``            *Fifth clean sign-off run*    SIGNOFF PASS, 27 groups
+Tile, ``signoff run --release``  same layouts, beside the      SIGNOFF PASS, 28 groups (record 17 of 17),
+                                 top's build                   14:12 to 14:29 UTC
+Top, ``signoff run``             *Fifth clean sign-off run*    SIGNOFF PASS, 29 groups (setup +0.077 ns, hold
+                                                               +0.010 ns)
+Top, ``signoff run --release``   same layouts, beside the      SIGNOFF PASS, 30 groups (record 19 of 19),
+                                 top's sign-off                16:38 to 17:05 UTC
+Project checks                   *Fifth clean sign-off run*    All pass, and each failing case fails (scan
+                                                               flush of the top 434 s, no hand-off file
+                                                               naming the checkout).
+Extra DRC rules                  ``make drc-extra``            drc group PASS with them on the release 1.0 top
+                                                               GDS (7,831 s). Not run on this run's GDS, whose
+                                                               DEF is the same but for 30 net names.
+Hand-off views                   ``make handoff`` in           16 files for ``hillas_tile`` and 13 for
+                                 ``make signoff``              ``hillas_top``, each with its sha256. Both
+                                                               manifests name the commit as a clean tree
+                                                               (``runs/release_1_0_2_manifest.txt``). The
+                                                               fresh timing session on the hand-off set equals
+                                                               sign-off at every level, mode and corner.
+===============================  ============================  ==============================================
+
+Commit 152598b, after the release, changes only ``make handoff``. The SPEF
+copies have their ``*DATE`` line cleared, and the SDC headers name the
+checksums of the routed DEF and of the SPEF copy. Its ``make handoff`` on
+the fifth run's layouts passed with the sign-off figures in the fresh timing
+session. Its manifests are not those of
+``runs/release_1_0_2_manifest.txt``, which the release run wrote.
+
+Three open items of release 1.0.1 are closed in release 1.0.2. The 30 net
+names of the top that held the checkout's absolute path now hold
+``rtl/hillas_collector_stage.v``, and the GDS checksums no longer change
+with the date of streaming (the dates are now zero). ``make handoff`` fails
+when a hand-off file names the checkout. A clean run took 4 h 3 min in
+*Fifth clean sign-off run*, with nothing but its release runs and two short
+placements beside it, while the fourth run's 5 h 6 min had ``make
+drc-extra`` running beside the top's build. On the second machine of
+section *Rebuild of release 1.0.2 on a second machine* a clean run took
+6 h 51 min.
+
+Open at the release are the open items of the README (section *Open
+items*).
+
+Rebuild of release 1.0.2 on a second machine
+============================================
+
+One clean ``make signoff`` of commit 69c3d80 was run from a fresh clone with
+an empty build folder, at eight threads, on another machine. Against release
+1.0.2 that commit changes no stage of the flow that builds the layouts. It
+adds ``make repro-bad`` to CI (commit e4a2036), the hand-off's SPEF and SDC
+change of commit 152598b, the SPEF copy step of commit ac38b7c with its
+failing case, and documents. The run's logs are not in the repository, and
+only the figures given here are.
+
+The run ended with status 0, with the figures of the targets table of the
+README. Its hand-off files were compared by sha256 with the manifests of
+release 1.0.2 (``runs/release_1_0_2_manifest.txt``), with the results
+listed below.
+
+==========================  ============================================
+Hand-off files              Against the release 1.0.2 manifests
+==========================  ============================================
+GDS, both levels            same sha256, the top's GDS included
+LEF, both levels            same sha256
+Netlists, both levels       same sha256
+Liberty views of the tile   same sha256
+SPEF, both levels           differ, since commit 152598b clears their
+                            ``*DATE`` line
+SDC, both levels            differ, since commit 152598b changes their
+                            headers
+==========================  ============================================
+
+So the release layouts and every hand-off view but the SPEF and SDC files
+repeat on a second machine and in a second clone. The SPEF and SDC files of
+two builds of one commit of the new hand-off were compared for the tile
+alone (*Fifth clean sign-off run*, section *Hand-off after the run*), and
+those of the top were not compared. The checkout path of the rebuild is not
+recorded, and no ``signoff run --release`` of it is recorded.
+
+The run's wall time is listed below. The release run took 4 h 3 min on its
+own machine (*Fifth clean sign-off run*, section *Wall time*).
+
+=================================  ============
+Part                               Time
+=================================  ============
+Tile to GDS and views              50 min
+Top's route                        1 h 22 min
+Top's final stage                  2 h 45 min
+Top sign-off and own checks        31 min
+IR sum and hand-off                9 min
+Whole ``make signoff``             6 h 51 min
+=================================  ============
+
+The second machine's type, core count and load are not recorded, so the
+longer time was not traced to a cause.
