@@ -160,7 +160,9 @@ Tile 0 starts the chain from zero when its own event ends, loading its
 ``chain_in`` register from its sequencer. The chain sends Sq, Su, Sv, Suu, Svv
 and Suv with indices 0 to 5, one a cycle. Tile k registers ``chain_in_*`` at its
 pins and adds its own sum of the same index between that register and
-``chain_out_*``.
+``chain_out_*``. The own sum is taken into a register on the same edge as
+``chain_in_*``, so tile k reads its sum of index i at the end of cycle
+46 + k + i.
 
 Counted from cycle 0 of row 39, tile 0 loads index i at the end of cycle 46 + i,
 and tile k drives index i on ``chain_out_*`` in cycle 47 + k + i, Sq first. The
@@ -225,7 +227,10 @@ end-of-row flag on the beat with the row's last records. Credits are
 registered, and the receiver's input FIFO holds 4 beats, which covers the
 4-cycle credit loop. Stage k sends the records of row r that came from the west
 first, then its own tile's. The own-tile queue depths of stages 0 to 5 are 8,
-10, 16, 18, 20 and 22, sized from the flat-field case.
+10, 16, 18, 20 and 22, sized from the flat-field case. A beat never carries
+records of two rows: the end flag rides on the beat with the row's last
+records, and the next row's first record starts a new beat. Stage 0 has no
+west input and treats the west part of every row as ended.
 
 The collector drains two records a cycle. A row in which all 36 pixels survive
 brings 36 records in 16 cycles against 32 drained, so the backlog grows by at
@@ -245,7 +250,11 @@ of each half (255 records stored), and every stage registers it again. A stage
 whose event's half is full drops its own records on arrival, and records
 already in flight are dropped at the east end. The row's end flag carries a
 dropped bit, so the overflow reaches the trailer, and the record and the
-trailer flag it.
+trailer flag it. The full state of a half is cleared when the trailer of its
+event is written, which is after every stage has received that event's last
+record, because the trailer follows the event's last row end. The next event
+in that half is admitted only after that trailer has been read out, so its
+records never meet the old full state.
 
 
 3.5 Stored record forms
@@ -268,9 +277,10 @@ Tile survivor queue        charge, time, core,         row (6 bits)             
                            stripe column (0 to 5)
 Collector own queue        charge, time, core,         dropped, last            25
                            stripe column (0 to 5)
-Collector link, beat FIFO  two records of charge,      count, end, dropped      58
-and output buffer input    time, core and camera       and last on the beat
+Collector beat FIFO and    two records of charge,      count, end and dropped   58
+output buffer beat FIFO    time, core and camera       on the beat
                            column (0 to 35)
+Collector link register    as the beat FIFO            and the last flag        59
 Output SRAM word           32-bit record               trailer                  32
 =========================  ==========================  =======================  ======
 
@@ -282,18 +292,22 @@ domain.
   after reset and becomes the marker's row plus one (0 after row 39) when a
   marker is sent. ``surv_data`` gets the pixel index 36 row + 6 ``tile_index``
   + column, so the port carries the record of *Hillas engine interface*,
-  section 10, unchanged.
+  section 10, unchanged. The 25-bit head register sits ahead of the 33-bit
+  ``surv_data`` and ``surv_end`` pin registers, which keep the full word.
 * Each collector stage counts the row ends that it sends east, from 0 after
   reset, wrapping after 39 and back to 0 after a row end with the last flag.
-  Every record that the stage sends belongs to the counted row. An own record
-  gets camera column 6k + its stripe column in stage k.
+  Every record that the stage sends belongs to the counted row. A stage
+  takes the stripe column of an own record from the pixel index at its
+  input, as the pixel index modulo 6, and gives it camera column 6k + that
+  column in stage k when it sends it.
 * The output buffer counts the row ends that it receives in the same way and
   writes the pixel index 36 row + camera column into each SRAM word.
 
-The forms save 8 bits in each of the 43 entries and head of a tile's queue
-(344 flops a tile), 8 bits in each of the 94 entries of the own queues, and 10
-bits in each beat of the link registers and beat FIFOs (about 300 flops in the
-top). The depths are unchanged.
+The forms save 8 bits in each of the 42 entries and the head register of a
+tile's queue (344 flops a tile), 8 bits in each of the 94 entries of the own
+queues (752 flops) and 10 bits in each beat of the six link registers and the
+beat FIFOs (about 300 flops), before the row counters and index adders that
+they add. The depths are unchanged.
 
 4. Arithmetic
 =============
@@ -350,6 +364,18 @@ The survivor test needs core flags on both sides, so row r is decided once row
 r+2 has been charged. Rows 38 and 39 are decided without further input. The
 tile keeps each event's cut values for all of that event's rows.
 
+A pixel coincides with a neighbour only if both are bright, so the pairs that
+the survivor test needs are the pairs that the core test of the same row has
+already found. The core test of row x keeps, for each of its six pixels, the
+six bits that say which neighbours are bright and coincide with it (36 bits a
+row), and the survivor test of row x then reads only these bits and the core
+flags of rows x - 1, x and x + 1. Both tests of a row use the same event's
+time window. The bits are kept by row modulo 3, because the core test of
+row 39 (cycle 17 after cycle 0 of row 39) comes before the survivor test of
+row 37 (cycle 20), and the next core test of the same group, of row 0 of the
+next event, comes no earlier than cycle 47, after the survivor test of row 39
+in cycle 34.
+
 4.4 Moments
 -----------
 
@@ -363,12 +389,15 @@ The products of a survivor are formed in two steps. The first step gives q u
 and q v, with multipliers of 16 x 7 and 16 x 6 bits. The second step
 multiplies q u by u and by v and q v by v, with multipliers of 23 x 7,
 23 x 6 and 22 x 6 bits. Multiplying q by the squares u^2, u v and v^2
-instead would take multipliers of 16 x 13, 16 x 12 and 16 x 11 bits, with
-almost twice the partial products. The largest products are
-q u < 65,535 x 71 < 2^23, q u^2 < 65,535 x 5,041 < 2^29, q u v <
-65,535 x 2,769 < 2^28 and q v^2 < 65,535 x 1,521 < 2^27. The second step adds
-two pipeline stages, so the second-order sums are exact in cycle 48, after the
-first-order sums in cycle 46. The chain reads Suu, the first of them, from
+instead takes multipliers of 16 x 13, 16 x 12 and 16 x 11 bits, with 10
+partial-product rows against 6. The largest products are
+q u <= 65,535 x 71 < 2^23, q u^2 <= 65,535 x 5,041 < 2^29,
+q u v <= 65,535 x 2,769 < 2^28 and q v^2 <= 65,535 x 1,521 < 2^27. The
+second step has 431 partial-product bits against 576 for the squares, and
+needs u and v delayed to meet q u and q v. It adds two pipeline stages, and
+each split accumulator resolves its carry two cycles after its own last
+addend, so the second-order sums are exact in cycle 48, after the first-order
+sums in cycle 46. The chain reads Suu, the first of them, from
 tile 0 in cycle 49 (section 2.3), and a tile reads its own sum of index i in
 cycle 46 + k + i, so every sum is exact before it is read. The next event's
 first survivor reaches the second-step accumulators no earlier than cycle 75,
@@ -890,8 +919,10 @@ The supplies are fed at the ends of the TopMetal1 straps on the north and south
 edges and of the TopMetal2 straps on the east and west edges, as the chip's grid
 will feed them. The top's sign-off configuration names these points as its
 power sources. The 3 % static drop is shared as 1.5 % in the tile, fed at its
-Metal5 pins, and 1.5 % in the top. The static drop has not been computed yet
-at either level, so whether these straps hold the two shares is open.
+Metal5 pins, and 1.5 % in the top. On the layouts of releases 1.0 to 1.0.2
+the sign-off command measured 0.055 % in the tile and 0.283 % (VDD) and
+0.297 % (VSS) in the top (run record *Fifth clean sign-off run*), well inside
+both shares.
 
 
 12. Timing budgets
@@ -904,7 +935,7 @@ Every port budget counts from the mean clock arrival at the block's own port
 registers. The constraints set each port delay with ``at_mean_arrival``, so the
 budgets follow the built tree. Section 12.2 gives the top's budgets and
 sections 12.3 and 12.5 the tile's. The reference arrivals that chip integration
-must align to are stated in *Hillas engine integration notes*, section 2.
+must align to are stated in *Hillas engine integration notes*, section 3.
 
 12.2 Top ports
 --------------
@@ -986,8 +1017,9 @@ Sum j leaves tile 0 on ``chain_out_*`` in cycle 47 + j of the schedule in
 section 2.3. Tiles 1 to 5 register it at the ends of cycles 47 + j to 51 + j,
 the east-column register at the end of 52 + j and the sums register at the end
 of 53 + j. Each sum therefore reaches the top's sums register 7 cycles after
-leaving tile 0, within the limit of 8. These cycles are those of the RTL. No
-script measures the latency on the netlist yet.
+leaving tile 0, within the limit of 8. These cycles are those of the RTL.
+``make chain-latency`` measures them in a simulation of one event through the
+top's RTL (7 cycles, run record *Fifth clean sign-off run*).
 
 12.5 Tile hold budgets
 ----------------------
@@ -1079,7 +1111,7 @@ The project's own scripts measure the targets that the sign-off command does
 not measure. These are utilization, channel widths, pin alignment, clock
 latency and skew at both levels, the chain latency, the sum of the two levels'
 IR drops, TopMetal2 spacing, flat timing against the tile's views, the scan
-shift through every chain, and the four-state reset simulation. Of these only
-the floorplan script exists so far. It checks the outline, utilization, pin
-layers, sides and pairs, macro orientation, channels, keep-outs, scan chains
-and clock gates on the placed design.
+shift through every chain, and the four-state reset simulation. ``make
+own-checks`` runs them all. The floorplan script checks the outline,
+utilization, pin layers, sides and pairs, macro orientation, channels,
+keep-outs, scan chains and clock gates on the placed design.

@@ -3,7 +3,7 @@
 include = "signoff/hillas_top.limits.toml"
 design  = "designs/hillas_top.json"
 
-# The die is 8.3 mm2, and the kit's decks alone ran over an hour on it.
+# The die is 8.04 mm2, and the kit's decks alone ran over an hour on it.
 patience = 3
 
 # The kit's extra rules are left out of the top's runs, as a release of over
