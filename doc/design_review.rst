@@ -7,7 +7,8 @@ Hillas engine design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings R1 to R11 come from the design review and
-S1 to S4 from a second review of the plan. Each finding was fixed in the plan.
+S1 to S4 from a second review of the plan, and A1 to A12 concern the area
+revision (section 1 ends with them). Each finding was fixed in the plan.
 The table below gives each failing case, its severity, the fix, the state of
 the design as built, and the test or run that covers it.
 
@@ -417,6 +418,134 @@ given in the table below with the fix and the run that covers each.
        *Releases*), and the top's SPEF and SDC files of two builds of one
        commit were not compared.
 
+Findings A1 to A12 concern the area revision of the plan (the stored record
+forms of section 3.5, the survivor test's kept coincidences of section 4.3
+and the two-step moment products of section 4.4 of the specification). A1 to
+A11 come from a review of the revised plan by a reviewer who had no part in
+it and read only the requirements, the specification and the interface. A12
+came up in the collector work. The tests named are the unit benches in
+``tb/unit`` and the top-level bench, which passed unchanged on the revised
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 30 33
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A link beat that ends row 10 also carries the first record of row 11.
+       With the row taken from the count of row ends, that record is written
+       as a pixel of row 10, out of raster order.
+     - medium
+     - The plan states that a beat never carries records of two rows. The
+       stage's sequencer sends a record pair only once the entry after it is
+       known, so the row end rides on the beat with the row's last records.
+     - ``run_collector.sh`` (flat field and eight random seeds) and the
+       top-level bench, which check every pixel index on ``pix_tdata``.
+   * - A2
+     - Event A overflows half 0, event B fills its last rows, event C follows
+       in half 0. If the full state of half 0 cleared only when C's first
+       record is written, stage 0 would drop C's records.
+     - medium
+     - The plan states when a half's full state clears: at the trailer
+       write of its event, which follows that event's last record in every
+       stage. The output buffer was already built so.
+     - ``run_collector.sh``, test ``halves``: A is a flat field, B has rows
+       33 to 39 full and C the first 254 pixels; C's 254 records and trailer
+       are complete without the overflow flag (passes). With the full state
+       kept past the trailer write in a scratch copy of the RTL, C lost
+       every record and the test failed.
+   * - A3
+     - A survivor with q = 65,535 in the last slot of row 39 carries out of
+       the low half of Suu. A resolve strobe common to all sums would come
+       before that carry.
+     - medium
+     - Each accumulator resolves its own carry two cycles after its own last
+       addend, as built; the plan says so.
+     - ``run_tile.sh`` at six and three lanes checks that no carry is pending
+       and no addend arrives in the last two cycles before each chain read
+       (smallest gaps 2, 3, 4, 3, 4 and 5 cycles for Sq to Suv). Its test
+       ``carry`` puts q = 65,535 in the last column of row 39 in every tile
+       with a carry out of the low half of all six sums at that addend, and
+       every chain sum is exact (passes at six and three lanes).
+   * - A4
+     - Two 27-bit records with count, end, dropped and last make 59 bits,
+       not 58.
+     - low
+     - The table gives 58 bits in the west FIFOs and 59 on the link
+       registers and in the output buffer's FIFO, which keep the last flag.
+     - The RTL's widths (``hillas_collector_stage.v``, ``hillas_outbuf.v``).
+   * - A5
+     - The savings figures counted 43 queue entries and left the own queues
+       out of the top's saving.
+     - low
+     - Corrected to 42 entries and the head register (344 flops a tile) and
+       752 + about 300 flops in the top.
+     - *Area by unit*: 346 flops fewer in the tile's and 1,123 in the top's
+       flow synthesis.
+   * - A6
+     - The ``surv_data`` pin register still holds the full word, so counting
+       it as saved is wrong.
+     - low
+     - The plan names the 25-bit head register ahead of the 33-bit pin
+       registers.
+     - ``hillas_survivor_queue.v``.
+   * - A7
+     - How a stage gets the stripe column is not stated, and a stage's row
+       count on its output side cannot give the row of its input.
+     - low
+     - The stripe column is the pixel index modulo 6 at the stage's input;
+       the stages keep no row count, and only the output buffer counts rows.
+     - ``run_collector.sh`` and the top-level bench; the modulo logic was
+       compared with all 1,440 pixel indices.
+   * - A8
+     - Read as written, section 2.3 adds the own sum in cycle 47 + k + i,
+       after the clear of cycle 51 + k for Suv.
+     - low
+     - Section 2.3 states that the own sum is registered on the same edge as
+       ``chain_in``.
+     - The chain words of the top-level bench's ``tile_ports`` test and
+       every event of the top's runs.
+   * - A9
+     - Section 10 still gives 33 registers for each queue entry's gate.
+     - low
+     - Corrected to 25.
+     - Specification, section 10.
+   * - A10
+     - The product bounds used < where the maximum is reached, and "almost
+       twice the partial products" holds for rows, not bits.
+     - low
+     - Bounds with <=, and 431 against 576 partial-product bits.
+     - Specification, section 4.4.
+   * - A11
+     - Stage 0 has no west input; a stage that waited for a west row end
+       would never send.
+     - low
+     - The plan states that stage 0 treats the west part of each row as
+       ended; the RTL fixes it by the stage's index.
+     - Every run of the collector and top-level benches.
+   * - A12
+     - Event A has five survivors in each stripe in rows 32 to 39, event B
+       follows with rows 0 to 6 full. Five records of a stripe take three
+       beats like six, so a row of 30 records costs stage 5 18 beats, as a
+       full row does, and eight of them fit under the cap. The backlog carries
+       into event B, tile 4's queue holds 7 entries at row 11 and
+       ``wave_tready`` is withheld for one cycle (641 cycles for B). The same
+       happens with the RTL of release 1.0.2.
+     - medium
+     - None in this revision. Section 3.3 now bounds the backlog in beats and
+       says that such images can withhold the input for a few cycles. Own
+       queues of 8, 12, 18, 20, 22 and 24 entries removed the stall in every
+       case tried (250 flops more), without a proof.
+     - ``run_top_smoke.sh``, test ``stall``: it fails, with 641 cycles for
+       event B and the input held once at row 11, and stays in as a listed
+       miss. The top-level bench's workload and the flat field run at 640
+       cycles an event.
+
 2. Surviving mutants
 ====================
 
@@ -504,6 +633,15 @@ were run on the bench with the extended ``tile_ports`` test.
        cycles after a calibration read, when it holds the same value. It
        would show at three lanes, which no bench runs.
      - equivalent at six lanes
+
+The draws of the revised RTL (stored record forms, kept coincidences and
+two-step products) caught 28 of 30 and 20 of 20 in the tile, with tile 20
+and tile 29 surviving as above, and 27 of 30 and 16 of 20 in the top. The
+top's survivors are the kinds listed above under other numbers: all 6
+(top 6), all 12 (top 14), all 31 (top 31), control 100 (top control 101),
+control 101 (top control 102), control 102 (top control 104) and control 107
+(top control 109). Top 12 and top control 103 name registers that the
+revision removed (``square_uu``) or no longer draws.
 
 The top's bench cannot see a tile's idle or hold values at the tile's own
 ports, so top mutants of those kinds stay equivalent at the top and are

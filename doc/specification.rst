@@ -232,14 +232,20 @@ records of two rows: the end flag rides on the beat with the row's last
 records, and the next row's first record starts a new beat. Stage 0 has no
 west input and treats the west part of every row as ended.
 
-The collector drains two records a cycle. A row in which all 36 pixels survive
-brings 36 records in 16 cycles against 32 drained, so the backlog grows by at
-most 4 records a full row. At most seven full rows fit under the 255-record cap,
-so the backlog stays under 28 records in all. Records past the
-cap are dropped where they arise (section 3.4). With both result streams ready,
-neither admission rule ever stalls the input, for any image up to a flat field,
-and an event takes exactly 640 cycles at six lanes. The workload run of the
-testbench measures this.
+The collector drains one beat of up to two records a cycle, and a beat never
+carries two rows, so a stripe with n survivors in a row takes ceil(n/2) beats
+and a row takes stage 5 up to 18 beats against the 16 cycles of a row. Every
+stripe with five or six survivors gives such a row, and the backlog then grows
+by two beats a row. A flat field reaches the 255-record cap after seven rows,
+and the records past it are dropped where they arise (section 3.4), so its
+backlog stays under 14 beats, which the queues absorb. With both result
+streams ready the flat field and the testbench's workload run at exactly 640
+cycles an event at six lanes. Images with five survivors in every stripe of
+many rows hold fewer records a beat: eight such rows fit under the cap, and
+the backlog of the last rows of one event carries into the first rows of the
+next. Such a pair of events can hold the input for a cycle at a row boundary
+(*Hillas engine design review*, finding A12: 641 cycles for the second event). Deeper own queues
+would absorb it, at about 25 flops an entry, and were not taken.
 
 3.4 Survivor overflow
 ---------------------
@@ -277,10 +283,11 @@ Tile survivor queue        charge, time, core,         row (6 bits)             
                            stripe column (0 to 5)
 Collector own queue        charge, time, core,         dropped, last            25
                            stripe column (0 to 5)
-Collector beat FIFO and    two records of charge,      count, end and dropped   58
-output buffer beat FIFO    time, core and camera       on the beat
+Collector beat FIFO        two records of charge,      count, end and dropped   58
+                           time, core and camera       on the beat
                            column (0 to 35)
 Collector link register    as the beat FIFO            and the last flag        59
+and output buffer FIFO
 Output SRAM word           32-bit record               trailer                  32
 =========================  ==========================  =======================  ======
 
@@ -294,20 +301,24 @@ domain.
   + column, so the port carries the record of *Hillas engine interface*,
   section 10, unchanged. The 25-bit head register sits ahead of the 33-bit
   ``surv_data`` and ``surv_end`` pin registers, which keep the full word.
-* Each collector stage counts the row ends that it sends east, from 0 after
-  reset, wrapping after 39 and back to 0 after a row end with the last flag.
-  Every record that the stage sends belongs to the counted row. A stage
-  takes the stripe column of an own record from the pixel index at its
-  input, as the pixel index modulo 6, and gives it camera column 6k + that
-  column in stage k when it sends it.
-* The output buffer counts the row ends that it receives in the same way and
-  writes the pixel index 36 row + camera column into each SRAM word.
+* A collector stage needs no row count, because a link record carries its
+  camera column and every stage sends all of a row before any record of the
+  next. A stage takes the stripe column of an own record from the pixel
+  index at its input, as the pixel index modulo 6, and gives it camera
+  column 6k + that column in stage k when it sends it.
+* The output buffer keeps 36 row in an 11-bit register, cleared by reset and
+  by a row end with the last flag and raised by 36 at every other row end,
+  and writes the pixel index 36 row + camera column into each SRAM word.
+  Only row 39 carries the last flag, so the register follows the rows of
+  every event and starts each event at 0.
 
 The forms save 8 bits in each of the 42 entries and the head register of a
 tile's queue (344 flops a tile), 8 bits in each of the 94 entries of the own
 queues (752 flops) and 10 bits in each beat of the six link registers and the
-beat FIFOs (about 300 flops), before the row counters and index adders that
-they add. The depths are unchanged.
+beat FIFOs (about 300 flops), before the row registers and index adders that
+they add. The depths are unchanged. In the flow's synthesis the tile has 346
+flops fewer and the top 1,123 fewer, since the upper column bits of the west
+stages' links are constant and are removed too.
 
 4. Arithmetic
 =============
@@ -860,7 +871,8 @@ corner, a skew of 0.663 ns, and the skew is 0.324 ns at the fast corner
 The trees are built in three steps at both levels. The tree builder clocks the
 registers and clock gates, with leaf clusters of at most eight sinks because of
 the kit's fanout limit. The tile's survivor queue entries are placed bit by bit,
-so each entry's gate drives 33 registers spread over the whole queue. Those
+so each entry's gate drives 25 registers (33 in release 1.0.2) spread over
+the whole queue. Those
 gates are placed at the centre of their registers before the tree is built,
 and their branches are rebuilt afterwards as one strong buffer beside the gate
 and one buffer for each group of at most eight registers. Once the design is

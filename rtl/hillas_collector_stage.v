@@ -4,12 +4,12 @@
 // ============================================================================
 
 module hillas_collector_stage #(
+    parameter integer STAGE     = 5,
     parameter integer OWN_DEPTH = 22
 ) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire        first_stage,
 
     input  wire        surv_valid,
     input  wire        surv_end,
@@ -20,7 +20,7 @@ module hillas_collector_stage #(
     input  wire [1:0]  west_count,
     input  wire        west_end,
     input  wire        west_dropped,
-    input  wire [63:0] west_data,
+    input  wire [53:0] west_data,
     output reg         west_credit,
 
     output reg         east_valid,
@@ -28,7 +28,7 @@ module hillas_collector_stage #(
     output reg         east_end,
     output reg         east_last,
     output reg         east_dropped,
-    output reg  [63:0] east_data,
+    output reg  [53:0] east_data,
     input  wire        east_credit,
 
     input  wire [1:0]  east_full,
@@ -42,8 +42,10 @@ module hillas_collector_stage #(
     localparam [OWN_BITS+1:0] OWN_LIMIT    = {2'b00, OWN_DEPTH[OWN_BITS-1:0]};
     localparam [OWN_BITS:0]   TILE_CREDITS = 4;
     localparam integer        BEAT_DEPTH   = 4;
-    localparam integer        BEAT_WIDTH   = 68;
+    localparam integer        BEAT_WIDTH   = 58;
     localparam [5:0]          LAST_ROW     = 6'd39;
+    localparam integer        COLUMN_BASE  = 6 * STAGE;
+    localparam                FIRST_STAGE  = STAGE == 0;
 
     genvar g;
 
@@ -71,13 +73,34 @@ module hillas_collector_stage #(
     reg  own_half;
     reg  row_dropped;
 
+    // Stripe column from the pixel index. Half the index is 18 row + 3 STAGE
+    // + column / 2, so its residue mod 3 is column / 2, and that residue is
+    // the residue of the sum of its 2-bit digits.
+    function [1:0] residue_3(input [9:0] value);
+        reg [3:0] digits;
+        reg [2:0] folded;
+        begin
+            digits = {2'b00, value[1:0]} + {2'b00, value[3:2]} + {2'b00, value[5:4]}
+                   + {2'b00, value[7:6]} + {2'b00, value[9:8]};
+            folded = {1'b0, digits[3:2]} + {1'b0, digits[1:0]};
+            case (folded)
+                3'd1, 3'd4: residue_3 = 2'd1;
+                3'd2, 3'd5: residue_3 = 2'd2;
+                default:    residue_3 = 2'd0;
+            endcase
+        end
+    endfunction
+
     wire surv_record = surv_valid & ~surv_end;
     wire surv_marker = surv_valid & surv_end;
     wire drop_record = surv_record & full_half[own_half];
     wire own_push    = surv_valid & ~drop_record;
     wire marker_last = surv_data[5:0] == LAST_ROW;
 
-    wire [32:0] own_push_entry = surv_end ? {1'b1, 30'd0, row_dropped, marker_last} : {1'b0, surv_data};
+    wire [10:0] surv_pixel     = surv_data[26:16];
+    wire [2:0]  surv_column    = {residue_3(surv_pixel[10:1]), surv_pixel[0]};
+    wire [23:0] surv_payload   = {surv_data[31:27], surv_column, surv_data[15:0]};
+    wire [24:0] own_push_entry = surv_end ? {1'b1, 22'd0, row_dropped, marker_last} : {1'b0, surv_payload};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,14 +139,14 @@ module hillas_collector_stage #(
     reg  [OWN_BITS:0]   own_count;
     reg  [1:0]          own_pop;
 
-    wire [32:0] own_entry [0:OWN_DEPTH-1];
+    wire [24:0] own_entry [0:OWN_DEPTH-1];
 
     generate
         for (g = 0; g < OWN_DEPTH; g = g + 1) begin : own_slot
             localparam [OWN_BITS-1:0] INDEX = g;
 
             wire       slot_clk;
-            reg [32:0] slot;
+            reg [24:0] slot;
 
             hillas_clock_gate u_gate (
                 .clk       (clk),
@@ -134,7 +157,7 @@ module hillas_collector_stage #(
 
             always @(posedge slot_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    slot <= 33'd0;
+                    slot <= 25'd0;
                 end else begin
                     slot <= own_push_entry;
                 end
@@ -275,17 +298,23 @@ module hillas_collector_stage #(
     // ------------------------------------------------------------------------
     // A row leaves as the records from the west followed by the own records.
     // The row end rides on the beat with the last records, so a record pair
-    // is sent only once the entry after it is known.
+    // is sent only once the entry after it is known. Every record sent
+    // belongs to the row of the next row end, so link records carry no row.
     reg        own_phase;
     reg        held_dropped;
     reg  [2:0] east_credits;
 
     wire [BEAT_WIDTH-1:0] beat_head = beat_entry[beat_read];
 
-    wire [1:0]  head_count   = beat_head[67:66];
-    wire        head_end     = beat_head[65];
-    wire        head_dropped = beat_head[64];
-    wire [63:0] head_data    = beat_head[63:0];
+    // Own record to link record, camera column 6 STAGE + stripe column
+    function [26:0] link_record(input [23:0] payload);
+        link_record = {payload[23:19], COLUMN_BASE[5:0] + {3'd0, payload[18:16]}, payload[15:0]};
+    endfunction
+
+    wire [1:0]  head_count   = beat_head[57:56];
+    wire        head_end     = beat_head[55];
+    wire        head_dropped = beat_head[54];
+    wire [53:0] head_data    = beat_head[53:0];
     wire        head_valid   = beat_count != 3'd0;
 
     // Pointers stay below the depth, so their upper bits select nothing
@@ -293,29 +322,31 @@ module hillas_collector_stage #(
     wire [INDEX_BITS-1:0] own_index_1 = own_read_1[INDEX_BITS-1:0];
     wire [INDEX_BITS-1:0] own_index_2 = own_read_2[INDEX_BITS-1:0];
 
-    wire [32:0] own_head_0   = own_entry[own_index_0];
-    wire [32:0] own_head_1   = own_entry[own_index_1];
-    wire [2:0]  own_head_2   = {own_entry[own_index_2][32], own_entry[own_index_2][1:0]};
+    wire [24:0] own_head_0   = own_entry[own_index_0];
+    wire [24:0] own_head_1   = own_entry[own_index_1];
+    wire [2:0]  own_head_2   = {own_entry[own_index_2][24], own_entry[own_index_2][1:0]};
 
     wire        own_valid_0  = own_count != {(OWN_BITS+1){1'b0}};
     wire        own_valid_1  = own_count > {{OWN_BITS{1'b0}}, 1'b1};
     wire        own_valid_2  = own_count > {{(OWN_BITS-1){1'b0}}, 2'd2};
-    wire        marker_0     = own_head_0[32];
-    wire        marker_1     = own_head_1[32];
+    wire        marker_0     = own_head_0[24];
+    wire        marker_1     = own_head_1[24];
     wire        marker_2     = own_head_2[2];
-    wire [31:0] own_data_0   = own_head_0[31:0];
-    wire [31:0] own_data_1   = own_head_1[31:0];
+    wire [23:0] own_data_0   = own_head_0[23:0];
+    wire [23:0] own_data_1   = own_head_1[23:0];
     wire [1:0]  own_flags_2  = own_head_2[1:0];
+    wire [26:0] own_link_0   = link_record(own_data_0);
+    wire [26:0] own_link_1   = link_record(own_data_1);
 
     wire        can_send     = east_credits != 3'd0;
-    wire        west_turn    = ~first_stage & ~own_phase;
+    wire        west_turn    = ~FIRST_STAGE & ~own_phase;
 
     reg         send;
     reg  [1:0]  send_count;
     reg         send_end;
     reg         send_last;
     reg         send_dropped;
-    reg  [63:0] send_data;
+    reg  [53:0] send_data;
     reg         next_own_phase;
     reg         next_held_dropped;
 
@@ -325,7 +356,7 @@ module hillas_collector_stage #(
         send_end          = 1'b0;
         send_last         = 1'b0;
         send_dropped      = 1'b0;
-        send_data         = {own_data_1, own_data_0};
+        send_data         = {own_link_1, own_link_0};
         beat_pop          = 1'b0;
         own_pop           = 2'd0;
         next_own_phase    = own_phase;
@@ -412,7 +443,7 @@ module hillas_collector_stage #(
             east_end     <= 1'b0;
             east_last    <= 1'b0;
             east_dropped <= 1'b0;
-            east_data    <= 64'd0;
+            east_data    <= 54'd0;
         end else begin
             east_valid   <= send;
             east_count   <= send_count;

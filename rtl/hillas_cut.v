@@ -129,20 +129,56 @@ module hillas_cut (
     end
 
     // ------------------------------------------------------------------------
+    // Coincidences kept from the core test
+    // ------------------------------------------------------------------------
+
+    // The survivor test of a row asks which neighbours coincide with each
+    // pixel, which its core test already found. The answers are kept by row
+    // modulo 3: the core test of row 39 comes before the survivor test of
+    // row 37, so two stores would not do.
+    function automatic [1:0] group_of;
+        input [5:0] row;
+        begin
+            group_of = row % 6'd3;
+        end
+    endfunction
+
+    reg [1:0]  core_group;
+    reg [35:0] coincide_store [0:2];
+
+    wire [35:0] core_coincide;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_group <= 2'd0;
+        end else if (core_read) begin
+            core_group <= group_of(core_center);
+        end
+    end
+
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_store
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    coincide_store[g] <= 36'd0;
+                end else if (core_valid && core_group == g) begin
+                    coincide_store[g] <= core_coincide;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Survivor window
     // ------------------------------------------------------------------------
 
     reg        survivor_valid;
     reg [5:0]  survivor_row;
-    reg [23:0] survivor_bright;
-    reg [95:0] survivor_time;
+    reg [1:0]  survivor_group;
     reg [23:0] survivor_core;
-    reg [47:0] survivor_range;
 
-    reg [23:0] survivor_bright_next;
-    reg [95:0] survivor_time_next;
     reg [23:0] survivor_core_next;
-    reg [47:0] survivor_range_next;
 
     always @(*) begin : p_survivor_select
         integer row;
@@ -151,34 +187,27 @@ module hillas_cut (
         for (row = 0; row < 3; row = row + 1) begin
             slot   = slot_of(survivor_center[1:0], row[1:0]);
             in_event = (row == 1) || (row == 0 && survivor_center != 6'd0) || (row == 2 && survivor_center != LAST_ROW);
-            survivor_bright_next[row*8 +: 8] = in_event ? row_bright[slot*8 +: 8] : 8'd0;
-            survivor_core_next[row*8 +: 8]   = in_event ? row_core[slot*8 +: 8] : 8'd0;
-            survivor_time_next[row*32 +: 32] = row_time[slot*32 +: 32];
-        end
-        for (row = 0; row < 6; row = row + 1) begin
-            survivor_range_next[row*8 +: 8] = time_range(survivor_time_next[(9+row)*4 +: 4], window);
+            survivor_core_next[row*8 +: 8] = in_event ? row_core[slot*8 +: 8] : 8'd0;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            survivor_valid  <= 1'b0;
-            survivor_row    <= 6'd0;
-            survivor_bright <= 24'd0;
-            survivor_time   <= 96'd0;
-            survivor_core   <= 24'd0;
-            survivor_range  <= 48'd0;
+            survivor_valid <= 1'b0;
+            survivor_row   <= 6'd0;
+            survivor_group <= 2'd0;
+            survivor_core  <= 24'd0;
         end else begin
             survivor_valid <= survivor_read;
             if (survivor_read) begin
-                survivor_row    <= survivor_center;
-                survivor_bright <= survivor_bright_next;
-                survivor_time   <= survivor_time_next;
-                survivor_core   <= survivor_core_next;
-                survivor_range  <= survivor_range_next;
+                survivor_row   <= survivor_center;
+                survivor_group <= group_of(survivor_center);
+                survivor_core  <= survivor_core_next;
             end
         end
     end
+
+    wire [35:0] survivor_coincide = coincide_store[survivor_group];
 
     // ------------------------------------------------------------------------
     // Tests per column
@@ -215,25 +244,19 @@ module hillas_cut (
 
             assign core_result[c] = core_picture[c] & (count_ones(core_neighbours) >= neighbors);
 
-            // Survivor test
-            wire [7:0] survivor_span        = survivor_range[c*8 +: 8];
-            wire       survivor_lit         = survivor_bright[8+J];
-            wire [7:0] survivor_near;
+            assign core_coincide[c*6 +: 6] = core_neighbours;
 
-            assign survivor_near[0] = survivor_core[J-1]    & survivor_bright[J-1]    & in_range(survivor_time[(J-1)*4 +: 4], survivor_span);
-            assign survivor_near[1] = survivor_core[J]      & survivor_bright[J]      & in_range(survivor_time[J*4 +: 4], survivor_span);
-            assign survivor_near[2] = survivor_core[J+1]    & survivor_bright[J+1]    & in_range(survivor_time[(J+1)*4 +: 4], survivor_span);
-            assign survivor_near[3] = survivor_core[16+J-1] & survivor_bright[16+J-1] & in_range(survivor_time[(16+J-1)*4 +: 4], survivor_span);
-            assign survivor_near[4] = survivor_core[16+J]   & survivor_bright[16+J]   & in_range(survivor_time[(16+J)*4 +: 4], survivor_span);
-            assign survivor_near[5] = survivor_core[16+J+1] & survivor_bright[16+J+1] & in_range(survivor_time[(16+J+1)*4 +: 4], survivor_span);
-            assign survivor_near[6] = survivor_core[8+J-1]  & survivor_bright[8+J-1]  & in_range(survivor_time[(8+J-1)*4 +: 4], survivor_span);
-            assign survivor_near[7] = survivor_core[8+J+1]  & survivor_bright[8+J+1]  & in_range(survivor_time[(8+J+1)*4 +: 4], survivor_span);
+            // Survivor test, on the core flags in the same order as the kept
+            // coincidences, which already include the pixel's own bright flag
+            wire [5:0] survivor_cores = survivor_row[0]
+                                      ? {survivor_core[8+J+1], survivor_core[8+J-1],
+                                         survivor_core[16+J+1], survivor_core[16+J],
+                                         survivor_core[J+1], survivor_core[J]}
+                                      : {survivor_core[8+J+1], survivor_core[8+J-1],
+                                         survivor_core[16+J], survivor_core[16+J-1],
+                                         survivor_core[J], survivor_core[J-1]};
 
-            wire [5:0] survivor_neighbours = survivor_row[0]
-                                           ? {survivor_near[7:6], survivor_near[5:4], survivor_near[2:1]}
-                                           : {survivor_near[7:6], survivor_near[4:3], survivor_near[1:0]};
-
-            assign survive_result[c] = survivor_core[8+J] | (survivor_lit & (|survivor_neighbours));
+            assign survive_result[c] = survivor_core[8+J] | (|(survivor_coincide[c*6 +: 6] & survivor_cores));
         end
     endgenerate
 

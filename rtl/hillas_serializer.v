@@ -19,7 +19,7 @@ module hillas_serializer (
 
     output reg          record_valid,
     output reg          record_end,
-    output reg  [31:0]  record_data,
+    output reg  [23:0]  record_data,
     output reg          record_survivor,
     output reg  [5:0]   record_row,
     output reg  [5:0]   record_column
@@ -57,13 +57,13 @@ module hillas_serializer (
     wire        survive        = decision_survive[pixel];
 
     wire [5:0]  global_column  = {1'b0, column_base} + {3'b000, pixel};
-    wire [10:0] pixel_index    = {decision_row, 5'd0} + {3'b000, decision_row, 2'b00} + {5'd0, global_column};
 
+    // Record register in the stored form
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             record_valid    <= 1'b0;
             record_end      <= 1'b0;
-            record_data     <= 32'd0;
+            record_data     <= 24'd0;
             record_survivor <= 1'b0;
             record_row      <= 6'd0;
             record_column   <= 6'd0;
@@ -72,9 +72,9 @@ module hillas_serializer (
             record_survivor <= running & survive;
             record_end      <= marker;
             if (marker) begin
-                record_data <= {26'd0, decision_row};
+                record_data <= {18'd0, decision_row};
             end else if (running) begin
-                record_data <= {core, peak_time, pixel_index, charge};
+                record_data <= {core, peak_time, pixel, charge};
             end
             record_row    <= decision_row;
             record_column <= global_column;

@@ -8,9 +8,11 @@ module hillas_survivor_queue (
     input  wire        rst_n,
     input  wire        scan_en,
 
+    input  wire [4:0]  column_base,
+
     input  wire        write_valid,
     input  wire        write_end,
-    input  wire [31:0] write_data,
+    input  wire [23:0] write_data,
 
     input  wire        row_start,
     input  wire        decision,
@@ -35,6 +37,7 @@ module hillas_survivor_queue (
     localparam integer LAST_NUMBER = DEPTH - 1;
     localparam [5:0]   LAST_ENTRY  = LAST_NUMBER[5:0];
     localparam [5:0]   FULL        = DEPTH[5:0];
+    localparam [5:0]   LAST_ROW    = 6'd39;
 
     reg  [5:0]       write_pointer;
     reg  [DEPTH-1:0] next_select;
@@ -42,7 +45,8 @@ module hillas_survivor_queue (
     reg  [3:0]       pending;
     reg  [3:0]       rows_open;
     reg  [2:0]       credits;
-    reg  [32:0]      head;
+    reg  [24:0]      head;
+    reg  [5:0]       head_row;
 
     wire       accept = write_valid & (count != FULL);
     wire       send   = (count != 6'd0) & (credits != 3'd0);
@@ -51,14 +55,14 @@ module hillas_survivor_queue (
     // Entries
     // ------------------------------------------------------------------------
 
-    wire [32:0] entry_word [0:DEPTH-1];
+    wire [24:0] entry_word [0:DEPTH-1];
 
     genvar index;
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
             wire       entry_clk;
             wire       entry_load;
-            reg [32:0] word;
+            reg [24:0] word;
 
             assign entry_load = accept & (write_pointer == index);
 
@@ -71,7 +75,7 @@ module hillas_survivor_queue (
 
             always @(posedge entry_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    word <= 33'd0;
+                    word <= 25'd0;
                 end else begin
                     word <= {write_end, write_data};
                 end
@@ -131,18 +135,18 @@ module hillas_survivor_queue (
     // ------------------------------------------------------------------------
 
     // AND-OR read of the entry after the head
-    wire [32:0] group_word [0:GROUPS-1];
+    wire [24:0] group_word [0:GROUPS-1];
 
     genvar group;
     genvar member;
     generate
         for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-            wire [32:0] partial [0:GROUP_SIZE-1];
+            wire [24:0] partial [0:GROUP_SIZE-1];
 
             for (member = 0; member < GROUP_SIZE; member = member + 1) begin : g_member
                 localparam integer NUMBER = group * GROUP_SIZE + member;
 
-                wire [32:0] picked = entry_word[NUMBER] & {33{next_select[NUMBER]}};
+                wire [24:0] picked = entry_word[NUMBER] & {25{next_select[NUMBER]}};
 
                 if (member == 0) begin : g_first
                     assign partial[member] = picked;
@@ -155,7 +159,7 @@ module hillas_survivor_queue (
         end
     endgenerate
 
-    wire [32:0] next_word = group_word[0] | group_word[1] | group_word[2] | group_word[3] | group_word[4] | group_word[5];
+    wire [24:0] next_word = group_word[0] | group_word[1] | group_word[2] | group_word[3] | group_word[4] | group_word[5];
 
     // The head register holds the entry at the read position whenever the
     // queue is not empty. A record written into an empty queue, or into a
@@ -166,15 +170,44 @@ module hillas_survivor_queue (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head <= 33'd0;
+            head <= 25'd0;
         end else if (head_load) begin
             head <= head_bypass ? {write_end, write_data} : next_word;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Output and credits
+    // Head row
     // ------------------------------------------------------------------------
+
+    // Entries carry no row, so the row of the head follows from the last
+    // marker sent. It is taken from the marker's own row rather than
+    // counted, which realigns it at every row end.
+    wire       head_end    = head[24];
+    wire [5:0] marker_row  = head[5:0];
+    wire       marker_sent = send & head_end;
+    wire [5:0] row_after   = (marker_row == LAST_ROW) ? 6'd0 : marker_row + 6'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_row <= 6'd0;
+        end else if (marker_sent) begin
+            head_row <= row_after;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output and room
+    // ------------------------------------------------------------------------
+
+    wire [15:0] head_charge   = head[15:0];
+    wire [2:0]  head_column   = head[18:16];
+    wire [3:0]  head_time     = head[22:19];
+    wire        head_core     = head[23];
+
+    // Pixel index 36 row + camera column
+    wire [5:0]  camera_column = {1'b0, column_base} + {3'd0, head_column};
+    wire [10:0] pixel_index   = {head_row, 5'd0} + {3'd0, head_row, 2'd0} + {5'd0, camera_column};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -184,8 +217,12 @@ module hillas_survivor_queue (
         end else begin
             surv_valid <= send;
             if (send) begin
-                surv_end  <= head[32];
-                surv_data <= head[31:0];
+                surv_end <= head_end;
+                if (head_end) begin
+                    surv_data <= {26'd0, marker_row};
+                end else begin
+                    surv_data <= {head_core, head_time, pixel_index, head_charge};
+                end
             end
         end
     end

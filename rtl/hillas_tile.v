@@ -509,7 +509,7 @@ module hillas_tile (
 
     wire        record_valid;
     wire        record_end;
-    wire [31:0] record_data;
+    wire [23:0] record_data;
     wire        record_survivor;
     wire [5:0]  record_row;
     wire [5:0]  record_column;
@@ -536,6 +536,7 @@ module hillas_tile (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
+        .column_base    (column_base),
         .write_valid    (record_valid),
         .write_end      (record_end),
         .write_data     (record_data),

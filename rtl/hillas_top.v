@@ -275,7 +275,7 @@ module hillas_top (
     wire [5:0]                  collect_end;
     wire                        collect_last;
     wire [5:0]                  collect_dropped;
-    wire [383:0]                collect_data;
+    wire [323:0]                collect_data;
     wire [5:1]                  stage_credit;
     wire [11:2]                 stage_full;
 
@@ -398,12 +398,12 @@ module hillas_top (
     );
 
     hillas_collector_stage #(
+        .STAGE     (0),
         .OWN_DEPTH (8)
     ) u_collector_0 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .first_stage  (1'b1),
         .surv_valid   (surv_valid[0]),
         .surv_end     (surv_end[0]),
         .surv_data    (surv_data[31:0]),
@@ -412,14 +412,14 @@ module hillas_top (
         .west_count   (2'd0),
         .west_end     (1'b0),
         .west_dropped (1'b0),
-        .west_data    (64'd0),
+        .west_data    (54'd0),
         .west_credit  (unused_west_credit),
         .east_valid   (collect_valid[0]),
         .east_count   (collect_count[1:0]),
         .east_end     (collect_end[0]),
         .east_last    (unused_east_last[0]),
         .east_dropped (collect_dropped[0]),
-        .east_data    (collect_data[63:0]),
+        .east_data    (collect_data[53:0]),
         .east_credit  (stage_credit[1]),
         .east_full    (stage_full[3:2]),
         .west_full    (unused_west_full)
@@ -520,12 +520,12 @@ module hillas_top (
     );
 
     hillas_collector_stage #(
+        .STAGE     (1),
         .OWN_DEPTH (10)
     ) u_collector_1 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .first_stage  (1'b0),
         .surv_valid   (surv_valid[1]),
         .surv_end     (surv_end[1]),
         .surv_data    (surv_data[63:32]),
@@ -534,14 +534,14 @@ module hillas_top (
         .west_count   (collect_count[1:0]),
         .west_end     (collect_end[0]),
         .west_dropped (collect_dropped[0]),
-        .west_data    (collect_data[63:0]),
+        .west_data    (collect_data[53:0]),
         .west_credit  (stage_credit[1]),
         .east_valid   (collect_valid[1]),
         .east_count   (collect_count[3:2]),
         .east_end     (collect_end[1]),
         .east_last    (unused_east_last[1]),
         .east_dropped (collect_dropped[1]),
-        .east_data    (collect_data[127:64]),
+        .east_data    (collect_data[107:54]),
         .east_credit  (stage_credit[2]),
         .east_full    (stage_full[5:4]),
         .west_full    (stage_full[3:2])
@@ -642,12 +642,12 @@ module hillas_top (
     );
 
     hillas_collector_stage #(
+        .STAGE     (2),
         .OWN_DEPTH (16)
     ) u_collector_2 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .first_stage  (1'b0),
         .surv_valid   (surv_valid[2]),
         .surv_end     (surv_end[2]),
         .surv_data    (surv_data[95:64]),
@@ -656,14 +656,14 @@ module hillas_top (
         .west_count   (collect_count[3:2]),
         .west_end     (collect_end[1]),
         .west_dropped (collect_dropped[1]),
-        .west_data    (collect_data[127:64]),
+        .west_data    (collect_data[107:54]),
         .west_credit  (stage_credit[2]),
         .east_valid   (collect_valid[2]),
         .east_count   (collect_count[5:4]),
         .east_end     (collect_end[2]),
         .east_last    (unused_east_last[2]),
         .east_dropped (collect_dropped[2]),
-        .east_data    (collect_data[191:128]),
+        .east_data    (collect_data[161:108]),
         .east_credit  (stage_credit[3]),
         .east_full    (stage_full[7:6]),
         .west_full    (stage_full[5:4])
@@ -764,12 +764,12 @@ module hillas_top (
     );
 
     hillas_collector_stage #(
+        .STAGE     (3),
         .OWN_DEPTH (18)
     ) u_collector_3 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .first_stage  (1'b0),
         .surv_valid   (surv_valid[3]),
         .surv_end     (surv_end[3]),
         .surv_data    (surv_data[127:96]),
@@ -778,14 +778,14 @@ module hillas_top (
         .west_count   (collect_count[5:4]),
         .west_end     (collect_end[2]),
         .west_dropped (collect_dropped[2]),
-        .west_data    (collect_data[191:128]),
+        .west_data    (collect_data[161:108]),
         .west_credit  (stage_credit[3]),
         .east_valid   (collect_valid[3]),
         .east_count   (collect_count[7:6]),
         .east_end     (collect_end[3]),
         .east_last    (unused_east_last[3]),
         .east_dropped (collect_dropped[3]),
-        .east_data    (collect_data[255:192]),
+        .east_data    (collect_data[215:162]),
         .east_credit  (stage_credit[4]),
         .east_full    (stage_full[9:8]),
         .west_full    (stage_full[7:6])
@@ -886,12 +886,12 @@ module hillas_top (
     );
 
     hillas_collector_stage #(
+        .STAGE     (4),
         .OWN_DEPTH (20)
     ) u_collector_4 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .first_stage  (1'b0),
         .surv_valid   (surv_valid[4]),
         .surv_end     (surv_end[4]),
         .surv_data    (surv_data[159:128]),
@@ -900,14 +900,14 @@ module hillas_top (
         .west_count   (collect_count[7:6]),
         .west_end     (collect_end[3]),
         .west_dropped (collect_dropped[3]),
-        .west_data    (collect_data[255:192]),
+        .west_data    (collect_data[215:162]),
         .west_credit  (stage_credit[4]),
         .east_valid   (collect_valid[4]),
         .east_count   (collect_count[9:8]),
         .east_end     (collect_end[4]),
         .east_last    (unused_east_last[4]),
         .east_dropped (collect_dropped[4]),
-        .east_data    (collect_data[319:256]),
+        .east_data    (collect_data[269:216]),
         .east_credit  (stage_credit[5]),
         .east_full    (stage_full[11:10]),
         .west_full    (stage_full[9:8])
@@ -1008,12 +1008,12 @@ module hillas_top (
     );
 
     hillas_collector_stage #(
+        .STAGE     (5),
         .OWN_DEPTH (22)
     ) u_collector_5 (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
-        .first_stage  (1'b0),
         .surv_valid   (surv_valid[5]),
         .surv_end     (surv_end[5]),
         .surv_data    (surv_data[191:160]),
@@ -1022,14 +1022,14 @@ module hillas_top (
         .west_count   (collect_count[9:8]),
         .west_end     (collect_end[4]),
         .west_dropped (collect_dropped[4]),
-        .west_data    (collect_data[319:256]),
+        .west_data    (collect_data[269:216]),
         .west_credit  (stage_credit[5]),
         .east_valid   (collect_valid[5]),
         .east_count   (collect_count[11:10]),
         .east_end     (collect_end[5]),
         .east_last    (collect_last),
         .east_dropped (collect_dropped[5]),
-        .east_data    (collect_data[383:320]),
+        .east_data    (collect_data[323:270]),
         .east_credit  (outbuf_credit),
         .east_full    (outbuf_full),
         .west_full    (stage_full[11:10])
@@ -1055,7 +1055,7 @@ module hillas_top (
         .collect_end          (collect_end[5]),
         .collect_last         (collect_last),
         .collect_dropped      (collect_dropped[5]),
-        .collect_data         (collect_data[383:320]),
+        .collect_data         (collect_data[323:270]),
         .collect_credit       (outbuf_credit),
         .collect_full         (outbuf_full),
         .event_info_valid     (event_info_valid),

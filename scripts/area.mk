@@ -31,7 +31,7 @@ $(eval $(call area_synth,hillas_top,top))
 AREA_SOURCE    := commit $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- rtl 2>/dev/null || echo ' with changed RTL')
 
 AREA_PLAN_TILE := --plan "(total)=15,000 placed cells (plan)" \
-                  --plan "u_queue=42 x 33 bits"
+                  --plan "u_queue=42 x 25 bits"
 AREA_PLAN_TOP  := --plan "(total)=16,000 placed cells (plan)"
 
 area-report: $(AREA_BUILD)/hillas_tile/1_2_yosys.v $(AREA_BUILD)/hillas_top/1_2_yosys.v $(TILE)/1_2_yosys.v $(TOP)/1_2_yosys.v

@@ -22,8 +22,10 @@ module hillas_collector_tb #(
     localparam integer COLUMNS    = 36;
     localparam integer ROW_CYCLES = 16;
     localparam integer QUEUE      = 512;
+    localparam integer C_SURVIVORS = 254;
 
     reg [8*16-1:0] test_name;
+    integer        events;
     integer        seed;
     integer        seed_state;
     integer        pix_ready_percent;
@@ -57,7 +59,7 @@ module hillas_collector_tb #(
     wire [5:0]   link_end;
     wire [5:0]   link_last;
     wire [5:0]   link_dropped;
-    wire [383:0] link_data;
+    wire [323:0] link_data;
     wire [6:0]   link_credit;
     wire [13:0]  link_full;
 
@@ -66,12 +68,12 @@ module hillas_collector_tb #(
         for (k = 0; k < 6; k = k + 1) begin : stage
             if (k == 0) begin : first
                 hillas_collector_stage #(
+                    .STAGE     (0),
                     .OWN_DEPTH (DEPTH_0)
                 ) u_stage (
                     .clk          (clk),
                     .rst_n        (rst_n),
                     .scan_en      (1'b0),
-                    .first_stage  (1'b1),
                     .surv_valid   (surv_valid[0]),
                     .surv_end     (surv_end[0]),
                     .surv_data    (surv_data[31:0]),
@@ -80,26 +82,26 @@ module hillas_collector_tb #(
                     .west_count   (2'd0),
                     .west_end     (1'b0),
                     .west_dropped (1'b0),
-                    .west_data    (64'd0),
+                    .west_data    (54'd0),
                     .west_credit  (link_credit[0]),
                     .east_valid   (link_valid[0]),
                     .east_count   (link_count[1:0]),
                     .east_end     (link_end[0]),
                     .east_last    (link_last[0]),
                     .east_dropped (link_dropped[0]),
-                    .east_data    (link_data[63:0]),
+                    .east_data    (link_data[53:0]),
                     .east_credit  (link_credit[1]),
                     .east_full    (link_full[3:2]),
                     .west_full    (link_full[1:0])
                 );
             end else begin : other
                 hillas_collector_stage #(
+                    .STAGE     (k),
                     .OWN_DEPTH (k == 1 ? DEPTH_1 : k == 2 ? DEPTH_2 : k == 3 ? DEPTH_3 : k == 4 ? DEPTH_4 : DEPTH_5)
                 ) u_stage (
                     .clk          (clk),
                     .rst_n        (rst_n),
                     .scan_en      (1'b0),
-                    .first_stage  (1'b0),
                     .surv_valid   (surv_valid[k]),
                     .surv_end     (surv_end[k]),
                     .surv_data    (surv_data[32*k +: 32]),
@@ -108,14 +110,14 @@ module hillas_collector_tb #(
                     .west_count   (link_count[2*(k-1) +: 2]),
                     .west_end     (link_end[k-1]),
                     .west_dropped (link_dropped[k-1]),
-                    .west_data    (link_data[64*(k-1) +: 64]),
+                    .west_data    (link_data[54*(k-1) +: 54]),
                     .west_credit  (link_credit[k]),
                     .east_valid   (link_valid[k]),
                     .east_count   (link_count[2*k +: 2]),
                     .east_end     (link_end[k]),
                     .east_last    (link_last[k]),
                     .east_dropped (link_dropped[k]),
-                    .east_data    (link_data[64*k +: 64]),
+                    .east_data    (link_data[54*k +: 54]),
                     .east_credit  (link_credit[k+1]),
                     .east_full    (link_full[2*(k+1) +: 2]),
                     .west_full    (link_full[2*k +: 2])
@@ -151,7 +153,7 @@ module hillas_collector_tb #(
         .collect_end          (link_end[5]),
         .collect_last         (link_last[5]),
         .collect_dropped      (link_dropped[5]),
-        .collect_data         (link_data[383:320]),
+        .collect_data         (link_data[323:270]),
         .collect_credit       (link_credit[6]),
         .collect_full         (link_full[13:12]),
         .event_info_valid     (event_info_valid),
@@ -189,6 +191,9 @@ module hillas_collector_tb #(
         end
     endfunction
 
+    // Halves: event A fills half 0 past the cap, event B in half 1 ends with
+    // seven full rows, and event C returns to half 0 with the first
+    // C_SURVIVORS pixels in raster order.
     task make_image(input integer event_index);
         integer kind;
         integer row;
@@ -196,6 +201,8 @@ module hillas_collector_tb #(
         begin
             if (test_name == "flat") begin
                 kind = 0;
+            end else if (test_name == "halves") begin
+                kind = (event_index == 0) ? 0 : (event_index == 1) ? 3 : 8;
             end else begin
                 kind = $urandom % 8;
             end
@@ -210,6 +217,7 @@ module hillas_collector_tb #(
                         4:       density = (row >= 10 && row < 17 && column >= 4) ? 100 : 0;
                         6:       density = (row*COLUMNS + column < 255) ? 100 : 0;
                         7:       density = (row*COLUMNS + column >= 1184) ? 100 : 0;
+                        8:       density = (row*COLUMNS + column < C_SURVIVORS) ? 100 : 0;
                         default: density = $urandom % 40;
                     endcase
                     survive[event_index][row*COLUMNS + column] = ($urandom % 100) < density;
@@ -310,7 +318,7 @@ module hillas_collector_tb #(
             if (half_released[0]) half_free[0] = 1'b1;
             if (half_released[1]) half_free[1] = 1'b1;
 
-            if (started < EVENTS && (started == 0 || cycle >= start_cycle[started-1] + 640)) begin
+            if (started < events && (started == 0 || cycle >= start_cycle[started-1] + 640)) begin
                 if (half_free[started % 2]) begin
                     if (started > 0 && cycle > start_cycle[started-1] + 640) begin
                         late_starts = late_starts + 1;
@@ -355,6 +363,8 @@ module hillas_collector_tb #(
     integer trailer_latency_max;
     reg [31:0] expected;
     reg        overflow_expected;
+    reg [31:0] trailer_word   [0:EVENTS-1];
+    integer    packet_records [0:EVENTS-1];
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -388,6 +398,10 @@ module hillas_collector_tb #(
             if (pix_tdata !== expected) begin
                 $display("ERROR event %0d word %0d: %h, expected %h", read_event, read_index, pix_tdata, expected);
                 errors = errors + 1;
+            end
+            if (pix_tlast) begin
+                trailer_word[read_event]   = pix_tdata;
+                packet_records[read_event] = read_index;
             end
             read_index = read_index + 1;
             if (pix_tlast) begin
@@ -434,16 +448,49 @@ module hillas_collector_tb #(
     end
 
     // ------------------------------------------------------------------------
+    // Full state of the halves
+    // ------------------------------------------------------------------------
+    // link_full holds each stage's registered copy, stage 0 in bits 1:0 and
+    // the output buffer in bits 13:12, half 0 in the even bits.
+    reg [6:0] full_seen [0:1];
+    reg [6:0] full_at_start [0:EVENTS-1];
+    integer   full_cycles;
+    integer   full_checked;
+    integer   j;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            full_seen[0] = 7'd0;
+            full_seen[1] = 7'd0;
+            full_cycles  = 0;
+            full_checked = 0;
+        end else begin
+            for (j = 0; j < 7; j = j + 1) begin
+                if (link_full[2*j])   full_seen[0][j] = 1'b1;
+                if (link_full[2*j+1]) full_seen[1][j] = 1'b1;
+            end
+            if (link_full[12]) full_cycles = full_cycles + 1;
+            if (full_checked < started) begin
+                for (j = 0; j < 7; j = j + 1) begin
+                    full_at_start[full_checked][j] = link_full[2*j + full_checked%2];
+                end
+                full_checked = full_checked + 1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Queue occupancy
     // ------------------------------------------------------------------------
     integer own_max [0:5];
-    integer beat_max [0:5];
+    integer beat_max [0:6];
 
     initial begin
         for (tile = 0; tile < 6; tile = tile + 1) begin
             own_max[tile]  = 0;
             beat_max[tile] = 0;
         end
+        beat_max[6] = 0;
     end
 
     always @(posedge clk) begin
@@ -458,6 +505,7 @@ module hillas_collector_tb #(
         if (stage[3].other.u_stage.beat_count > beat_max[3]) beat_max[3] = stage[3].other.u_stage.beat_count;
         if (stage[4].other.u_stage.beat_count > beat_max[4]) beat_max[4] = stage[4].other.u_stage.beat_count;
         if (stage[5].other.u_stage.beat_count > beat_max[5]) beat_max[5] = stage[5].other.u_stage.beat_count;
+        if (u_outbuf.beat_count > beat_max[6]) beat_max[6] = u_outbuf.beat_count;
     end
 
     // ------------------------------------------------------------------------
@@ -470,7 +518,8 @@ module hillas_collector_tb #(
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         seed_state = seed;
         void'($urandom(seed_state));
-        if (test_name == "flat") begin
+        events = (test_name == "halves") ? 3 : EVENTS;
+        if (test_name == "flat" || test_name == "halves") begin
             pix_ready_percent = 100;
             tile_send_percent = 100;
         end else begin
@@ -485,7 +534,7 @@ module hillas_collector_tb #(
         backlog_max = 0;
         backlog_row = 0;
         surv_valid  = 6'd0;
-        for (e = 0; e < EVENTS; e = e + 1) begin
+        for (e = 0; e < events; e = e + 1) begin
             make_image(e);
         end
 
@@ -493,22 +542,22 @@ module hillas_collector_tb #(
         rst_n = 1'b1;
 
         timeout = 0;
-        while (read_event < EVENTS && timeout < EVENTS * 5000) begin
+        while (read_event < events && timeout < events * 5000) begin
             @(posedge clk);
             timeout = timeout + 1;
         end
         repeat (20) @(posedge clk);
 
         overflow_events = 0;
-        for (e = 0; e < EVENTS; e = e + 1) begin
+        for (e = 0; e < events; e = e + 1) begin
             if (total[e] > 255) overflow_events = overflow_events + 1;
         end
-        if (read_event != EVENTS) begin
-            $display("ERROR only %0d of %0d packets read", read_event, EVENTS);
+        if (read_event != events) begin
+            $display("ERROR only %0d of %0d packets read", read_event, events);
             errors = errors + 1;
         end
-        if (info_event != EVENTS) begin
-            $display("ERROR %0d of %0d result records", info_event, EVENTS);
+        if (info_event != events) begin
+            $display("ERROR %0d of %0d result records", info_event, events);
             errors = errors + 1;
         end
         if (overflow_pulses != overflow_events) begin
@@ -525,9 +574,47 @@ module hillas_collector_tb #(
         $display("MEASURE late_starts %0d", late_starts);
         $display("MEASURE own_queue_max %0d %0d %0d %0d %0d %0d", own_max[0], own_max[1], own_max[2], own_max[3],
                  own_max[4], own_max[5]);
-        $display("MEASURE beat_fifo_max - %0d %0d %0d %0d %0d", beat_max[1], beat_max[2], beat_max[3], beat_max[4],
-                 beat_max[5]);
+        $display("MEASURE beat_fifo_max - %0d %0d %0d %0d %0d, output buffer %0d", beat_max[1], beat_max[2], beat_max[3],
+                 beat_max[4], beat_max[5], beat_max[6]);
         $display("MEASURE marker_to_trailer_max %0d", trailer_latency_max);
+
+        // Event C must start on time in half 0 with no stage still holding A's
+        // full state, and keep all its records
+        if (test_name == "halves" && read_event == events) begin
+            for (e = 0; e < events; e = e + 1) begin
+                $display("MEASURE event %0d half %0d: %0d survivors, %0d records, trailer %h, start %0d, full at start %b",
+                         e, e % 2, total[e], packet_records[e], trailer_word[e], start_cycle[e] - start_cycle[0],
+                         full_at_start[e]);
+            end
+            $display("MEASURE half 0 full for %0d cycles at the output buffer, seen at stages %b", full_cycles,
+                     full_seen[0]);
+            if (full_seen[0] !== 7'h7f) begin
+                $display("ERROR event A did not bring the full state to every stage (%b)", full_seen[0]);
+                errors = errors + 1;
+            end
+            if (trailer_word[0][8] != 1'b1 || trailer_word[0][7:0] != 8'd255) begin
+                $display("ERROR event A trailer %h does not flag the overflow", trailer_word[0]);
+                errors = errors + 1;
+            end
+            if (trailer_word[1][8] != 1'b0 || packet_records[1] != total[1]) begin
+                $display("ERROR event B: %0d of %0d records, trailer %h", packet_records[1], total[1], trailer_word[1]);
+                errors = errors + 1;
+            end
+            if (trailer_word[2][8] != 1'b0 || trailer_word[2][7:0] != 8'(C_SURVIVORS)
+                || packet_records[2] != C_SURVIVORS) begin
+                $display("ERROR event C: %0d of %0d records, trailer %h", packet_records[2], C_SURVIVORS,
+                         trailer_word[2]);
+                errors = errors + 1;
+            end
+            if (full_at_start[2] !== 7'd0) begin
+                $display("ERROR event C admitted while half 0 is still full at stages %b", full_at_start[2]);
+                errors = errors + 1;
+            end
+            if (late_starts != 0) begin
+                $display("ERROR %0d late starts", late_starts);
+                errors = errors + 1;
+            end
+        end
         if (errors == 0) begin
             $display("BENCH PASS %0s seed %0d", test_name, seed);
         end else begin

@@ -32,22 +32,21 @@ module hillas_tile_unit_tb;
     integer n;
     integer errors = 0;
 
+    // The case set of +test=NAME is read from build/tile_rtl/NAME
+    string test_name;
+    string folder;
+
     initial begin
-        $readmemh("build/tile_rtl/cases/samples.hex", samples_mem);
-        $readmemh("build/tile_rtl/cases/calibration.hex", calibration_mem);
-        $readmemh("build/tile_rtl/cases/pads.hex", pads_mem);
-        $readmemh("build/tile_rtl/cases/settings.hex", settings_mem);
-        $readmemh("build/tile_rtl/cases/sums.hex", sums_mem);
-        $readmemh("build/tile_rtl/cases/counts.hex", counts_mem);
+        if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
+        folder = {"build/tile_rtl/", test_name};
+        $readmemh({folder, "/samples.hex"}, samples_mem);
+        $readmemh({folder, "/calibration.hex"}, calibration_mem);
+        $readmemh({folder, "/pads.hex"}, pads_mem);
+        $readmemh({folder, "/settings.hex"}, settings_mem);
+        $readmemh({folder, "/sums.hex"}, sums_mem);
+        $readmemh({folder, "/counts.hex"}, counts_mem);
         for (tile = 0; tile < 6; tile = tile + 1) begin
-            case (tile)
-                0: $readmemh("build/tile_rtl/cases/records0.hex", records_tile);
-                1: $readmemh("build/tile_rtl/cases/records1.hex", records_tile);
-                2: $readmemh("build/tile_rtl/cases/records2.hex", records_tile);
-                3: $readmemh("build/tile_rtl/cases/records3.hex", records_tile);
-                4: $readmemh("build/tile_rtl/cases/records4.hex", records_tile);
-                default: $readmemh("build/tile_rtl/cases/records5.hex", records_tile);
-            endcase
+            $readmemh($sformatf("%s/records%0d.hex", folder, tile), records_tile);
             for (n = 0; n < counts_mem[tile+1]; n = n + 1) begin
                 records_mem[tile*MAX_RECORDS+n] = records_tile[n];
             end
@@ -359,6 +358,93 @@ module hillas_tile_unit_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Own sums at the chain reads
+    // ------------------------------------------------------------------------
+
+    // A sum read by the chain must hold, with no carry pending, until the
+    // clear, and the clear must find no survivor in the moment pipeline. The
+    // carry takes a cycle, so the last addend must come two cycles or more
+    // before the read even when no carry happens to be pending.
+    integer read_margin [0:5];
+    integer reads [0:35];
+    integer carried_reads [0:35];
+
+    initial begin
+        for (i = 0; i < 6; i = i + 1) begin
+            read_margin[i] = 1000;
+        end
+        for (i = 0; i < 36; i = i + 1) begin
+            reads[i]         = 0;
+            carried_reads[i] = 0;
+        end
+    end
+
+    genvar s;
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : g_own
+            wire       own_load  = g_tile[k].dut.own_load;
+            wire [2:0] own_index = g_tile[k].dut.own_offset[2:0];
+            wire       clear     = g_tile[k].dut.moments_clear;
+            wire [5:0] in_flight = {g_tile[k].dut.u_moments.product_valid,
+                                    g_tile[k].dut.u_moments.survivor_valid,
+                                    g_tile[k].dut.u_moments.in_valid};
+
+            always @(posedge clk) begin
+                if (rst_n && clear && in_flight != 6'd0) begin
+                    $display("ERROR tile %0d clear with survivors in the moments (%b) at cycle %0d",
+                             k, in_flight, cycle);
+                    errors = errors + 1;
+                end
+            end
+
+            for (s = 0; s < 6; s = s + 1) begin : g_index
+                wire [43:0] value   = g_tile[k].dut.sums[s*44 +: 44];
+                wire        carry   = g_tile[k].dut.u_moments.g_sum[s].carry;
+                wire        add_now = g_tile[k].dut.u_moments.g_sum[s].add_now;
+                integer     last_add = 0;
+                reg         holding = 1'b0;
+                reg  [43:0] read_value = 44'd0;
+                reg         added = 1'b0;
+                reg         last_carry = 1'b0;
+
+                // The carry register holds the carry out of the low half one
+                // cycle after each addend
+                always @(posedge clk) begin
+                    if (added) begin
+                        last_carry = carry;
+                    end
+                    added = add_now;
+                    if (add_now) begin
+                        last_add = cycle;
+                    end
+                    if (rst_n && holding && (carry || value !== read_value)) begin
+                        $display("ERROR tile %0d sum %0d changed from %0d to %0d after its read at cycle %0d",
+                                 k, s, read_value, value, cycle);
+                        errors = errors + 1;
+                    end
+                    if (rst_n && own_load && own_index == s) begin
+                        holding    = 1'b1;
+                        read_value = value;
+                        reads[k*6+s] = reads[k*6+s] + 1;
+                        if (last_carry) carried_reads[k*6+s] = carried_reads[k*6+s] + 1;
+                        if (cycle - last_add < read_margin[s]) begin
+                            read_margin[s] = cycle - last_add;
+                        end
+                        if (cycle - last_add < 2) begin
+                            $display("ERROR tile %0d sum %0d read %0d cycles after an addend at cycle %0d",
+                                     k, s, cycle - last_add, cycle);
+                            errors = errors + 1;
+                        end
+                    end
+                    if (clear) begin
+                        holding = 1'b0;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // End of test
     // ------------------------------------------------------------------------
 
@@ -395,17 +481,36 @@ module hillas_tile_unit_tb;
             errors = errors + 1;
         end
         $display("lanes %0d events %0d cycles %0d cycles with room low %0d", LANES, events, cycle, stalled_rows);
+        $display("last addend before each sum's read by %0d %0d %0d %0d %0d %0d cycles", read_margin[0], read_margin[1],
+                 read_margin[2], read_margin[3], read_margin[4], read_margin[5]);
+        for (i = 0; i < 6; i = i + 1) begin
+            $display("tile %0d reads with a low-half carry at the last addend %0d %0d %0d %0d %0d %0d of %0d", i,
+                     carried_reads[6*i], carried_reads[6*i+1], carried_reads[6*i+2], carried_reads[6*i+3],
+                     carried_reads[6*i+4], carried_reads[6*i+5], reads[6*i]);
+        end
+
+        // The carry case is void unless every tile carried at its last addend
+        // in every sum of every event
+        if (test_name == "carry") begin
+            for (i = 0; i < 36; i = i + 1) begin
+                if (reads[i] != events || carried_reads[i] != events) begin
+                    $display("ERROR tile %0d sum %0d carried at the last addend in %0d of %0d reads", i / 6, i % 6,
+                             carried_reads[i], reads[i]);
+                    errors = errors + 1;
+                end
+            end
+        end
         if (errors == 0) begin
-            $display("BENCH PASS");
+            $display("BENCH PASS %0s", test_name);
         end else begin
-            $display("BENCH FAIL (%0d errors)", errors);
+            $display("BENCH FAIL %0s (%0d errors)", test_name, errors);
         end
         $finish;
     end
 
     initial begin : watchdog
         #(7.2727 * 200000);
-        $display("BENCH FAIL (watchdog)");
+        $display("BENCH FAIL %0s (watchdog)", test_name);
         $finish;
     end
 

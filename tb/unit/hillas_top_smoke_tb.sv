@@ -1,6 +1,6 @@
 // ============================================================================
 // hillas_top_smoke_tb.sv
-// One small shower through the whole top
+// Directed events through the whole top
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -15,6 +15,8 @@ module hillas_top_smoke_tb;
     localparam int  GAIN           = 256;
     localparam int  CLUSTER        = 7;
     localparam int  EVENTS         = 2;
+    localparam int  PIXELS         = CAMERA_ROWS * CAMERA_COLS;
+    localparam int  EVENT_BEATS    = ROW_BEATS * CAMERA_ROWS;
 
     logic clk       = 1'b0;
     logic cfg_clk   = 1'b0;
@@ -106,45 +108,84 @@ module hillas_top_smoke_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Shower: one bright pixel and its six neighbours
+    // Images
     // ------------------------------------------------------------------------
-    // Centre (20, 17) sits on the east edge of stripe 2, so its east neighbour
-    // is in tile 3 and the cut needs the halo. The shape is symmetric, so the
-    // record flags the axis and alpha as undefined.
+    // Shower: centre (20, 17) sits on the east edge of stripe 2, so its east
+    // neighbour is in tile 3 and the cut needs the halo. The shape is
+    // symmetric, so the record flags the axis and alpha as undefined.
     int cluster_row    [0:CLUSTER-1] = '{19, 19, 20, 20, 20, 21, 21};
     int cluster_column [0:CLUSTER-1] = '{16, 17, 16, 17, 18, 16, 17};
     int cluster_height [0:CLUSTER-1] = '{250, 250, 250, 400, 250, 250, 250};
 
-    function automatic int pulse_height(input int row, input int column);
-        for (int i = 0; i < CLUSTER; i++) begin
-            if (cluster_row[i] == row && cluster_column[i] == column) begin
-                return cluster_height[i];
+    string test_name;
+    int    height [0:EVENTS-1][0:PIXELS-1];
+    int    total  [0:EVENTS-1];
+
+    // Stall: event A lights stripe columns 0 to 4 of rows 32 to 39, and event
+    // B, right behind it, lights rows 0 to 6 in full. Every lit pixel has two
+    // lit neighbours, so each one is a core pixel and nothing else survives.
+    task automatic make_images();
+        for (int e = 0; e < EVENTS; e++) begin
+            total[e] = 0;
+            for (int p = 0; p < PIXELS; p++) begin
+                int row;
+                int column;
+                row          = p / CAMERA_COLS;
+                column       = p % CAMERA_COLS;
+                height[e][p] = 0;
+                if (test_name == "stall") begin
+                    if (e == 0 && row >= 32 && column % STRIPE_COLS < 5) height[e][p] = 250;
+                    if (e == 1 && row < 7) height[e][p] = 250;
+                end else begin
+                    for (int i = 0; i < CLUSTER; i++) begin
+                        if (cluster_row[i] == row && cluster_column[i] == column) height[e][p] = cluster_height[i];
+                    end
+                end
+                if (height[e][p] != 0) total[e] = total[e] + 1;
             end
         end
-        return 0;
-    endfunction
+    endtask
 
-    task automatic send_event();
+    // ------------------------------------------------------------------------
+    // Waveform source
+    // ------------------------------------------------------------------------
+    // The source offers a beat in every cycle, so each cycle with wave_tready
+    // low inside an event is a held beat.
+    int first_beat_cycle [0:EVENTS-1];
+    int last_beat_cycle  [0:EVENTS-1];
+    int held_cycles      [0:EVENTS-1];
+
+    task automatic send_event(input int event_index);
         int beat;
         beat = 0;
-        while (beat < ROW_BEATS * CAMERA_ROWS) begin
+        held_cycles[event_index] = 0;
+        while (beat < EVENT_BEATS) begin
             @(posedge clk);
             #0.5;
             wave_tvalid = 1'b1;
-            wave_tlast  = (beat == ROW_BEATS * CAMERA_ROWS - 1);
+            wave_tlast  = (beat == EVENT_BEATS - 1);
             for (int column = 0; column < CAMERA_COLS; column++) begin
                 int sample;
                 sample = PEDESTAL;
                 if ((beat % ROW_BEATS) >= 5 && (beat % ROW_BEATS) <= 8) begin
-                    sample = sample + pulse_height(beat / ROW_BEATS, column);
+                    sample = sample + height[event_index][CAMERA_COLS * (beat / ROW_BEATS) + column];
                 end
                 wave_tdata[12*column +: 12] = 12'(sample);
             end
             @(negedge clk);
             if (wave_tready) begin
+                if (beat == 0) first_beat_cycle[event_index] = cycle;
+                if (beat == EVENT_BEATS - 1) last_beat_cycle[event_index] = cycle;
                 beat = beat + 1;
+            end else if (beat > 0) begin
+                held_cycles[event_index] = held_cycles[event_index] + 1;
+                $display("HELD event %0d row %0d beat %0d cycle %0d", event_index, beat / ROW_BEATS,
+                         beat % ROW_BEATS, cycle);
             end
         end
+    endtask
+
+    task automatic end_stream();
         @(posedge clk);
         #0.5;
         wave_tvalid = 1'b0;
@@ -156,48 +197,57 @@ module hillas_top_smoke_tb;
     // ------------------------------------------------------------------------
     int pix_words   = 0;
     int pix_packets = 0;
+    int pix_pixel   = 0;
     int records     = 0;
 
     always @(posedge clk) begin
         if (pix_tvalid && pix_tready) begin
-            if (pix_tlast) begin
-                if (pix_tdata[7:0] != 8'(CLUSTER) || pix_tdata[10:8] != 3'd0 || pix_tdata[31:16] != 16'(pix_packets)) begin
-                    fail($sformatf("trailer %h", pix_tdata));
+            if (pix_packets >= EVENTS) begin
+                fail($sformatf("extra pixel word %h", pix_tdata));
+            end else if (pix_tlast) begin
+                if (pix_tdata[7:0] != 8'(total[pix_packets]) || pix_tdata[10:8] != 3'd0
+                    || pix_tdata[31:16] != 16'(pix_packets)) begin
+                    fail($sformatf("event %0d trailer %h", pix_packets, pix_tdata));
                 end
-                if (pix_words != CLUSTER) begin
-                    fail($sformatf("%0d survivor records before the trailer", pix_words));
+                if (pix_words != total[pix_packets]) begin
+                    fail($sformatf("event %0d: %0d survivor records before the trailer", pix_packets, pix_words));
                 end
                 pix_words   = 0;
+                pix_pixel   = 0;
                 pix_packets = pix_packets + 1;
             end else begin
-                int i;
-                int charge;
-                i = pix_words;
-                charge = 4 * cluster_height[i < CLUSTER ? i : 0];
-                if (i >= CLUSTER
-                    || pix_tdata[15:0]  != 16'(charge)
-                    || pix_tdata[26:16] != 11'(36 * cluster_row[i] + cluster_column[i])
+                while (pix_pixel < PIXELS && height[pix_packets][pix_pixel] == 0) begin
+                    pix_pixel = pix_pixel + 1;
+                end
+                if (pix_pixel >= PIXELS
+                    || pix_tdata[15:0]  != 16'(4 * height[pix_packets][pix_pixel])
+                    || pix_tdata[26:16] != 11'(pix_pixel)
                     || pix_tdata[30:27] != 4'd5
                     || pix_tdata[31]    != 1'b1) begin
-                    fail($sformatf("survivor record %0d: %h", i, pix_tdata));
+                    fail($sformatf("event %0d survivor record %0d: %h", pix_packets, pix_words, pix_tdata));
                 end
+                pix_pixel = pix_pixel + 1;
                 pix_words = pix_words + 1;
             end
         end
     end
 
-    longint expected_size;
-    longint expected_cog_x;
-    longint expected_cog_y;
+    longint expected_size  [0:EVENTS-1];
+    longint expected_cog_x [0:EVENTS-1];
+    longint expected_cog_y [0:EVENTS-1];
+    logic [5:0] flag_mask;
+    logic [5:0] expected_flags;
 
     always @(posedge clk) begin
-        if (hillas_tvalid && hillas_tready) begin
-            if (hillas_tdata[31:0] != 32'(expected_size)
-                || hillas_tdata[47:32] != 16'(expected_cog_x)
-                || hillas_tdata[63:48] != 16'(expected_cog_y)
+        if (hillas_tvalid && hillas_tready && records >= EVENTS) begin
+            fail("extra Hillas record");
+        end else if (hillas_tvalid && hillas_tready) begin
+            if (hillas_tdata[31:0] != 32'(expected_size[records])
+                || hillas_tdata[47:32] != 16'(expected_cog_x[records])
+                || hillas_tdata[63:48] != 16'(expected_cog_y[records])
                 || hillas_tdata[143:128] != 16'(records)
-                || hillas_tdata[151:144] != 8'(CLUSTER)
-                || hillas_tdata[157:152] != 6'b000110) begin
+                || hillas_tdata[151:144] != 8'(total[records])
+                || (hillas_tdata[157:152] & flag_mask) != expected_flags) begin
                 fail($sformatf("record %0d: size %0d cog %0d %0d event %0d stored %0d flags %b", records,
                                hillas_tdata[31:0], hillas_tdata[47:32], hillas_tdata[63:48],
                                hillas_tdata[143:128], hillas_tdata[151:144], hillas_tdata[157:152]));
@@ -239,6 +289,8 @@ module hillas_top_smoke_tb;
         longint sum_u;
         longint sum_v;
         int start;
+        int period;
+        int length;
 
         wave_tdata    = '0;
         wave_tvalid   = 1'b0;
@@ -250,17 +302,35 @@ module hillas_top_smoke_tb;
         reg_addr      = 12'd0;
         reg_wdata     = 32'd0;
 
-        sum_q = 0;
-        sum_u = 0;
-        sum_v = 0;
-        for (int i = 0; i < CLUSTER; i++) begin
-            sum_q = sum_q + 4 * cluster_height[i];
-            sum_u = sum_u + 4 * cluster_height[i] * (2 * cluster_column[i] + cluster_row[i] % 2);
-            sum_v = sum_v + 4 * cluster_height[i] * cluster_row[i];
+        if (!$value$plusargs("test=%s", test_name)) test_name = "shower";
+        make_images();
+        for (int e = 0; e < EVENTS; e++) begin
+            sum_q = 0;
+            sum_u = 0;
+            sum_v = 0;
+            for (int p = 0; p < PIXELS; p++) begin
+                int row;
+                int column;
+                row    = p / CAMERA_COLS;
+                column = p % CAMERA_COLS;
+                sum_q  = sum_q + 4 * height[e][p];
+                sum_u  = sum_u + 4 * height[e][p] * (2 * column + row % 2);
+                sum_v  = sum_v + 4 * height[e][p] * row;
+            end
+            expected_size[e]  = sum_q;
+            expected_cog_x[e] = divide_even(sum_u * 128, sum_q);
+            expected_cog_y[e] = divide_even(sum_v * 113512, sum_q * 512);
         end
-        expected_size  = sum_q;
-        expected_cog_x = divide_even(sum_u * 128, sum_q);
-        expected_cog_y = divide_even(sum_v * 113512, sum_q * 512);
+
+        // The bench has no model of the axis, so the axis and alpha flags of
+        // the stall images are not checked.
+        if (test_name == "stall") begin
+            flag_mask      = 6'b111001;
+            expected_flags = 6'b000000;
+        end else begin
+            flag_mask      = 6'b111111;
+            expected_flags = 6'b000110;
+        end
 
         repeat (10) @(posedge clk);
         #1;
@@ -285,8 +355,9 @@ module hillas_top_smoke_tb;
 
         start = cycle;
         for (int e = 0; e < EVENTS; e++) begin
-            send_event();
+            send_event(e);
         end
+        end_stream();
 
         while ((records < EVENTS || pix_packets < EVENTS) && cycle - start < 20000) @(posedge clk);
         $display("records %0d, pixel packets %0d, %0d cycles", records, pix_packets, cycle - start);
@@ -297,10 +368,24 @@ module hillas_top_smoke_tb;
         register_access(1'b0, 12'h001, 32'd0, value);
         if (value[1:0] != 2'd0) fail($sformatf("STATUS reads %h", value));
 
+        // With both result streams ready no event may take more than 640
+        // cycles at six lanes (1,280 at three), counted from its first beat to
+        // its last and from the first beat of one event to that of the next.
+        for (int e = 0; e < EVENTS; e++) begin
+            length = last_beat_cycle[e] - first_beat_cycle[e] + 1;
+            $display("MEASURE event %0d: %0d survivors, %0d cycles, %0d held", e, total[e], length, held_cycles[e]);
+            if (length > EVENT_BEATS * SLOTS) fail($sformatf("event %0d took %0d cycles", e, length));
+            if (e > 0) begin
+                period = first_beat_cycle[e] - first_beat_cycle[e-1];
+                $display("MEASURE event %0d to %0d: %0d cycles between first beats", e - 1, e, period);
+                if (period > EVENT_BEATS * SLOTS) fail($sformatf("event %0d started %0d cycles after event %0d", e, period, e - 1));
+            end
+        end
+
         if (errors == 0) begin
-            $display("BENCH PASS");
+            $display("BENCH PASS %0s", test_name);
         end else begin
-            $display("BENCH FAIL (%0d errors)", errors);
+            $display("BENCH FAIL %0s (%0d errors)", test_name, errors);
         end
         $finish;
     end

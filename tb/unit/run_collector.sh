@@ -21,7 +21,8 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/collector_tb.vvp" -s hillas_collector_tb \
 
 : > "$out/run.log"
 vvp -n "$out/collector_tb.vvp" +test=flat | tee -a "$out/run.log"
+vvp -n "$out/collector_tb.vvp" +test=halves | tee -a "$out/run.log"
 for seed in 1 2 3 4 5 6 7 8; do
     vvp -n "$out/collector_tb.vvp" +test=random +seed=$seed | tee -a "$out/run.log"
 done
-test "$(grep -c '^BENCH PASS' "$out/run.log")" -eq 9 && ! grep -q "BENCH FAIL" "$out/run.log"
+test "$(grep -c '^BENCH PASS' "$out/run.log")" -eq 10 && ! grep -q "BENCH FAIL" "$out/run.log"

@@ -23,10 +23,16 @@ for name in tile window charge pipe_multiplier line_buffer cut serializer surviv
     sources="$sources $folder/hillas_$name.v"
 done
 
-python3 tb/unit/tile_cases.py build/tile_rtl/cases "${2:-1}"
+tests="mixed carry"
+for test in $tests; do
+    python3 tb/unit/tile_cases.py build/tile_rtl/$test "${2:-1}" $test
+done
 iverilog -g2012 -o "$out/tile_tb.vvp" -I "$folder" -s hillas_tile_unit_tb \
     tb/unit/hillas_tile_unit_tb.sv $sources \
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
-vvp -n "$out/tile_tb.vvp" | tee "$out/run.log"
-grep -q "^BENCH PASS" "$out/run.log" && ! grep -q "BENCH FAIL" "$out/run.log"
+: > "$out/run.log"
+for test in $tests; do
+    vvp -n "$out/tile_tb.vvp" +test=$test | tee -a "$out/run.log"
+done
+test "$(grep -c '^BENCH PASS' "$out/run.log")" -eq 2 && ! grep -q "BENCH FAIL" "$out/run.log"

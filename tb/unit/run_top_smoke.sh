@@ -17,6 +17,10 @@ iverilog -g2012 -DFUNCTIONAL -I"$root/rtl" -s hillas_top_smoke_tb -o "$build/smo
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; exit 1; }
 
-vvp -n "$build/smoke.vvp" > "$build/run.log" 2>&1 || true
-grep -m 20 -E "ERROR|CAPABILITY|records" "$build/run.log" || true
-grep -q "BENCH PASS" "$build/run.log"
+status=0
+for test in shower stall; do
+    vvp -n "$build/smoke.vvp" +test=$test > "$build/$test.log" 2>&1 || true
+    grep -m 20 -E "ERROR|CAPABILITY|records|MEASURE|BENCH" "$build/$test.log" || true
+    grep -q "^BENCH PASS $test" "$build/$test.log" && ! grep -q "BENCH FAIL" "$build/$test.log" || status=1
+done
+exit $status

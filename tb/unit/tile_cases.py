@@ -7,7 +7,8 @@
 
 The arithmetic follows the specification's charge, cut and moment rules for
 the whole camera, so the six-tile testbench can compare every survivor
-record, row marker and chain sum.
+record, row marker and chain sum. The optional third argument names the case
+set, mixed (the default) or carry.
 """
 
 import random
@@ -18,6 +19,7 @@ ROWS = 40
 COLUMNS = 36
 BEATS = 16
 STRIPES = 6
+HALF = 1 << 22
 
 
 def neighbours(row, column):
@@ -30,8 +32,25 @@ def neighbours(row, column):
     return [(r, c) for r, c in near if 0 <= r < ROWS and 0 <= c < COLUMNS]
 
 
+def signal(event, row, column):
+    x = event["samples"][row][column]
+    sums = [x[j] + x[j + 1] + x[j + 2] + x[j + 3] for j in range(13)]
+    best = max(sums)
+    pedestal = event["calibration"][row][column] & 0xFFF
+    return best - 4 * pedestal, sums.index(best)
+
+
+def scale(s, gain):
+    return min(65535, (max(s, 0) * gain + 128) >> 8)
+
+
+def moments(q, row, column):
+    u, v = 2 * column + (row % 2), row
+    return (q, q * u, q * v, q * u * u, q * v * v, q * u * v)
+
+
 def evaluate(event):
-    samples, calibration, pads = event["samples"], event["calibration"], event["pads"]
+    calibration, pads = event["calibration"], event["pads"]
     picture, boundary = event["picture"], event["boundary"]
     minimum, window = event["neighbors"], event["window"]
     charge = {}
@@ -41,14 +60,10 @@ def evaluate(event):
         padded = any(pads[r])
         for c in range(COLUMNS):
             word = calibration[r][c]
-            pedestal, gain, enable = word & 0xFFF, (word >> 12) & 0xFFF, (word >> 24) & 1
-            x = samples[r][c]
-            sums = [x[j] + x[j + 1] + x[j + 2] + x[j + 3] for j in range(13)]
-            best = max(sums)
-            t = sums.index(best)
+            gain, enable = (word >> 12) & 0xFFF, (word >> 24) & 1
+            s, t = signal(event, r, c)
             on = bool(enable) and not padded
-            s = best - 4 * pedestal
-            q = min(65535, (max(s, 0) * gain + 128) >> 8) if on else 0
+            q = scale(s, gain) if on else 0
             charge[r, c] = q
             peak[r, c] = t if on else 0
             enabled[r, c] = on
@@ -77,8 +92,7 @@ def evaluate(event):
                 if survive[p]:
                     word = (int(core[p]) << 31) | (peak[p] << 27) | ((36 * r + c) << 16) | charge[p]
                     records[s].append(word)
-                    q, u, v = charge[p], 2 * c + (r % 2), r
-                    for index, value in enumerate((q, q * u, q * v, q * u * u, q * v * v, q * u * v)):
+                    for index, value in enumerate(moments(charge[p], r, c)):
                         sums[index] += value
             records[s].append((1 << 32) | r)
     return records, sums
@@ -104,6 +118,61 @@ def cluster(event, row, column, height, radius, start=5):
         for c in range(column - radius, column + radius + 1):
             if 0 <= r < ROWS and 0 <= c < COLUMNS:
                 pulse(event, r, c, height // (1 + abs(r - row) + abs(c - column)), start)
+
+
+def carry_event(rng):
+    """Largest charge in the last slot of every tile, each low half carrying there.
+
+    Every pixel of at least 200 survives on its own (NEIGHBORS 0), and the
+    noise stays below 80. Each stripe holds 63 saturated pixels, so that Sq
+    reaches the top of its low half, and four pixels of signal 4000. Their
+    places and the four gains are drawn until each of the tile's six sums
+    carries out of its low half when the charge of (39, 6s + 5) is added.
+    """
+    e = blank_event(rng, 200, 200, 0, 4)
+    for s in range(STRIPES):
+        last = (ROWS - 1, 6 * s + 5)
+        final = moments(65535, *last)
+        places = [(r, c) for r in range(ROWS - 1) for c in range(6 * s, 6 * s + 6)]
+        for _ in range(20000):
+            chosen = rng.sample(places, 67)
+            gains = [rng.randint(13, 1000) for _ in range(4)]
+            total = [0] * 6
+            for n, (r, c) in enumerate(chosen):
+                q = 65535 if n < 63 else scale(4000, gains[n - 63])
+                for index, value in enumerate(moments(q, r, c)):
+                    total[index] += value
+            if all(t % HALF + f % HALF >= HALF for t, f in zip(total, final)):
+                break
+        else:
+            raise SystemExit(f"carry case: no pixels found for stripe {s}")
+        for r, c in chosen[:63] + [last]:
+            e["samples"][r][c] = [4095] * BEATS
+            e["calibration"][r][c] = (1 << 24) | (4095 << 12)
+        for (r, c), gain in zip(chosen[63:], gains):
+            e["samples"][r][c] = [1200 if 5 <= b <= 8 else 200 for b in range(BEATS)]
+            e["calibration"][r][c] = (1 << 24) | (gain << 12) | 200
+
+    # Check the case against the full model, in each tile's order of addends
+    records, _ = evaluate(e)
+    for s in range(STRIPES):
+        last = (ROWS - 1, 6 * s + 5)
+        stripe = [w for w in records[s] if not w >> 32]
+        assert stripe[-1] & 0xFFFF == 65535 and (stripe[-1] >> 16) & 0x7FF == 36 * last[0] + last[1]
+        total = [0] * 6
+        for w in stripe[:-1]:
+            pixel = (w >> 16) & 0x7FF
+            for index, value in enumerate(moments(w & 0xFFFF, pixel // COLUMNS, pixel % COLUMNS)):
+                total[index] += value
+        assert all(t % HALF + f % HALF >= HALF for t, f in zip(total, moments(65535, *last)))
+    return e
+
+
+# The second copy starts from the clear that follows a carry at the last addend
+def build_carry(seed):
+    rng = random.Random(seed)
+    e = carry_event(rng)
+    return [e, e]
 
 
 def build(seed):
@@ -205,8 +274,9 @@ def build(seed):
 def main():
     folder = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    cases = sys.argv[3] if len(sys.argv) > 3 else "mixed"
     folder.mkdir(parents=True, exist_ok=True)
-    events = build(seed)
+    events = build_carry(seed) if cases == "carry" else build(seed)
     samples, calibration, pads, settings, sums = [], [], [], [], []
     records = [[] for _ in range(STRIPES)]
     previous_stall = 0
