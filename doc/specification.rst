@@ -733,58 +733,59 @@ tile pitch is also a whole number of supply strap pitches (57.6 um, section 11).
 
 The plan sized the outline at 20 um2 a placed cell, which gave a tile of
 671.04 x 771.12 um, a die of 4,227.36 x 1,062.18 um and SRAM gaps of about
-100 um. The synthesized design is far larger than that estimate. At the
-planned outline the tile filled 93 % of its core after scan replacement, so
-the outline was derived again, by the same method, from the area of the first
-placed design. The derivation is given below.
+100 um. The synthesized design was far larger than that estimate, so the
+outline was derived again, by the same method, from the area of the placed
+design. Releases 1.0 to 1.0.2 have a tile of 901.44 x 979.02 um on a pitch of
+921.60 um and a die of 5,609.76 x 1,432.62 um (8,036,654 um2), derived from
+their first placement (run record *First placement of the tile and the top*)
+and a strip of 120 rows. The area revision (sections 3.5, 4.3 and 4.4) placed
+13 % fewer tile cells and 9 % fewer of the top's own, and the outline below
+is derived from its placement (run record *Area by unit*, section *Outline of
+the revision*).
 
 ==============================  ===========================================
 Item                            Derivation
 ==============================  ===========================================
-Tile cell area, placed          498,911 um2 (28,062 cells, 17.8 um2 a cell)
-Tile area needed at 58 %        498,911 / 0.58 = 860,191 um2
-Tile pitch                      16 strap pitches = 921.60 um (1,920 tracks)
+Tile cell area, placed          441,687 um2 (23,874 cells, 4,245 flops)
+Tile area needed at 58 %        441,687 / 0.58 = 761,529 um2
+Tile pitch                      15 strap pitches = 864.00 um (1,800 tracks)
 Channel between tiles           42 x 0.48 = 20.16 um (limit 25)
-Tile width                      921.60 - 20.16 = 901.44 um (1,878 sites)
-Tile core width                 901.44 - 2 x 4.80 = 891.84 um
-Tile core height                257 rows = 971.46 um
-Tile height                     259 rows = 979.02 um, one margin row at
+Tile width                      864.00 - 20.16 = 843.84 um (1,758 sites)
+Tile core width                 843.84 - 2 x 4.80 = 834.24 um
+Tile core height                241 rows = 910.98 um
+Tile height                     243 rows = 918.54 um, one margin row at
                                 the north and south edges
-Tile core and utilization       866,387 um2, 57.6 % (256 rows: 57.8 %)
+Tile core and utilization       759,976 um2, 58.1 % (242 rows: 57.9 %)
+Tile outline                    843.84 x 918.54 = 775,101 um2
 West margin                     20.16 um
 East column                     80.16 um
-Die width                       20.16 + 6 x 901.44 + 5 x 20.16 + 80.16
-                                = 5,609.76 um (11,687 tracks)
-Top's own cells, placed         1,025,713 um2 (52,345 cells)
-Top's own cells and SRAMs       1,025,713 + 8 x 49,488 = 1,421,617 um2
-Top's own area needed at 52 %   1,421,617 / 0.52 = 2,733,879 um2
+Die width                       20.16 + 6 x 843.84 + 5 x 20.16 + 80.16
+                                = 5,264.16 um (10,967 tracks)
+Top's own cells, placed         935,436 um2 (49,311 cells)
+Top's own cells and SRAMs       935,436 + 8 x 49,488 = 1,331,340 um2
+Top's own area needed at 52 %   1,331,340 / 0.52 = 2,560,269 um2
 Strip height                    120 rows = 453.60 um
-Die height                      979.02 + 453.60 = 1,432.62 um (379 rows)
-Die area                        5,609.76 x 1,432.62 = 8,036,654 um2,
-                                aspect 3.92
-Top's own area                  8,036,654 - 6 x 882,528 = 2,741,486 um2
-Top's utilization               1,421,617 / 2,741,486 = 51.9 % (target 52)
+Die height                      918.54 + 453.60 = 1,372.14 um (363 rows)
+Die area                        5,264.16 x 1,372.14 = 7,223,165 um2,
+                                aspect 3.84
+Top's own area                  7,223,165 - 6 x 775,101 = 2,572,559 um2
+Top's utilization               1,331,340 / 2,572,559 = 51.8 % (target 52)
 ==============================  ===========================================
 
-A strip of 119 rows would give the top 52.3 % and 121 rows 51.5 %. The top's
-utilization counts its standard cells and SRAMs over the die less the six tile
-outlines. The project's floorplan script measures it, because the sign-off
-command's figure counts the tiles too. The tile's figures above are from the
-first placement (run record *First placement of the tile and the top*). The
-strip was first derived there at 133 rows, and the top then placed at
-47.1 %, because synthesis and repair had since shrunk its logic. It was
-derived again from the placement of the clean sign-off run (run record
-*Clean sign-off run*), whose figures are given above. The layouts of
-releases 1.0 to 1.0.2 have this outline (run record *Releases*), and their
-top placed at 51.9 % of its own area (run record *Fifth clean sign-off
-run*). ``make floorplan-report`` gives the utilization after the clock tree
-and after routing too.
+A strip of 119 rows would give the top 52.2 % and 121 rows 51.4 %. The die
+is 10.1 % smaller than that of releases 1.0 to 1.0.2. The narrower tile pitch
+(15 strap pitches instead of 16) keeps the tile near square, which shortens
+the chain across it. The top's utilization counts its standard cells and
+SRAMs over the die less the six tile outlines. The project's floorplan script
+measures it, because the sign-off command's figure counts the tiles too.
+``make floorplan-report`` gives the utilization after the clock tree and
+after routing too.
 
 9.2 Placement
 -------------
 
 The tiles sit in one row along the north edge, tile 0 at the west, in R0. Tile
-k has its origin at x = 20.16 + 921.60k um and y = 453.60 um, which are
+k has its origin at x = 20.16 + 864.00k um and y = 453.60 um, which are
 multiples of 0.48 um and of 0.42 um, so every tile's pins land on the top's
 tracks. The channels are hard placement blockages and hold only the straight
 crossing wires. One row under each tile is kept free of cells. The east column
@@ -794,8 +795,8 @@ The eight SRAMs form one row along the south edge, flush with the core edge and
 mirrored (MX) so that their pins face north. The six calibration SRAMs come
 first from the west in stripe order and the two survivor buffers last. They are
 spread over the wider die with 96.00 um at the west end, so the gaps grew to
-297.60 um against about 100 um in the plan. SRAM j has its origin at
-x = 96.00 + 714.24j um, which leaves 97.44 um at the east end. Each SRAM has a
+248.16 um against about 100 um in the plan. SRAM j has its origin at
+x = 96.00 + 664.80j um, which leaves 97.92 um at the east end. Each SRAM has a
 halo of 4.80 um. The logic band between the SRAM row and the tiles is 334.82 um
 high. It holds the input registers and feeders under their tiles, the
 collector stages along the band, the register port and reset synchronizers at

@@ -23,9 +23,9 @@ power-sources-update: $(PS_BUILD)/sources.toml
 	python3 scripts/power_sources.py update signoff/hillas_top.toml $<
 
 # A TOML whose north feed points sit on the edge of an older, taller die
-# (1,481.76 um) must fail the check.
+# (1,481.76 um against 1,372.14) must fail the check.
 power-sources-bad: $(PS_BUILD)/sources.toml
-	sed -E '/^# >>> power sources/,/^# <<< power sources/ s/(\["TopMetal1", [0-9.]+, )1431\.62\]/\11480.76]/' \
+	sed -E '/^# >>> power sources/,/^# <<< power sources/ s/(\["TopMetal1", [0-9.]+, )1371\.14\]/\11480.76]/' \
 	  signoff/hillas_top.toml > $(PS_BUILD)/stale.toml
 	! python3 scripts/power_sources.py check $(PS_BUILD)/stale.toml $< > $(PS_BUILD)/bad.log
 	cat $(PS_BUILD)/bad.log

@@ -16,8 +16,8 @@ set track_y             0.42
 # ----------------------------------------------------------------------------
 # Widths are counted in sites and heights in rows, so every outline lies on
 # the placement grid and on the Metal2 and Metal3 tracks.
-set tile_sites          1878
-set tile_rows           259
+set tile_sites          1758
+set tile_rows           243
 set tile_margin_sites   10
 set tile_margin_rows    1
 set tile_width          [expr {$tile_sites * $site_width}]
