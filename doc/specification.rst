@@ -746,8 +746,9 @@ the revision*).
 ==============================  ===========================================
 Item                            Derivation
 ==============================  ===========================================
-Tile cell area, placed          441,687 um2 (23,874 cells, 4,245 flops)
-Tile area needed at 58 %        441,687 / 0.58 = 761,529 um2
+Tile cell area, placed          441,874 um2 (23,904 cells, 4,245 flops),
+                                on the outline of release 1.0.2
+Tile area needed at 58 %        441,874 / 0.58 = 761,852 um2
 Tile pitch                      15 strap pitches = 864.00 um (1,800 tracks)
 Channel between tiles           42 x 0.48 = 20.16 um (limit 25)
 Tile width                      864.00 - 20.16 = 843.84 um (1,758 sites)
@@ -755,7 +756,8 @@ Tile core width                 843.84 - 2 x 4.80 = 834.24 um
 Tile core height                241 rows = 910.98 um
 Tile height                     243 rows = 918.54 um, one margin row at
                                 the north and south edges
-Tile core and utilization       759,976 um2, 58.1 % (242 rows: 57.9 %)
+Tile core and utilization       759,976 um2, 58.1 % (242 rows: 57.9 %);
+                                placed on it, 441,687 um2 (58.1 %)
 Tile outline                    843.84 x 918.54 = 775,101 um2
 West margin                     20.16 um
 East column                     80.16 um

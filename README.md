@@ -14,6 +14,13 @@ feeders, eight 256 x 32 SRAMs, the survivor collector, the register port and the
 
 The block is **signed off at both levels** in release 1.0.2 (commit 200ec88), built by run record *Fifth clean sign-off run*.
 
+**Release 1.1 (not signed off).** The next revision keeps the function and every target and recovers area: shorter
+stored record forms in the survivor queues and collector, the survivor test reusing the core test's coincidences, and
+moment products in two steps (run record *Area by unit*). Its RTL is frozen at commit bb004fc, and the locked bench,
+coverage and mutants pass on it at both levels. Its outline (commit 82d95e3) gives a die of 5,264.16 x 1,372.14 um,
+7,223,165 um2, 10.1 % below release 1.0.2's, derived from a trial placement. Release 1.1 has not been built to GDS
+or signed off: that takes one clean `make signoff` of a later commit.
+
 ## Targets and results
 
 Each row names the run that made its figure (records in `runs/`, table in *Runs of record*, each level's sign-off
@@ -56,6 +63,8 @@ check not made on the release layouts or a weakness found while building them, a
 - Cell counts are about twice the tile's plan and 3.3 times the top's (row *Cells* above).
 - Hand-off checksums across builds: the release run's SPEF files carried the date of extraction and its SDC headers the sha256 of the routed database, whose bytes differ between builds of one layout. Commit 152598b, after the release, clears the SPEF date and names the routed DEF's checksum, and with it the tile's 16 hand-off files of two builds are identical (*Fifth clean sign-off run*, section *Hand-off after the run*). A `make signoff` of commit 69c3d80, which holds that change, ran on a second machine and matched the release manifests in the GDS, LEF and netlists of both levels and the tile's Liberty views, but no two builds of the top's SPEF and SDC files at one commit were compared (*Releases*, section *Rebuild of release 1.0.2 on a second machine*).
 - The release 1.0.2 flow's tile placement differs from the release 1.0.1 flow's in the orientation of two flops, although the netlists differ only in the text of source attributes (cause in the placer not looked for). The difference is gone in the final DEF, and each flow placed the tile alike in checkouts of different paths. No later stage was compared across checkouts of known different paths, since the checkout path of the second-machine rebuild is not recorded (*Fifth clean sign-off run*).
+- A pair of events with five survivors in every stripe of the last eight rows, then full first rows, holds the input for one cycle (641 cycles for the second event), against the specification's former claim that no image up to a flat field stalls it. The RTL of release 1.0.2 does the same; the unit test `stall` fails and stays in (*Hillas engine design review*, finding A12).
+- Release 1.1: not built beyond a trial placement and global route of its outline, so none of its layout targets is measured yet. The strip tree's length, the SRAM data pins' hold, the strip's density and the top's final-stage run time are to be settled in its layouts (*Area by unit*).
 
 ## Tools
 
@@ -78,6 +87,7 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and the
 | `make release` | the sign-off command's release bars at both levels |
 | `make drc-extra` | the top's drc group with the kit's extra rules, which the top's sign-off configuration sets aside (about two hours); `make drc-extra-bad` shows its judgement failing |
 | `make floorplan-report` | each level's utilization at placement, after the clock tree and after routing |
+| `make area-report` | each level synthesized again with its hierarchy kept, and the cells, area and flops of every unit in `runs/area_by_unit_tile.txt` and `runs/area_by_unit_top.txt` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 ## Layout of the repository
