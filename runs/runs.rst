@@ -49,13 +49,18 @@ Fourth clean sign-off run       top     GDS, sign-off    +0.077     0          +
 Fifth clean sign-off run        tile    GDS, sign-off    +0.112     0          +0.052     0         0      560,385
 Fifth clean sign-off run        top     global route     -0.255     -0.270     +0.050     185       -      1,206,767
 Fifth clean sign-off run        top     GDS, sign-off    +0.077     0          +0.010     -         0      1,215,000
+Area revision, trial            tile    global route     -0.322     -3.058     +0.018     0         -      490,962
+Area revision, trial            tile    routed ECO       +0.065     0          +0.029     0         0      491,151
+Area revision, trial            top     placement        +0.027     0          -0.516     -         -      935,436
+Area revision, trial            top     global route     -0.306     -1.788     +0.050     8         -      1,065,508
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
 routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
 retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
 routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
-on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run* and *Fifth clean sign-off run*.
+on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run*, *Fifth clean sign-off run* and *Area by unit*
+(the trial build of the area revision's outline).
 The releases that the third, fourth and fifth clean runs built, and a rebuild
 of release 1.0.2 on a second machine, are in *Releases*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The
