@@ -477,7 +477,8 @@ RTL.
        not 58.
      - low
      - The table gives 58 bits in the west FIFOs and 59 on the link
-       registers and in the output buffer's FIFO, which keep the last flag.
+       registers, which keep the last flag. The output buffer's FIFO holds
+       69-bit beats of two formed 32-bit records.
      - The RTL's widths (``hillas_collector_stage.v``, ``hillas_outbuf.v``).
    * - A5
      - The savings figures counted 43 queue entries and left the own queues

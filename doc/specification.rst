@@ -287,7 +287,8 @@ Collector beat FIFO        two records of charge,      count, end and dropped   
                            time, core and camera       on the beat
                            column (0 to 35)
 Collector link register    as the beat FIFO            and the last flag        59
-and output buffer FIFO
+Output buffer beat FIFO    two 32-bit records          count, end, dropped      69
+                                                       and last on the beat
 Output SRAM word           32-bit record               trailer                  32
 =========================  ==========================  =======================  ======
 
@@ -307,10 +308,12 @@ domain.
   index at its input, as the pixel index modulo 6, and gives it camera
   column 6k + that column in stage k when it sends it.
 * The output buffer keeps 36 row in an 11-bit register, cleared by reset and
-  by a row end with the last flag and raised by 36 at every other row end,
-  and writes the pixel index 36 row + camera column into each SRAM word.
-  Only row 39 carries the last flag, so the register follows the rows of
-  every event and starts each event at 0.
+  by an arriving row end with the last flag and raised by 36 at every other
+  arriving row end, and forms the pixel index 36 row + camera column as each
+  beat enters its FIFO, so the FIFO holds the SRAM words. The add sits on
+  the FIFO's input, which has time to spare, and not between the FIFO and
+  the SRAM pin registers. Only row 39 carries the last flag, so the register
+  follows the rows of every event and starts each event at 0.
 
 The forms save 8 bits in each of the 42 entries and the head register of a
 tile's queue (344 flops a tile), 8 bits in each of the 94 entries of the own

@@ -40,7 +40,7 @@ module hillas_outbuf (
 
     // Queue sizes and limits
     localparam integer BEAT_DEPTH = 4;
-    localparam integer BEAT_WIDTH = 59;
+    localparam integer BEAT_WIDTH = 69;
     localparam integer RING_DEPTH = 5;
     localparam [3:0]   PIX_LIMIT  = 4'd4;
     localparam [7:0]   STORE_MAX  = 8'd255;
@@ -53,7 +53,38 @@ module hillas_outbuf (
     reg  [2:0] beat_count;
     wire       beat_pop;
 
-    wire [BEAT_WIDTH-1:0] collect_entry = {collect_count, collect_end, collect_last, collect_dropped, collect_data};
+    // ------------------------------------------------------------------------
+    // Row of the arriving beat
+    // ------------------------------------------------------------------------
+    // Rows are counted by the row ends that arrive and kept as the index of
+    // the row's first pixel, 36 row, so a record needs one add. The add is
+    // made as a beat enters the FIFO, which has time to spare, and not on
+    // the way from the FIFO to the SRAM pins. Only the end of row 39 carries
+    // the last flag, so the flag alone returns the count to row 0.
+    localparam [10:0] ROW_PIXELS = 11'd36;
+
+    reg  [10:0] row_base;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_base <= 11'd0;
+        end else if (collect_valid && collect_end && collect_last) begin
+            row_base <= 11'd0;
+        end else if (collect_valid && collect_end) begin
+            row_base <= row_base + ROW_PIXELS;
+        end
+    end
+
+    // Link record to the survivor record of the pixel stream
+    function [31:0] pixel_record(input [10:0] base, input [26:0] record);
+        pixel_record = {record[26:22], base + {5'd0, record[21:16]}, record[15:0]};
+    endfunction
+
+    wire [31:0] collect_record_0 = pixel_record(row_base, collect_data[26:0]);
+    wire [31:0] collect_record_1 = pixel_record(row_base, collect_data[53:27]);
+
+    wire [BEAT_WIDTH-1:0] collect_entry = {collect_count, collect_end, collect_last, collect_dropped,
+                                           collect_record_1, collect_record_0};
     wire [BEAT_WIDTH-1:0] beat_entry [0:BEAT_DEPTH-1];
 
     genvar g;
@@ -99,42 +130,14 @@ module hillas_outbuf (
 
     wire [BEAT_WIDTH-1:0] beat_head = beat_entry[beat_read];
 
-    wire [1:0]  head_count   = beat_head[58:57];
-    wire        head_end     = beat_head[56];
-    wire        head_last    = beat_head[55];
-    wire        head_dropped = beat_head[54];
-    wire [26:0] head_first   = beat_head[26:0];
-    wire [26:0] head_second  = beat_head[53:27];
+    wire [1:0]  head_count   = beat_head[68:67];
+    wire        head_end     = beat_head[66];
+    wire        head_last    = beat_head[65];
+    wire        head_dropped = beat_head[64];
+    wire [31:0] head_record_0 = beat_head[31:0];
+    wire [31:0] head_record_1 = beat_head[63:32];
     wire        head_valid   = beat_count != 3'd0;
 
-    // ------------------------------------------------------------------------
-    // Row of the head beat
-    // ------------------------------------------------------------------------
-    // Rows are counted by the row ends taken from the FIFO and kept as the
-    // index of the row's first pixel, 36 row, so a record needs one add.
-    // Only the end of row 39 carries the last flag, so the flag alone
-    // returns the count to row 0.
-    localparam [10:0] ROW_PIXELS = 11'd36;
-
-    reg  [10:0] row_base;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            row_base <= 11'd0;
-        end else if (beat_pop && head_end && head_last) begin
-            row_base <= 11'd0;
-        end else if (beat_pop && head_end) begin
-            row_base <= row_base + ROW_PIXELS;
-        end
-    end
-
-    // Link record to the survivor record of the pixel stream
-    function [31:0] pixel_record(input [10:0] base, input [26:0] record);
-        pixel_record = {record[26:22], base + {5'd0, record[21:16]}, record[15:0]};
-    endfunction
-
-    wire [31:0] head_record_0 = pixel_record(row_base, head_first);
-    wire [31:0] head_record_1 = pixel_record(row_base, head_second);
 
     // ------------------------------------------------------------------------
     // Event information queue
