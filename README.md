@@ -16,7 +16,7 @@ The block is **signed off at both levels** in release 1.0.2 (commit 200ec88), bu
 
 **Release 1.1 (not signed off).** The next revision keeps the function and every target and recovers area: shorter
 stored record forms in the survivor queues and collector, the survivor test reusing the core test's coincidences, and
-moment products in two steps (run record *Area by unit*). Its RTL is frozen at commit bb004fc, and the locked bench,
+moment products in two steps (run record *Area by unit*). Its RTL is frozen at commit a8985ba, and the locked bench,
 coverage and mutants pass on it at both levels. Its outline (commit 82d95e3) gives a die of 5,264.16 x 1,372.14 um,
 7,223,165 um2, 10.1 % below release 1.0.2's, derived from a trial placement. Release 1.1 has not been built to GDS
 or signed off: that takes one clean `make signoff` of a later commit.
