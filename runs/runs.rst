@@ -53,6 +53,7 @@ Area revision, trial            tile    global route     -0.322     -3.058     +
 Area revision, trial            tile    routed ECO       +0.065     0          +0.029     0         0      491,151
 Area revision, trial            top     placement        +0.027     0          -0.516     -         -      935,436
 Area revision, trial            top     global route     -0.306     -1.788     +0.050     8         -      1,065,508
+Area revision, trial            top     final stage      -0.289     -1.171     +0.024     -         -      -
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
