@@ -268,6 +268,15 @@ $(TOP)/6_final.odb: $(TOP)/6_1_repair.odb $(STAMPS)/top_6_final_odb.sha
 	    | tee $(TOP)/logs/6_eco_paths.log | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
 	grep -q '^FIGURES 6_eco_paths' $(TOP)/logs/6_eco_paths.log
 	test -f $@
+	# A second pass of the same stage, from its own result, runs only when
+	# the first leaves a setup miss on the extracted routes.
+	rm -f $(TOP)/logs/6_eco_paths2.log
+	if awk '/^worst slack max/ {slack = $$4} END {exit !(slack < 0)}' $(TOP)/logs/6_eco_paths.log; then \
+	    LEVEL=hillas_top ECO_IN=6_final THREADS=$(ECO_THREADS) openroad -no_init -exit flow/scripts/eco_paths.tcl 2>&1 \
+	        | tee $(TOP)/logs/6_eco_paths2.log | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true; \
+	    grep -q '^FIGURES 6_eco_paths' $(TOP)/logs/6_eco_paths2.log; \
+	fi
+	test -f $@
 $(TOP)/6_final.def: $(TOP)/6_final.odb
 	@test -f $@
 

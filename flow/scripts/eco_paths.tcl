@@ -161,6 +161,43 @@ puts "ECO input gates moved $moved"
 # ----------------------------------------------------------------------------
 # A stage of more than 0.2 ns in a cell of the two smallest drives is sized
 # up, a buffer by four steps. Paths are taken again after the moves above.
+# A gate of the largest drive that the kit has is buffered instead, where
+# its stage takes over 0.3 ns and its net spans at least 50 um or has four
+# loads or more: the buffer goes beside the gate and drives all of the
+# gate's loads.
+proc buffer_weak_output {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+        return 0
+    }
+    set xs {}
+    set ys {}
+    foreach member [$net getITerms] {
+        lassign [$member getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span < 50 && [llength [$net getITerms]] < 5} {
+        return 0
+    }
+    # insert_buffer appends a number to the names given. The buffer drives
+    # the gate's net, and the gate a new net to the buffer.
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_weak_buffer -net_name eco_weak_net]
+    if {$buffer eq "" || $buffer eq "NULL"} {
+        error "insert_buffer placed no buffer on [$net getName]"
+    }
+    return 1
+}
 set sized {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
     set previous ""
@@ -177,6 +214,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max
                 if {$bigger ne ""} {
                     puts "ECO sized [$inst getName] [[$inst getMaster] getName] to [$bigger getName], stage [format %.3f $stage] ns"
                     $inst swapMaster $bigger
+                    dict set sized [$inst getName] 1
+                } elseif {$stage > 0.3 && [buffer_weak_output $pin]} {
+                    # The kit has no stronger drive of this gate (nand4,
+                    # nand3, or3 and the like come in one or two sizes), so
+                    # a buffer beside it takes its wire and loads. Below
+                    # 0.3 ns the buffer's own delay would take the gain.
+                    puts "ECO buffered [$inst getName] [[$inst getMaster] getName], stage [format %.3f $stage] ns"
                     dict set sized [$inst getName] 1
                 }
             }
