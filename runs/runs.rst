@@ -54,6 +54,8 @@ Area revision, trial            tile    routed ECO       +0.065     0          +
 Area revision, trial            top     placement        +0.027     0          -0.516     -         -      935,436
 Area revision, trial            top     global route     -0.306     -1.788     +0.050     8         -      1,065,508
 Area revision, trial            top     final stage      -0.289     -1.171     +0.024     -         -      -
+Area revision, trial            top     routed ECO       -0.133     -0.133     +0.025     -         -      -
+Area revision, trial, 2nd pass  top     routed ECO       +0.069     0          +0.025     -         -      -
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
