@@ -96,6 +96,52 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 100 \
     -distance_between_buffers 200 \
     -apply_ndr none
+# The tree builder's buffers are legalized wherever its branch points fall
+# on the tiles or SRAMs. Some came to rest 0.7 to 2.6 mm from their loads:
+# one level-7 buffer at the strip's north edge under tile 5 drove five leaf
+# buffers in the east column 1.3 to 1.5 mm away (0.55 pF), and the
+# registers behind them were clocked 4.30 ns after the root at global
+# route, 1.2 ns after the strip's mean. A buffer other than the root's
+# whose loads' centre lies over 300 um away moves to that centre, so that
+# one wire to it replaces long wires to each load.
+set far_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_0_* [$inst getName]]} {
+        continue
+    }
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        incr count
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    if {$count == 0} {
+        continue
+    }
+    set centre_x [expr {round($sum_x / $count)}]
+    set centre_y [expr {round($sum_y / $count)}]
+    lassign [$inst getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > [to_dbu 300]} {
+        $inst setLocation $centre_x $centre_y
+        incr far_moved
+    }
+}
+puts "CLOCK far buffers moved to their loads $far_moved"
+detailed_placement
 split_clock_fanout 8
 reattach_stray_sinks 8 50
 
