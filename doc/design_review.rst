@@ -547,6 +547,58 @@ RTL.
        miss. The top-level bench's workload and the flat field run at 640
        cycles an event.
 
+Findings F2 to F6 come from the review of release 1.0.2's layouts and are
+to be settled in release 1.1's. Their runs are *Area by unit* (the trial
+build) and *Sixth clean sign-off run*; neither signs release 1.1 off, so
+each row says what has been measured and what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 30 33
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F2
+     - The strip's clock tree came out 0.44 ns longer in one clean run of
+       release 1.0 than in another, cause not found.
+     - medium
+     - Cause found in the 1.1 layouts: the tree builder's buffers are
+       legalized far from their loads where its branch points fall on
+       tiles, SRAMs or crowded rows (1.3 to 1.5 mm for one level-7 buffer of
+       the sixth clean run, whose 40 registers came 4.30 ns after the root
+       at global route). Commit 1832bac moves every tree buffer whose loads'
+       centre lies over 300 um away to that centre before the balance.
+     - *Sixth clean sign-off run*, section *Strip clock tree*: on that run's
+       placement the strip went from 2.935-4.301 ns to 2.942-3.440 ns at
+       global route. Open: no run with the move has reached sign-off, and
+       its global route overflows 1,578 times against 123.
+   * - F3
+     - The top's hold margin was +0.010 ns at an SRAM data pin.
+     - medium
+     - The SRAM clocks stay one buffer ahead of their wrappers' registers,
+       and hold repair keeps its margins (0.05, 0.04 and 0.02 ns).
+     - *Sixth clean sign-off run*, section *SRAM pins' hold*: +0.043 ns fast
+       and +0.118 ns slow on the trial's final layout, by the project's own
+       timing. Open: no sign-off figure of a 1.1 top.
+   * - F4
+     - The strip's west end and SRAM gaps are sparsely used.
+     - low
+     - None; the smaller strip is shown beside release 1.0.2's.
+     - *Area by unit*, section *Strip density* (placement only).
+   * - F6
+     - A clean run took 6 h 51 min on a slower machine, 2 h 45 min of it in
+       the top's final stage.
+     - medium
+     - Measured: each detailed route call at the top costs 10 to 23 min
+       whatever it changes (pin access and routing passes over the whole
+       die), and the final stage's five calls make 76 of its 84 min.
+       Rerouting only the changed nets in the antenna rounds gained little
+       and is not committed. Not yet made proportionate.
+     - *Area by unit*, section *Routed ECO of the trial*. Open.
+
 2. Surviving mutants
 ====================
 

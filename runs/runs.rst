@@ -56,14 +56,18 @@ Area revision, trial            top     global route     -0.306     -1.788     +
 Area revision, trial            top     final stage      -0.289     -1.171     +0.024     -         -      -
 Area revision, trial            top     routed ECO       -0.133     -0.133     +0.025     -         -      -
 Area revision, trial, 2nd pass  top     routed ECO       +0.069     0          +0.025     -         -      -
+Sixth clean sign-off run        tile    GDS, sign-off    +0.065     0          +0.017     0         0      491,151
+Sixth clean sign-off run        top     global route     -0.149     -0.149     +0.013     123       -      1,063,451
+Far clock buffers moved         top     global route     -0.164     -0.701     +0.050     1,578     -      1,068,348
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
 routing and sign-off*, *Top clock trunk and strip tree*, *Top rebuilt on the
 retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
 routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
-on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run*, *Fifth clean sign-off run* and *Area by unit*
-(the trial build of the area revision's outline).
+on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run*, *Fifth clean sign-off run*, *Area by unit*
+(the trial build of the area revision's outline) and *Sixth clean sign-off run*
+(its far clock buffer row is the variant of commit 1832bac on that run's placement, at four threads).
 The releases that the third, fourth and fifth clean runs built, and a rebuild
 of release 1.0.2 on a second machine, are in *Releases*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The
