@@ -891,6 +891,17 @@ clean sign-off run*, whose tile the later clean runs built again exactly.
 The tile's sign-off reads a skew of 0.413 ns (run record *Third clean
 sign-off run*).
 
+At the top the tree builder's buffers are legalized wherever its branch
+points fall, on the tiles, the SRAMs or crowded rows, and some come to rest
+far from their loads. From commit 1832bac on, every tree buffer but the
+root's whose loads' centre lies over 300 um away is moved to that centre
+before the strip is balanced. In run record *Sixth clean sign-off run*, made
+before that change, one level-7 buffer was left 1.3 to 1.5 mm from its five
+leaf buffers and 40 registers of the results block and the solve were
+clocked 4.30 ns after the root at global route; with the move, on the same
+placement, the strip's registers were reached 2.942 to 3.440 ns after the
+root. No layout with the move has been signed off.
+
 At the top the same step judges each gated branch against the whole block:
 the strip's registers, the SRAMs' clock pins and each tile's earliest and
 latest flop, which the tile's flow records. A branch is late when its mean
