@@ -170,10 +170,28 @@ project's own timing of the trial, not sign-off's.
 Where the run stood
 ===================
 
-At 10:50 UTC the top's detailed route was in its antenna round (263
-violations after the first detailed route, against 268 in the trial), with
-the variant of commit 1832bac routing beside it at six threads and the
-tile's ``signoff run --release`` at the lowest priority; the machine's load
-was about 19 on 15 cores from 10:00, so the times of this part are not
-comparable with other runs'. The run's final stage, routed ECO, the top's
-sign-off and the project's checks had not run.
+The top's detailed route ended at 10:51 UTC with 12 violations left by the
+router and 28 antenna violations (263 after its first detailed route). The
+final stage then read -0.246 ns setup and -0.048 ns hold on the routed
+wires, and -0.478 ns and -0.055 ns after round one's extraction; in its
+first antenna round (30 violations) OpenROAD stopped with the error
+``final.tcl, 130 vector<bool>::_M_fill_insert`` inside ``repair_antennas``
+at 11:40 UTC. ``make signoff`` therefore ended at 12:20 UTC with status 1:
+the top had no final database, so the top's sign-off, the project's checks
+on the top and the hand-off failed for want of it (``IR_SUM FAIL: cannot
+read ...``, ``HANDOFF FAIL missing build/flow/hillas_top/6_final.odb``).
+The tile's ``signoff run --release`` ended in ``SIGNOFF PASS hillas_tile:
+28 passed``.
+
+The crash was not investigated and not repeated. The variant of commit
+1832bac was routing at six threads when this record was written and was
+stopped; its detailed route did not end.
+
+``build/flow/signoff_times.txt`` of the run::
+
+    signoff start 2026-12-28T07:52:42Z commit 199cef3176161edb593b4e459212344e2dae2a0f
+    tile 2645 s status 0 2026-12-28T08:36:47Z
+    tile-signoff+top 11045 s status 1 2026-12-28T11:40:52Z
+    top-signoff+checks 2375 s status 1 2026-12-28T12:20:27Z
+    ir-sum+handoff 1 s status 1 2026-12-28T12:20:28Z
+    signoff end 2026-12-28T12:20:28Z status 1

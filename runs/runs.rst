@@ -58,6 +58,7 @@ Area revision, trial            top     routed ECO       -0.133     -0.133     +
 Area revision, trial, 2nd pass  top     routed ECO       +0.069     0          +0.025     -         -      -
 Sixth clean sign-off run        tile    GDS, sign-off    +0.065     0          +0.017     0         0      491,151
 Sixth clean sign-off run        top     global route     -0.149     -0.149     +0.013     123       -      1,063,451
+Sixth clean sign-off run        top     final, round 1   -0.478     -          -0.055     -         -      -
 Far clock buffers moved         top     global route     -0.164     -0.701     +0.050     1,578     -      1,068,348
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 

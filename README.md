@@ -21,7 +21,7 @@ coverage and mutants pass on it at both levels. Its outline (commit 82d95e3) giv
 7,223,165 um2, 10.1 % below release 1.0.2's, derived from a trial placement. A clean `make signoff` of commit
 199cef3 (run record *Sixth clean sign-off run*) signed the 1.1 tile off (SIGNOFF PASS; 775,101 um2, 12.2 % below
 release 1.0.2's tile; setup +0.065 ns, hold +0.017 ns), but its top's clock tree left 40 registers 4.30 ns after the
-root at global route, which the project's clock check would fail on; commit 1832bac moves such far tree buffers. The
+root at global route, which the project's clock check would fail on, and its final stage stopped on an OpenROAD error in the antenna repair, so `make signoff` ended with status 1; commit 1832bac moves such far tree buffers. The
 1.1 top has not been signed off: that takes one clean `make signoff` of a later commit.
 
 ## Targets and results
