@@ -64,8 +64,27 @@ set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
 set_max_delay 7.2727 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
-set core_outside [at_mean_arrival clk]
-set cfg_outside  [at_mean_arrival cfg_clk]
+# Sign-off times the top with the tiles as their timing views, so the mean
+# counts the top's own registers. Flat timing across the hierarchy (the
+# project's flat-timing check) reads every tile register as well, which moves
+# the mean by about 0.07 ns at the slow corner; that check names, in
+# port_reference, the registers that the views' reading chose, so that both
+# readings time the same budgets. No flow stage and no sign-off run sets it.
+# at_mean_arrival also propagates the clocks once the tree is built, so it
+# is called in either case.
+proc port_outside {clock} {
+    set outside [at_mean_arrival $clock]
+    if {![info exists ::port_reference($clock)]} {
+        return $outside
+    }
+    set pin [sta::find_pin $::port_reference($clock)]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "port_reference($clock) names no pin: $::port_reference($clock)"
+    }
+    return [list -clock $clock -reference_pin $pin]
+}
+set core_outside [port_outside clk]
+set cfg_outside  [port_outside cfg_clk]
 
 # ----------------------------------------------------------------------------
 # Waveform input stream

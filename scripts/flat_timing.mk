@@ -28,7 +28,7 @@ define flat_sessions
 	    log=$(2)/$$0_$$1.log; \
 	    FLOW_BUILD=$(FLOW_BUILD) FLAT_DIR=$(2) $(4)=$$0 $(5)=$$1 $(6) \
 	        sta -no_init -no_splash -exit $(1) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-	    grep "^CLOCKS\|^FLAT TABLE" $$log'
+	    grep "^CLOCKS\|^FLAT TABLE\|^FLAT REFERENCE" $$log'
 endef
 
 # ----------------------------------------------------------------------------
@@ -36,7 +36,8 @@ endef
 # ----------------------------------------------------------------------------
 flat-timing:
 	$(call flat_parasitics,$(FLAT_BUILD)/timing)
-	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_BUILD)/timing,'flat slow' 'flat fast' 'model slow' 'model fast',FLAT_VIEW,FLAT_CORNER)
+	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_BUILD)/timing,'model slow' 'model fast',FLAT_VIEW,FLAT_CORNER)
+	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_BUILD)/timing,'flat slow' 'flat fast',FLAT_VIEW,FLAT_CORNER)
 	FLAT_DIR=$(FLAT_BUILD)/timing tclsh scripts/flat_compare.tcl > $(FLAT_BUILD)/timing/flat_compare.log; \
 	    status=$$?; cat $(FLAT_BUILD)/timing/flat_compare.log; exit $$status
 
@@ -47,7 +48,8 @@ flat-timing-bad:
 	$(call flat_parasitics,$(FLAT_BUILD)/timing_bad)
 	tclsh scripts/flat_bad_lib.tcl $(FLOW_BUILD)/hillas_tile/hillas_tile_fast.lib \
 	    $(FLAT_BUILD)/timing_bad/hillas_tile_fast_bad.lib east_out_core 1.5
-	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_BUILD)/timing_bad,'flat fast' 'model fast',FLAT_VIEW,FLAT_CORNER,FLAT_TILE_LIB=$(FLAT_BUILD)/timing_bad/hillas_tile_fast_bad.lib)
+	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_BUILD)/timing_bad,'model fast',FLAT_VIEW,FLAT_CORNER,FLAT_TILE_LIB=$(FLAT_BUILD)/timing_bad/hillas_tile_fast_bad.lib)
+	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_BUILD)/timing_bad,'flat fast',FLAT_VIEW,FLAT_CORNER,FLAT_TILE_LIB=$(FLAT_BUILD)/timing_bad/hillas_tile_fast_bad.lib)
 	! FLAT_DIR=$(FLAT_BUILD)/timing_bad FLAT_CORNERS=fast tclsh scripts/flat_compare.tcl \
 	    > $(FLAT_BUILD)/timing_bad/flat_compare.log
 	cat $(FLAT_BUILD)/timing_bad/flat_compare.log

@@ -11,7 +11,47 @@ set corner [setting FLAT_CORNER slow]
 if {$view ni {flat model} || $corner ni {slow fast}} {
     fail "view $view corner $corner"
 }
+
+# Port budgets count from the register nearest the mean clock arrival. With
+# the tiles as their views, as the top's sign-off reads them, that mean is
+# over the top's own registers; flat, it would take in every tile register
+# and move. The model session writes the registers that it chose, and the
+# flat session reads them back, so that both time the same budgets (run
+# model before flat at each corner).
+set reference_file $flat_dir/model_$corner.reference
+if {$view eq "flat"} {
+    set file [open [need $reference_file] r]
+    set names [read -nonewline $file]
+    close $file
+    if {[dict size $names] != 2 || ![dict exists $names clk] || ![dict exists $names cfg_clk]} {
+        fail "$reference_file does not name the references of clk and cfg_clk"
+    }
+    dict for {clock name} $names {
+        set ::port_reference($clock) $name
+    }
+} else {
+    file delete $reference_file
+}
 set tiles [open_top $view $corner]
+if {$view eq "model"} {
+    set names {}
+    foreach key [array names ::clock_arrival::chosen] {
+        lassign [split $key ,] clock label
+        if {[dict exists $names $clock]} {
+            fail "two port references chosen for $clock"
+        }
+        dict set names $clock [get_full_name $::clock_arrival::chosen($key)]
+    }
+    if {[dict size $names] != 2} {
+        fail "port references chosen for [dict keys $names], not clk and cfg_clk"
+    }
+    set file [open $reference_file w]
+    puts $file $names
+    close $file
+}
+dict for {clock name} $names {
+    puts "FLAT REFERENCE $view $corner $clock $name"
+}
 
 # A pin's slack can carry a reconvergence credit taken from another launch,
 # up to 0.3 ns at slow, so both views are read without that credit.
