@@ -1106,6 +1106,17 @@ an error near 60 ps against the 100 ps allowed. ``chain_out_*`` is a delay arc,
 which the top derates as flat timing does. The views are written without
 derates or a driving cell on the clock, in one session a corner.
 
+The top's port budgets count from the register nearest the mean clock
+arrival (section 12.1). Sign-off reads the tiles as their views, so that mean
+is over the top's own registers. Flat timing also sees every tile register,
+which moved the mean 0.073 ns later at the slow corner in the seventh clean
+run and shifted the scan ports' budgets by as much, so the tiles'
+``scan_out[0]`` pins read 0.104 to 0.107 ns apart in the two readings, of
+which 0.033 ns was the view. ``make flat-timing`` therefore times the flat
+design from the registers that the views' reading chose, named to the top's
+constraints through ``port_reference``, which no flow stage or sign-off run
+sets.
+
 
 13. Sign-off
 ============
