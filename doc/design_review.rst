@@ -549,9 +549,9 @@ RTL.
 
 Findings F2 to F6 come from the review of release 1.0.2's layouts and are
 to be settled in release 1.1's. Their runs are *Area by unit* (the trial
-build), *Sixth clean sign-off run* and *Seventh clean sign-off run*; none
-signs release 1.1 off, so
-each row says what has been measured and what is still open.
+build), *Sixth clean sign-off run*, *Seventh clean sign-off run* and
+*Eighth clean sign-off run*, which signs release 1.1 off. Each row says what
+has been measured and what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +578,9 @@ each row says what has been measured and what is still open.
        2.975 to 3.741 ns at global route (the sixth run 2.935 to 4.301 ns),
        and the project's clock check on the final layout passes at 2.765 to
        3.384 ns, skew 0.618 ns slow, 0.416 ns fast (release 1.0.2: 3.514 to
-       4.178 ns, 0.663 ns). Open: that run's top is not signed off (one
-       capacitance item).
+       4.178 ns, 0.663 ns). *Eighth clean sign-off run* (release 1.1)
+       built the same tree and reads the same figures, and its top is
+       signed off.
    * - F3
      - The top's hold margin was +0.010 ns at an SRAM data pin.
      - medium
@@ -590,13 +591,17 @@ each row says what has been measured and what is still open.
        run*, section *SRAM pins' hold*: worst SRAM pin +0.033 ns fast
        (``A_ADDR[2]`` of ``u_sram_out_0``) and +0.080 ns slow (``A_DIN[16]``
        of ``u_sram_cal_1``), own timing one corner at a time; sign-off hold
-       over all endpoints +0.020 ns fast, +0.080 ns slow. Open: that top is
-       not signed off.
+       over all endpoints +0.020 ns fast, +0.080 ns slow. *Eighth clean
+       sign-off run* (release 1.1): sign-off hold +0.019 ns fast, +0.080 ns
+       slow; the SRAM pin script was not run on that layout, which differs
+       from the seventh run's only by the routed ECO's path pass.
    * - F4
      - The strip's west end and SRAM gaps are sparsely used.
      - low
      - None; the smaller strip is shown beside release 1.0.2's.
-     - *Area by unit*, section *Strip density* (placement only).
+     - *Area by unit*, section *Strip density*: pictures at placement, and
+       density figures of release 1.0.2's placement and release 1.1's
+       placement and final layout (``scripts/strip_density.tcl``).
    * - F6
      - A clean run took 6 h 51 min on a slower machine, 2 h 45 min of it in
        the top's final stage.

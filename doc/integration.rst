@@ -107,11 +107,9 @@ on a missing netlist. It also shows the GDS check failing on a top GDS whose
 tile is reduced to its outline, and the pin table of section 2 failing on a tile
 whose east pin misses the y of its west partner.
 
-The figures below are from the layouts of run record *Third clean sign-off
-run* (commit 33352f0), read back by that run's ``make handoff``. Releases
-1.0.1 and 1.0.2 have the same layouts (run record *Releases*), and the
-fresh timing session of *Fifth clean sign-off run* read the same worst
-setup and hold of the top.
+The figures below are from the layouts of release 1.1, run record *Eighth
+clean sign-off run* (commit cf82878), read back by that run's ``make
+handoff``.
 
 .. include:: integration_timing.rst
 
@@ -120,9 +118,9 @@ for the last digit of rounding. The tile's constraints carry the
 specification's tile hold budgets (165 ps at fast and 301 ps at slow on the
 halo and chain inputs), and the tile repairs hold against them. Inside the
 top the crossings are timed on the tile's views with the top's own trees.
-Flat timing of the same layouts in *Third clean sign-off run* (``make
-flat-timing``) gives the worst crossing hold as +0.191 ns at the fast
-corner on any tile input and +0.362 ns on a halo or chain input.
+Flat timing of the same layouts in *Eighth clean sign-off run* (``make
+flat-timing``) gives the worst hold on any tile port as +0.116 ns at the
+fast corner (``u_tile_1/surv_data[31]``).
 
 1.3 Cells in the top's GDS
 --------------------------
@@ -136,7 +134,8 @@ tile's GDS. On the top's GDS of run record *Third clean sign-off run* (release
 1.0), streamed this way, sign-off lvs and drc on the kit's main rules passed,
 and so did ``make drc-extra`` with the kit's extra rules. Sign-off lvs and
 drc on the main rules passed again on the release 1.0.2 GDS of *Fifth clean
-sign-off run*. A chip that merges the block with its own standard-cell GDS
+sign-off run* and on the release 1.1 GDS of *Eighth clean sign-off run*,
+where ``make drc-extra`` was not run. A chip that merges the block with its own standard-cell GDS
 must still resolve standard cells by name rather than add their shapes.
 
 1.4 Regeneration
@@ -147,9 +146,8 @@ The tables in sections 1.2, 2, 3, 5, 6 and 8 are generated from the layouts by
 ``scripts/pin_table.tcl`` writes the outline and pin tables from each level's
 routed database, and ``scripts/handoff_doc.py`` writes the others from the
 hand-off views, their check, the scan flush and the sign-off reports. They
-were last generated from the layouts of run record *Third clean sign-off run*
-(the 120-row strip, die 5,609.76 x 1,432.62 um), which releases 1.0 to 1.0.2
-share. ``make signoff`` does not run ``make handoff-doc``, so the tables must
+were last generated from the layouts of release 1.1, run record *Eighth
+clean sign-off run* (the 120-row strip, die 5,264.16 x 1,372.14 um). ``make signoff`` does not run ``make handoff-doc``, so the tables must
 be generated again after any change of layout.
 
 
@@ -157,7 +155,7 @@ be generated again after any change of layout.
 ===================
 
 The figures of this section are read from the routed databases of run
-record *Third clean sign-off run*, the layouts of releases 1.0 to 1.0.2. Pin
+record *Eighth clean sign-off run*, the layouts of release 1.1. Pin
 offsets are measured from the die origin at the south-west corner. The
 placement of the pin groups is derived in *Hillas engine specification*,
 section 9.3.
@@ -181,7 +179,7 @@ feed points (section 5).
 -------------------
 
 The tiles are placed in one row, all in R0, at the same y and at a pitch of
-921.60 um, which leaves a channel of 20.16 um. Every east pin lies on Metal3 at
+864.00 um, which leaves a channel of 20.16 um. Every east pin lies on Metal3 at
 exactly the y of the west pin that it meets in the next tile, so each crossing
 is one straight Metal3 wire, and the channels hold nothing else. A chip that
 arrays the tile itself must keep the copies in R0 at one y, with a pitch that
@@ -205,7 +203,7 @@ in *Hillas engine specification*, section 12.2. They assume an
 output, 220 ps of setup and 50 ps of hold uncertainty, and 5 % derates.
 
 The reference arrivals below come from the hand-off constraints that run
-record *Third clean sign-off run* wrote for the release layouts. The chip
+record *Eighth clean sign-off run* wrote for the release 1.1 layouts. The chip
 should align to the mean. The late and early figures are what the hand-off
 constraints time against.
 
@@ -285,9 +283,8 @@ fed in the block's analysis.
 
 The specification's 3 % static drop per rail is shared as 1.5 % in the tile,
 fed at its Metal5 pins, and 1.5 % in the top, fed at its feed points with ideal
-sources. The drops that both levels' sign-off found in run record *Third
-clean sign-off run* are listed below. *Fifth clean sign-off run*, which
-built release 1.0.2, found the same drops.
+sources. The drops that both levels' sign-off found in run record *Eighth
+clean sign-off run* (release 1.1) are listed below.
 
 .. include:: integration_ir.rst
 
@@ -303,7 +300,7 @@ signals on Metal1 to Metal5 and its grid on Metal5, TopMetal1 and TopMetal2.
 Its abstract therefore obstructs every layer over the whole outline, and the
 chip may route no wire over the block. The chip's straps join the block only at its feed
 points. The figures below are from the top's abstract and GDS of run
-record *Third clean sign-off run*, the layout of releases 1.0 to 1.0.2.
+record *Eighth clean sign-off run*, the layout of release 1.1.
 
 .. include:: integration_abstract.rst
 
@@ -370,8 +367,8 @@ Chains 2t and 2t + 1 run through tile t, chains 12 to 14 through the top's
 ``clk`` flops and chain 15 through its ``cfg_clk`` flops. Every clock gate is a
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gate is open
 during shift. The chains below are those that the scan flush traced on the
-routed netlists of run record *Third clean sign-off run*, the layouts of
-releases 1.0 to 1.0.2.
+routed netlists of run record *Eighth clean sign-off run*, the layouts of
+release 1.1.
 
 .. include:: integration_scan.rst
 

@@ -868,11 +868,12 @@ Trunk tap mismatch              at most 50 ps
 
 The tile's tree is kept at about 1.2 ns, well inside 2.0 ns, to keep the derate
 error of the tile's views small (section 12.6). The trunk estimates were made
-for the planned die of 4,227 um, and the die as placed is 5,610 um wide, so
-they are taken again from the built trunk. On the release layouts the
-block's flops are clocked 3.514 to 4.178 ns after the root at the slow
-corner, a skew of 0.663 ns, and the skew is 0.324 ns at the fast corner
-(``make clock-latency``, run record *Fifth clean sign-off run*).
+for the planned die of 4,227 um, and the die as placed is 5,264 um wide
+(release 1.1), so they are taken again from the built trunk. On the release
+1.1 layouts the block's flops are clocked 2.765 to 3.384 ns after the root
+at the slow corner, a skew of 0.618 ns, and the skew is 0.416 ns at the
+fast corner (``make clock-latency``, run record *Eighth clean sign-off
+run*).
 
 The trees are built in three steps at both levels. The tree builder clocks the
 registers and clock gates, with leaf clusters of at most eight sinks because of
@@ -951,10 +952,10 @@ The supplies are fed at the ends of the TopMetal1 straps on the north and south
 edges and of the TopMetal2 straps on the east and west edges, as the chip's grid
 will feed them. The top's sign-off configuration names these points as its
 power sources. The 3 % static drop is shared as 1.5 % in the tile, fed at its
-Metal5 pins, and 1.5 % in the top. On the layouts of releases 1.0 to 1.0.2
-the sign-off command measured 0.055 % in the tile and 0.283 % (VDD) and
-0.297 % (VSS) in the top (run record *Fifth clean sign-off run*), well inside
-both shares.
+Metal5 pins, and 1.5 % in the top. On the layouts of release 1.1 the
+sign-off command measured 0.058 % in the tile and 0.266 % (VDD) and 0.275 %
+(VSS) in the top (run record *Eighth clean sign-off run*), well inside both
+shares.
 
 
 12. Timing budgets
@@ -1051,7 +1052,7 @@ the east-column register at the end of 52 + j and the sums register at the end
 of 53 + j. Each sum therefore reaches the top's sums register 7 cycles after
 leaving tile 0, within the limit of 8. These cycles are those of the RTL.
 ``make chain-latency`` measures them in a simulation of one event through the
-top's RTL (7 cycles, run record *Fifth clean sign-off run*).
+top's RTL (7 cycles, run record *Eighth clean sign-off run*).
 
 12.5 Tile hold budgets
 ----------------------

@@ -16,6 +16,8 @@ Release  Commit    Built by                      Layouts
 1.0.1    125db9c   *Fourth clean sign-off run*   those of release 1.0
 1.0.2    200ec88   *Fifth clean sign-off run*    those of release 1.0, with 30 net
                                                  names of the top changed
+1.1      cf82878   *Eighth clean sign-off run*   area revision, 120-row strip, die
+                                                 5,264.16 x 1,372.14 um
 =======  ========  ============================  =================================
 
 Design state
@@ -256,3 +258,31 @@ Whole ``make signoff``             6 h 51 min
 
 The second machine's type, core count and load are not recorded, so the
 longer time was not traced to a cause.
+
+
+Release 1.1
+===========
+
+Release 1.1 is commit cf82878, the commit of *Eighth clean sign-off run*. It
+keeps the function and every target of release 1.0.2 on a smaller die: RTL
+frozen at commit a8985ba (the area revision of run record *Area by unit*),
+outline of commit 82d95e3, die 7,223,165 um2 against the target of at most
+7,233,000 (10.1 % below release 1.0.2's 8,036,654 um2), tile 775,101 um2
+(12.2 % below 882,528). Its verdicts are listed below.
+
+===============================  ============================  ==============================================
+Part                             Run                           Verdict
+===============================  ============================  ==============================================
+Tile, ``signoff run``            *Eighth clean sign-off run*   SIGNOFF PASS, 27 groups
+Tile, ``signoff run --release``  same layouts, beside the       SIGNOFF PASS, 28 groups (record 17 of 17)
+                                 top's build
+Top, ``signoff run``             *Eighth clean sign-off run*   SIGNOFF PASS, 29 groups
+Top, ``signoff run --release``   same layouts, after the run   see *Eighth clean sign-off run*, section
+                                                               *Top release check*
+Project checks                   *Eighth clean sign-off run*   All pass, and each failing case fails
+Hand-off views                   ``make handoff``              16 files for ``hillas_tile`` and 13 for
+                                                               ``hillas_top``, manifests in
+                                                               ``runs/release_1_1_manifest.txt``
+===============================  ============================  ==============================================
+
+A fresh clone of commit 200ec88 still builds release 1.0.2.

@@ -64,6 +64,10 @@ Seventh clean sign-off run      tile    GDS, sign-off    +0.065     0          +
 Seventh clean sign-off run      top     global route     +0.008     0          +0.050     100       -      1,059,648
 Seventh clean sign-off run      top     final stage      -0.965     -120.093   +0.017     -         -      -
 Seventh clean sign-off run      top     GDS, sign-off    +0.088     0          +0.020     -         0      1,066,452
+Eighth clean sign-off run       tile    GDS, sign-off    +0.065     0          +0.017     0         0      491,151
+Eighth clean sign-off run       top     global route     +0.008     0          +0.050     100       -      1,059,648
+Eighth clean sign-off run       top     final stage      -0.965     -120.093   +0.017     -         -      -
+Eighth clean sign-off run       top     GDS, sign-off    +0.087     0          +0.019     -         0      1,066,466
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
@@ -72,8 +76,9 @@ retimed RTL*, *Tile rebuild after the read path change*, *First sign-off of the
 routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
 on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run*, *Fifth clean sign-off run*, *Area by unit*
 (the trial build of the area revision's outline) and *Sixth clean sign-off run*
-(its far clock buffer row is the variant of commit 1832bac on that run's placement, at four threads), and *Seventh clean
-sign-off run* (its top's sign-off failed on one capacitance item).
+(its far clock buffer row is the variant of commit 1832bac on that run's placement, at four threads), *Seventh clean
+sign-off run* (its top's sign-off failed on one capacitance item) and
+*Eighth clean sign-off run* (release 1.1).
 The releases that the third, fourth and fifth clean runs built, and a rebuild
 of release 1.0.2 on a second machine, are in *Releases*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The
