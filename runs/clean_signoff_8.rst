@@ -143,7 +143,11 @@ Not run
 in one part) was not run on this run's top GDS. It was started on the
 seventh run's top GDS, whose layout differs from this one only by the path
 pass's buffer and its reroutes, and had not ended when this record was
-written. The README's pictures were not redrawn from this run.
+written.
+
+The pictures ``runs/hillas_tile_place.png``, ``hillas_tile_route.png``,
+``hillas_top_place.png`` and ``hillas_top_route.png`` were drawn from this
+run's databases by ``make images`` after the run.
 
 Top release check
 =================

@@ -10,7 +10,7 @@ calibration load through a four-phase register port on a 50 MHz clock. The block
 `hillas_tile` instances (one six-column stripe each) in one row, above a strip that holds the input registers and
 feeders, eight 256 x 32 SRAMs, the survivor collector, the register port and the solve (`hillas_top`).
 
-![Routed top level on the 120-row strip (third clean sign-off run, commit 33352f0): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
+![Routed top level of release 1.1 on the 120-row strip (eighth clean sign-off run, commit cf82878): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
 
 The block is **signed off at both levels** in release 1.1 (commit cf82878), built by run record *Eighth clean sign-off
 run*. Release 1.1 keeps the function and every target of release 1.0.2 and recovers area: shorter stored record forms
@@ -18,8 +18,7 @@ in the survivor queues and collector, the survivor test reusing the core test's 
 two steps (run record *Area by unit*). Its RTL is frozen at commit a8985ba and its outline at commit 82d95e3. The die is
 5,264.16 x 1,372.14 um, 7,223,165 um2, 10.1 % below release 1.0.2's 8,036,654 um2 (target at most 7,233,000), and the
 tile 775,101 um2, 12.2 % below. Release 1.0.2 (commit 200ec88, *Fifth clean sign-off run*) stays buildable from a
-fresh clone of its commit; run record *Releases* lists every release. The picture above is of release 1.0's top and
-was not redrawn for release 1.1.
+fresh clone of its commit; run record *Releases* lists every release.
 
 ## Targets and results
 
@@ -59,7 +58,6 @@ check not made on the release layouts or a weakness found while building them, a
 
 - Thin margins in release 1.1: tile hold +0.017 ns and top hold +0.019 ns at the fast corner, top setup +0.087 ns, and an SRAM output at 63.36 fF against its 64 fF limit (`u_outbuf.u_sram_out_1.u_macro` `A_DOUT[0]`, slow corner), which the routed ECO leaves alone because it is under the limit (*Eighth clean sign-off run*).
 - The kit's extra DRC rules (`make drc-extra`) were not run on release 1.1's top GDS. They passed on release 1.0's (*Third clean sign-off run*).
-- The README's pictures are of release 1.0's layouts and were not redrawn for release 1.1.
 - The strip's modules are not placed in data-flow order, and its west quarter and SRAM gaps stay sparsely used in release 1.1 as in 1.0.2 (*Module regions for the top's strip*; figures in *Area by unit*, section *Strip density*).
 - F6: each detailed route call at the top spends 3 to 4 min on pin access and track assignment over the whole die, whatever it changes; the release 1.1 run took 4 h 6 min on this machine (*Eighth clean sign-off run*).
 - Cell counts are above the plan: tile 23,874 placed against 15,000, top 49,321 against 16,000 (row *Cells* above).
