@@ -139,11 +139,17 @@ GDS to 00:49.
 Not run
 =======
 
-``make drc-extra`` (the kit's extra rules, about two hours single-threaded
-in one part) was not run on this run's top GDS. It was started on the
-seventh run's top GDS, whose layout differs from this one only by the path
-pass's buffer and its reroutes, and had not ended when this record was
-written.
+``make drc-extra`` (the kit's extra rules, in one part single-threaded)
+was not run on this run's top GDS. Its commands ran at two jobs and the
+lowest priority on the seventh run's top GDS, whose layout differs from this
+one only by the path pass's buffer and its reroutes, from 21:38 to 02:30 UTC
+(17,505 s), and the drc group passed with the extra rules
+(``runs/drc_extra_seventh_run.txt``). The project's judgement script then
+failed with ``DRC_EXTRA FAIL no extra rule part``, because it looked for
+``extra*.drc`` decks, which signoff 1.6d no longer writes (it writes
+``extra.log`` and ``extra.lyrdb``). The script now reads each extra part's
+log and marker database; on that run it passes, and ``make drc-extra-bad``
+still fails as it should.
 
 The pictures ``runs/hillas_tile_place.png``, ``hillas_tile_route.png``,
 ``hillas_top_place.png`` and ``hillas_top_route.png`` were drawn from this

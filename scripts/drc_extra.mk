@@ -21,7 +21,7 @@ drc-extra:
 drc-extra-bad:
 	rm -rf $(DRC_EXTRA)/bad && mkdir -p $(DRC_EXTRA)/bad/drc
 	echo "PASS  drc          3 of 3 items passed, 1 s" > $(DRC_EXTRA)/bad/run.log
-	touch $(DRC_EXTRA)/bad/drc/extra0.drc $(DRC_EXTRA)/bad/drc/extra0.lyrdb
+	touch $(DRC_EXTRA)/bad/drc/extra.log $(DRC_EXTRA)/bad/drc/extra.lyrdb
 	! scripts/drc_extra_check.sh $(DRC_EXTRA)/bad $(DRC_EXTRA)/bad/run.log
 	echo "DRC_EXTRA bad case failed as it should"
 
