@@ -47,8 +47,8 @@ Tile, ``signoff run --release``   ``SIGNOFF PASS hillas_tile: 28 passed``
 Top, ``signoff run``              ``SIGNOFF PASS hillas_top: 29 passed; not
                                   applicable: lock, frozen, rebuilt, faults,
                                   record``
-Top, ``signoff run --release``    started at 02:17 UTC after the run; its
-                                  verdict is in section *Top release check*
+Top, ``signoff run --release``    ``SIGNOFF PASS hillas_top: 30 passed``
+                                  (record 19 of 19), after the run
 Project checks                    all pass, and each failing case fails
 Hand-off                          views of both levels written and read back
 ================================  =============================================
@@ -160,4 +160,8 @@ Top release check
 
 ``signoff run signoff/hillas_top.toml --release -j 12 --out
 build/flow/signoff_top_release`` was started on this run's layouts at 02:17
-UTC, after the ``--record`` run had written the top's figures.
+UTC, after the ``--record`` run had written the top's figures. It ended at 02:44 UTC
+in ``SIGNOFF PASS hillas_top: 30 passed; not applicable: lock, frozen,
+rebuilt, faults``, with the record group passing 19 of 19 and the same
+figures as the ``--record`` run. With the tile's ``--release`` pass, the
+release bars of ``make release`` are met at both levels on these layouts.

@@ -277,8 +277,7 @@ Tile, ``signoff run``            *Eighth clean sign-off run*   SIGNOFF PASS, 27 
 Tile, ``signoff run --release``  same layouts, beside the       SIGNOFF PASS, 28 groups (record 17 of 17)
                                  top's build
 Top, ``signoff run``             *Eighth clean sign-off run*   SIGNOFF PASS, 29 groups
-Top, ``signoff run --release``   same layouts, after the run   see *Eighth clean sign-off run*, section
-                                                               *Top release check*
+Top, ``signoff run --release``   same layouts, after the run   SIGNOFF PASS, 30 groups (record 19 of 19)
 Project checks                   *Eighth clean sign-off run*   All pass, and each failing case fails
 Hand-off views                   ``make handoff``              16 files for ``hillas_tile`` and 13 for
                                                                ``hillas_top``, manifests in
