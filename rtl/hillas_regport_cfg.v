@@ -43,7 +43,11 @@ module hillas_regport_cfg (
     reg request;
     reg acknowledge;
 
-    wire accept  = reg_req & ~request & ~acknowledge & ~acknowledge_sync;
+    // No request is accepted while the synchronized configuration reset is
+    // low. The reset clears request asynchronously, so without its own term
+    // here accept would rise during the reset and reload the held fields
+    // while the core may still be copying them.
+    wire accept  = cfg_rst_sync_n & reg_req & ~request & ~acknowledge & ~acknowledge_sync;
     wire capture = request & ~acknowledge & acknowledge_sync;
 
     always @(posedge cfg_clk or negedge cfg_rst_sync_n) begin
@@ -69,7 +73,11 @@ module hillas_regport_cfg (
     // Held request fields
     // ------------------------------------------------------------------------
     // No reset: the core may copy these while a configuration reset is
-    // asserted, so they change only on an accepted request.
+    // asserted, so they change only on an accepted request, which needs
+    // cfg_rst_sync_n high. They hold the last accepted request through the
+    // reset. When the reset asserts, cfg_rst_sync_n reaches accept directly
+    // and the clear of request reaches it only through that register, so
+    // accept stays low across the assertion.
     reg        held_write;
     reg [11:0] held_address;
     reg [31:0] held_data;

@@ -443,6 +443,9 @@ module hillas_regport_unit_tb;
     always @(posedge core_srst_n) core_release_time = $realtime;
     always @(posedge cfg_rst_sync_n) cfg_release_time = $realtime;
 
+    // Set by the reset driver before it lowers cfg_rst_n
+    realtime cfg_fall_time = -1.0;
+
     bit core_reset_seen;
     bit cfg_reset_seen;
 
@@ -458,6 +461,7 @@ module hillas_regport_unit_tb;
     task automatic pulse_cfg_reset(input real delay, input int cycles);
         #(delay);
         cfg_reset_seen = 1'b1;
+        cfg_fall_time  = $realtime;
         cfg_rst_n = 1'b0;
         #(cycles * CFG_CLK_PERIOD);
         cfg_rst_n = 1'b1;
@@ -469,7 +473,16 @@ module hillas_regport_unit_tb;
     // ------------------------------------------------------------------------
     // The user belongs to the configuration domain, so it withdraws its
     // request when cfg_rst_n asserts and waits for the reset to end before
-    // it requests.
+    // it requests. With intrude set, it presents a write of its own at the
+    // moment it withdraws, holds it for two cfg_clk edges of the reset and
+    // drops it (interface, section 8.5). No request is accepted while
+    // cfg_rst_n is low (section 8.2), so that write never takes effect: the
+    // register model does not add its data, and any read that returns it
+    // fails.
+    bit          intrude = 1'b0;
+    int          intrude_index;
+    logic [31:0] intrude_data;
+    int          intrusions = 0;
     bit          user_acked;
     bit          user_aborted;
     realtime     user_request_time;
@@ -505,6 +518,23 @@ module hillas_regport_unit_tb;
                 fail($sformatf("no acknowledge for address %h", address));
                 user_aborted = 1'b1;
             end
+        end
+
+        // Only when the withdrawal is at the reset's falling edge, so that
+        // the reset, at least CFG_RESET_MIN cycles long, outlasts the write.
+        if (user_aborted && intrude && cfg_rst_n !== 1'b1 && $realtime == cfg_fall_time) begin
+            intrusions++;
+            reg_req   = 1'b1;
+            reg_write = 1'b1;
+            reg_addr  = tracked_address[intrude_index];
+            reg_wdata = intrude_data;
+            repeat (2) @(posedge cfg_clk);
+            #1;
+            if (cfg_rst_n === 1'b1) fail("bench: configuration reset ended under an intruding request");
+            reg_req   = 1'b0;
+            reg_write = $urandom;
+            reg_addr  = $urandom;
+            reg_wdata = $urandom;
         end
 
         if (user_acked) begin
@@ -750,6 +780,14 @@ module hillas_regport_unit_tb;
             status_overflow_set = hold_sets;
             user_hold = $urandom_range(0, 8);
 
+            // A write to a calibration word or a read-write register
+            // intrudes in half the iterations with a configuration reset.
+            intrude = (scenario == SCENARIO_CFG || scenario == SCENARIO_BOTH) && $urandom_range(0, 1) == 1;
+            do begin
+                intrude_index = $urandom_range(0, TRACKED - 1);
+            end while (kind_of(intrude_index) != KIND_CAL && kind_of(intrude_index) != KIND_RW);
+            intrude_data = $urandom;
+
             core_reset_seen = 1'b0;
             cfg_reset_seen  = 1'b0;
             fork
@@ -761,6 +799,7 @@ module hillas_regport_unit_tb;
                     pulse_cfg_reset(cfg_delay, cfg_length);
                 end
             join
+            intrude         = 1'b0;
             first_acked     = user_acked;
             first_aborted   = user_aborted;
             first_ack_time  = user_ack_time;
@@ -883,6 +922,7 @@ module hillas_regport_unit_tb;
 
             check_outputs;
             check_read(index);
+            check_read(intrude_index);
             check_read($urandom_range(0, TRACKED - 1));
             if (core_reset_seen) begin
                 check_read(1);
@@ -914,9 +954,10 @@ module hillas_regport_unit_tb;
                 fail("reset start cycles not covered");
             end
         end
-        $display("iterations %0d (none %0d, core %0d, cfg %0d, both %0d), acknowledged after a core reset %0d, lost by a cfg reset %0d",
+        $display("iterations %0d (none %0d, core %0d, cfg %0d, both %0d), acknowledged after a core reset %0d, lost by a cfg reset %0d, requests during a cfg reset %0d",
                  iterations, scenario_count[0], scenario_count[1], scenario_count[2], scenario_count[3],
-                 acks_after_core_reset, aborted_accesses);
+                 acks_after_core_reset, aborted_accesses, intrusions);
+        if (intrusions == 0) fail("no request was presented during a configuration reset");
 
         if (errors == 0) begin
             $display("BENCH PASS");
