@@ -36,7 +36,7 @@ module hillas_collector_stage #(
 );
 
     // Queue sizes and limits
-    localparam integer        OWN_BITS     = 5;
+    localparam integer        OWN_BITS     = $clog2(OWN_DEPTH + 1);
     localparam integer        INDEX_BITS   = $clog2(OWN_DEPTH);
     localparam [OWN_BITS-1:0] OWN_LAST     = OWN_DEPTH[OWN_BITS-1:0] - 1'b1;
     localparam [OWN_BITS+1:0] OWN_LIMIT    = {2'b00, OWN_DEPTH[OWN_BITS-1:0]};

@@ -521,7 +521,7 @@ module hillas_top (
 
     hillas_collector_stage #(
         .STAGE     (1),
-        .OWN_DEPTH (10)
+        .OWN_DEPTH (20)
     ) u_collector_1 (
         .clk          (clk),
         .rst_n        (core_rst_n),
@@ -643,7 +643,7 @@ module hillas_top (
 
     hillas_collector_stage #(
         .STAGE     (2),
-        .OWN_DEPTH (16)
+        .OWN_DEPTH (24)
     ) u_collector_2 (
         .clk          (clk),
         .rst_n        (core_rst_n),
@@ -765,7 +765,7 @@ module hillas_top (
 
     hillas_collector_stage #(
         .STAGE     (3),
-        .OWN_DEPTH (18)
+        .OWN_DEPTH (29)
     ) u_collector_3 (
         .clk          (clk),
         .rst_n        (core_rst_n),
@@ -887,7 +887,7 @@ module hillas_top (
 
     hillas_collector_stage #(
         .STAGE     (4),
-        .OWN_DEPTH (20)
+        .OWN_DEPTH (29)
     ) u_collector_4 (
         .clk          (clk),
         .rst_n        (core_rst_n),
@@ -1009,7 +1009,7 @@ module hillas_top (
 
     hillas_collector_stage #(
         .STAGE     (5),
-        .OWN_DEPTH (22)
+        .OWN_DEPTH (33)
     ) u_collector_5 (
         .clk          (clk),
         .rst_n        (core_rst_n),

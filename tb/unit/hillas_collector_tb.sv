@@ -7,11 +7,11 @@
 
 module hillas_collector_tb #(
     parameter integer DEPTH_0 = 8,
-    parameter integer DEPTH_1 = 10,
-    parameter integer DEPTH_2 = 16,
-    parameter integer DEPTH_3 = 18,
-    parameter integer DEPTH_4 = 20,
-    parameter integer DEPTH_5 = 22
+    parameter integer DEPTH_1 = 20,
+    parameter integer DEPTH_2 = 24,
+    parameter integer DEPTH_3 = 29,
+    parameter integer DEPTH_4 = 29,
+    parameter integer DEPTH_5 = 33
 );
 
     // ------------------------------------------------------------------------

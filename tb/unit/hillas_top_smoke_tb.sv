@@ -14,7 +14,8 @@ module hillas_top_smoke_tb;
     localparam int  PEDESTAL       = 100;
     localparam int  GAIN           = 256;
     localparam int  CLUSTER        = 7;
-    localparam int  EVENTS         = 2;
+    localparam int  MAX_EVENTS     = 64;
+    localparam int  STORE_CAP      = 255;
     localparam int  PIXELS         = CAMERA_ROWS * CAMERA_COLS;
     localparam int  EVENT_BEATS    = ROW_BEATS * CAMERA_ROWS;
 
@@ -118,14 +119,69 @@ module hillas_top_smoke_tb;
     int cluster_height [0:CLUSTER-1] = '{250, 250, 250, 400, 250, 250, 250};
 
     string test_name;
-    int    height [0:EVENTS-1][0:PIXELS-1];
-    int    total  [0:EVENTS-1];
+    int    events = 2;
+    int    height [0:MAX_EVENTS-1][0:PIXELS-1];
+    int    total  [0:MAX_EVENTS-1];
+    int    stored [0:MAX_EVENTS-1];
 
     // Stall: event A lights stripe columns 0 to 4 of rows 32 to 39, and event
     // B, right behind it, lights rows 0 to 6 in full. Every lit pixel has two
     // lit neighbours, so each one is a core pixel and nothing else survives.
+    //
+    // Pairs: each entry of the table below is an event A followed at once by
+    // an event B, with both result streams ready, and each pair starts with
+    // the collector empty. A row of an event is dark (0), lights columns 0 to
+    // 4 of every stripe (5), lights every pixel (6), or lights columns 0 to 4
+    // of every stripe and all six columns of stripe k (50 + k). A lit band
+    // spans at least two rows, so every lit pixel is a core pixel and nothing
+    // else survives. A's band ends the event and B's opens it. The table holds
+    // the pairs of the run record and, for each collector stage, the pair
+    // that filled its own queue most in the search of the specification,
+    // section 3.3. Every event must take exactly 640 cycles at six lanes.
+    localparam int PAIRS = 18;
+    // {A mode, A first row, A last row, A full rows 0..F-1, B mode, B last row}
+    int pair_table [0:PAIRS-1][0:5] = '{
+        '{5, 32, 39, 0, 6, 39},   // A: 8 rows of five a stripe; B: flat field
+        '{5, 30, 39, 0, 6, 39},   // A: 10 such rows; B: flat field
+        '{5, 31, 39, 2, 6, 39},   // A: rows 0 and 1 full and 9 such rows; B: flat field
+        '{5, 32, 39, 0, 6, 6},    // A as the stall test; B: rows 0 to 6 full
+        '{5, 29, 39, 0, 6, 39},   // A: 11 such rows; B: flat field
+        '{5, 28, 39, 0, 6, 39},   // A: 12 such rows; B: flat field
+        '{5, 26, 39, 0, 6, 39},   // A: 14 such rows; B: flat field
+        '{5, 33, 39, 4, 6, 39},   // A: rows 0 to 3 full and 7 such rows; B: flat field
+        '{6, 32, 39, 0, 6, 39},   // A: 8 full rows; B: flat field
+        '{6, 30, 39, 0, 6, 39},   // A: 10 full rows; B: flat field
+        '{5, 30, 39, 0, 5, 39},   // A: 10 rows of five; B: five a stripe everywhere
+        '{6, 28, 39, 0, 5, 39},   // A: 12 full rows; B: five a stripe everywhere
+        '{50, 28, 39, 0, 50, 39}, // A: 12 rows, six in stripe 0; B likewise in every row
+        '{51, 28, 39, 0, 51, 39}, // the same with six in stripe 1
+        '{52, 28, 39, 0, 52, 39}, // the same with six in stripe 2
+        '{53, 28, 39, 0, 53, 39}, // the same with six in stripe 3
+        '{54, 30, 39, 0, 54, 39}, // A: 10 rows, six in stripe 4; B likewise in every row
+        '{55, 28, 39, 0, 55, 39}  // A: 12 rows, six in stripe 5; B likewise in every row
+    };
+
+    function automatic int lit(input int e, input int row, input int column);
+        int pair;
+        int mode;
+        if (test_name == "stall") begin
+            return (e == 0 && row >= 32 && column % STRIPE_COLS < 5) || (e == 1 && row < 7);
+        end
+        pair = e / 2;
+        if (e % 2 == 0) begin
+            if (row < pair_table[pair][3]) return 1;
+            if (row < pair_table[pair][1] || row > pair_table[pair][2]) return 0;
+            mode = pair_table[pair][0];
+        end else begin
+            if (row > pair_table[pair][5]) return 0;
+            mode = pair_table[pair][4];
+        end
+        return mode == 6 || column % STRIPE_COLS < 5 || (mode >= 50 && column / STRIPE_COLS == mode - 50);
+    endfunction
+
     task automatic make_images();
-        for (int e = 0; e < EVENTS; e++) begin
+        if (test_name == "pairs") events = 2 * PAIRS;
+        for (int e = 0; e < events; e++) begin
             total[e] = 0;
             for (int p = 0; p < PIXELS; p++) begin
                 int row;
@@ -133,9 +189,8 @@ module hillas_top_smoke_tb;
                 row          = p / CAMERA_COLS;
                 column       = p % CAMERA_COLS;
                 height[e][p] = 0;
-                if (test_name == "stall") begin
-                    if (e == 0 && row >= 32 && column % STRIPE_COLS < 5) height[e][p] = 250;
-                    if (e == 1 && row < 7) height[e][p] = 250;
+                if (test_name == "stall" || test_name == "pairs") begin
+                    if (lit(e, row, column)) height[e][p] = 250;
                 end else begin
                     for (int i = 0; i < CLUSTER; i++) begin
                         if (cluster_row[i] == row && cluster_column[i] == column) height[e][p] = cluster_height[i];
@@ -143,6 +198,7 @@ module hillas_top_smoke_tb;
                 end
                 if (height[e][p] != 0) total[e] = total[e] + 1;
             end
+            stored[e] = total[e] > STORE_CAP ? STORE_CAP : total[e];
         end
     endtask
 
@@ -151,9 +207,9 @@ module hillas_top_smoke_tb;
     // ------------------------------------------------------------------------
     // The source offers a beat in every cycle, so each cycle with wave_tready
     // low inside an event is a held beat.
-    int first_beat_cycle [0:EVENTS-1];
-    int last_beat_cycle  [0:EVENTS-1];
-    int held_cycles      [0:EVENTS-1];
+    int first_beat_cycle [0:MAX_EVENTS-1];
+    int last_beat_cycle  [0:MAX_EVENTS-1];
+    int held_cycles      [0:MAX_EVENTS-1];
 
     task automatic send_event(input int event_index);
         int beat;
@@ -202,14 +258,15 @@ module hillas_top_smoke_tb;
 
     always @(posedge clk) begin
         if (pix_tvalid && pix_tready) begin
-            if (pix_packets >= EVENTS) begin
+            if (pix_packets >= events) begin
                 fail($sformatf("extra pixel word %h", pix_tdata));
             end else if (pix_tlast) begin
-                if (pix_tdata[7:0] != 8'(total[pix_packets]) || pix_tdata[10:8] != 3'd0
+                if (pix_tdata[7:0] != 8'(stored[pix_packets])
+                    || pix_tdata[10:8] != {2'b00, total[pix_packets] > STORE_CAP}
                     || pix_tdata[31:16] != 16'(pix_packets)) begin
                     fail($sformatf("event %0d trailer %h", pix_packets, pix_tdata));
                 end
-                if (pix_words != total[pix_packets]) begin
+                if (pix_words != stored[pix_packets]) begin
                     fail($sformatf("event %0d: %0d survivor records before the trailer", pix_packets, pix_words));
                 end
                 pix_words   = 0;
@@ -232,22 +289,22 @@ module hillas_top_smoke_tb;
         end
     end
 
-    longint expected_size  [0:EVENTS-1];
-    longint expected_cog_x [0:EVENTS-1];
-    longint expected_cog_y [0:EVENTS-1];
+    longint expected_size  [0:MAX_EVENTS-1];
+    longint expected_cog_x [0:MAX_EVENTS-1];
+    longint expected_cog_y [0:MAX_EVENTS-1];
     logic [5:0] flag_mask;
     logic [5:0] expected_flags;
 
     always @(posedge clk) begin
-        if (hillas_tvalid && hillas_tready && records >= EVENTS) begin
+        if (hillas_tvalid && hillas_tready && records >= events) begin
             fail("extra Hillas record");
         end else if (hillas_tvalid && hillas_tready) begin
             if (hillas_tdata[31:0] != 32'(expected_size[records])
                 || hillas_tdata[47:32] != 16'(expected_cog_x[records])
                 || hillas_tdata[63:48] != 16'(expected_cog_y[records])
                 || hillas_tdata[143:128] != 16'(records)
-                || hillas_tdata[151:144] != 8'(total[records])
-                || (hillas_tdata[157:152] & flag_mask) != expected_flags) begin
+                || hillas_tdata[151:144] != 8'(stored[records])
+                || (hillas_tdata[157:152] & flag_mask) != (expected_flags | {2'b00, total[records] > STORE_CAP, 3'b000})) begin
                 fail($sformatf("record %0d: size %0d cog %0d %0d event %0d stored %0d flags %b", records,
                                hillas_tdata[31:0], hillas_tdata[47:32], hillas_tdata[63:48],
                                hillas_tdata[143:128], hillas_tdata[151:144], hillas_tdata[157:152]));
@@ -274,7 +331,7 @@ module hillas_top_smoke_tb;
     // The calibration load takes about 0.4 ms, so a stalled stream or register
     // port ends the run here.
     initial begin
-        #1000000;
+        #($test$plusargs("test=pairs") ? 4000000 : 1000000);
         fail($sformatf("watchdog, wave_tready %b, %0d records, %0d pixel packets", wave_tready, records, pix_packets));
         $display("BENCH FAIL (%0d errors)", errors);
         $finish;
@@ -291,6 +348,7 @@ module hillas_top_smoke_tb;
         int start;
         int period;
         int length;
+        logic overflow_seen;
 
         wave_tdata    = '0;
         wave_tvalid   = 1'b0;
@@ -304,7 +362,7 @@ module hillas_top_smoke_tb;
 
         if (!$value$plusargs("test=%s", test_name)) test_name = "shower";
         make_images();
-        for (int e = 0; e < EVENTS; e++) begin
+        for (int e = 0; e < events; e++) begin
             sum_q = 0;
             sum_u = 0;
             sum_v = 0;
@@ -324,7 +382,7 @@ module hillas_top_smoke_tb;
 
         // The bench has no model of the axis, so the axis and alpha flags of
         // the stall images are not checked.
-        if (test_name == "stall") begin
+        if (test_name == "stall" || test_name == "pairs") begin
             flag_mask      = 6'b111001;
             expected_flags = 6'b000000;
         end else begin
@@ -353,29 +411,37 @@ module hillas_top_smoke_tb;
         register_access(1'b0, 12'h400 + 12'(256 * 5 + 239), 32'd0, value);
         if (value != {7'd0, 1'b1, 12'(GAIN), 12'(PEDESTAL)}) fail($sformatf("calibration read back %h", value));
 
+        // The pairs test sends each pair back to back and waits for its
+        // results before the next pair, so every pair starts empty.
         start = cycle;
-        for (int e = 0; e < EVENTS; e++) begin
+        for (int e = 0; e < events; e++) begin
             send_event(e);
+            if (test_name == "pairs" && e % 2 == 1) begin
+                end_stream();
+                while ((records <= e || pix_packets <= e) && cycle - start < 20000 * events) @(posedge clk);
+            end
         end
         end_stream();
 
-        while ((records < EVENTS || pix_packets < EVENTS) && cycle - start < 20000) @(posedge clk);
+        while ((records < events || pix_packets < events) && cycle - start < 20000 * events) @(posedge clk);
         $display("records %0d, pixel packets %0d, %0d cycles", records, pix_packets, cycle - start);
-        if (records != EVENTS || pix_packets != EVENTS) fail("results missing");
+        if (records != events || pix_packets != events) fail("results missing");
 
         register_access(1'b0, 12'h002, 32'd0, value);
-        if (value[15:0] != 16'(EVENTS)) fail($sformatf("RECORDS reads %0d", value[15:0]));
+        if (value[15:0] != 16'(events)) fail($sformatf("RECORDS reads %0d", value[15:0]));
         register_access(1'b0, 12'h001, 32'd0, value);
-        if (value[1:0] != 2'd0) fail($sformatf("STATUS reads %h", value));
+        overflow_seen = 1'b0;
+        for (int e = 0; e < events; e++) overflow_seen = overflow_seen | (total[e] > STORE_CAP);
+        if (value[1:0] != {overflow_seen, 1'b0}) fail($sformatf("STATUS reads %h", value));
 
         // With both result streams ready no event may take more than 640
         // cycles at six lanes (1,280 at three), counted from its first beat to
         // its last and from the first beat of one event to that of the next.
-        for (int e = 0; e < EVENTS; e++) begin
+        for (int e = 0; e < events; e++) begin
             length = last_beat_cycle[e] - first_beat_cycle[e] + 1;
             $display("MEASURE event %0d: %0d survivors, %0d cycles, %0d held", e, total[e], length, held_cycles[e]);
             if (length > EVENT_BEATS * SLOTS) fail($sformatf("event %0d took %0d cycles", e, length));
-            if (e > 0) begin
+            if (e > 0 && (test_name != "pairs" || e % 2 == 1)) begin
                 period = first_beat_cycle[e] - first_beat_cycle[e-1];
                 $display("MEASURE event %0d to %0d: %0d cycles between first beats", e - 1, e, period);
                 if (period > EVENT_BEATS * SLOTS) fail($sformatf("event %0d started %0d cycles after event %0d", e, period, e - 1));

@@ -18,7 +18,7 @@ iverilog -g2012 -DFUNCTIONAL -I"$root/rtl" -s hillas_top_smoke_tb -o "$build/smo
     > "$build/compile.log" 2>&1 || { cat "$build/compile.log"; exit 1; }
 
 status=0
-for test in shower stall; do
+for test in shower stall pairs; do
     vvp -n "$build/smoke.vvp" +test=$test > "$build/$test.log" 2>&1 || true
     grep -m 20 -E "ERROR|CAPABILITY|records|MEASURE|BENCH" "$build/$test.log" || true
     grep -q "^BENCH PASS $test" "$build/$test.log" && ! grep -q "BENCH FAIL" "$build/$test.log" || status=1
