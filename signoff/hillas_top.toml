@@ -126,7 +126,7 @@ reason = "register acknowledge, clk to cfg_clk through the cfg side's two-stage 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport_cfg.held_write", "u_regport_cfg.held_address", "u_regport_cfg.held_data"]
-reason = "held by the four-phase handshake; the core copies them only after its synchronized request rises"
+reason = "held by the four-phase handshake and loaded only on a request accepted while the synchronized configuration reset is high, so they hold through that reset; the core copies them only after its synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
