@@ -6,8 +6,12 @@
 # Placement. At 0.58 and 0.60 the second timing-driven pass diverged, and
 # once, at eight threads, ended with six times the wirelength; 0.62 gave the
 # shortest wires (5.93 against 6.10 m at 0.60) and the fewest overflows in a
-# global route of the placed strip.
-set place_density 0.62
+# global route of the placed strip. With the collector's deeper own queues
+# the movable cells fill 50.0 % of the free area at the start of placement,
+# and 0.62 diverged at eight threads (2,980 um a net); 0.64 and 0.67 both
+# converged (71.4 and 70.4 um a net), and 0.64 is the smaller step from the
+# setting that routed.
+set place_density 0.64
 
 # Global routing capacity. Metal2 is kept lightly loaded, because crowding
 # it slows detailed routing most on this kit. The strip runs east to west,
