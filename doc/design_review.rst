@@ -7,8 +7,9 @@ Hillas engine design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings R1 to R11 come from the design review and
-S1 to S4 from a second review of the plan, and A1 to A12 concern the area
-revision (section 1 ends with them). Each finding was fixed in the plan.
+S1 to S4 from a second review of the plan, and each was fixed in the plan.
+A1 to A12 concern the area revision, F2 to F6 release 1.0.2's layouts and C1
+release 1.1's RTL; the later tables of this section hold them.
 The table below gives each failing case, its severity, the fix, the state of
 the design as built, and the test or run that covers it.
 
@@ -37,7 +38,7 @@ the top*.
      - high
      - Collector two records wide, both buffers written as a pair with each
        event in its own half, records past the cap dropped where they arise.
-     - Built as fixed. Own-tile queue depths 8 to 22 by stage, the full state
+     - Built as fixed. Own-tile queue depths 8 to 33 by stage (A12), the full state
        registered in every stage.
      - ``test=workload``, flat-field and large-shower events at 640 cycles an
        event (passes).
@@ -307,7 +308,8 @@ given in the table below with the fix and the run that covers each.
        wirelength.
      - high
      - The strip's Metal3 keeps 85 % (62 overflows), placement stays at
-       0.62, and the placement stage stops on a diverged placement. The west
+       0.62 (0.64 since the collector's deeper own queues, on which 0.62
+       diverged), and the placement stage stops on a diverged placement. The west
        end and the SRAM gaps stay sparsely used. Module regions in data-flow
        order were tried in three variants (run record *Module regions for
        the top's strip*): the one that placed spread the strip as planned
@@ -538,18 +540,20 @@ RTL.
        follows with rows 0 to 6 full. Five records of a stripe take three
        beats like six, so a row of 30 records costs stage 5 18 beats, as a
        full row does, and eight of them fit under the cap. The backlog carries
-       into event B, tile 4's queue holds 7 entries at row 11 and
-       ``wave_tready`` is withheld for one cycle (641 cycles for B). The same
-       happens with the RTL of release 1.0.2.
+       into event B, a tile's survivor queue fills and ``wave_tready`` is
+       withheld at a row boundary: 641 cycles for B, and up to 655 for pairs
+       whose B is a flat field, on the RTL of releases 1.0.2 and 1.1.
      - medium
-     - None in this revision. Section 3.3 now bounds the backlog in beats and
-       says that such images can withhold the input for a few cycles. Own
-       queues of 8, 12, 18, 20, 22 and 24 entries removed the stall in every
-       case tried (250 flops more), without a proof.
-     - ``run_top_smoke.sh``, test ``stall``: it fails, with 641 cycles for
-       event B and the input held once at row 11, and stays in as a listed
-       miss. The top-level bench's workload and the flat field run at 640
-       cycles an event.
+     - Own queues of stages 0 to 5 deepened from 8, 10, 16, 18, 20 and 22 to
+       8, 20, 24, 29, 29 and 33 entries: the most each held over a search of
+       248 dense pairs with 48-entry queues, plus one (specification, section
+       3.3). The search covers one family of images and is not a proof over
+       all of them.
+     - ``run_top_smoke.sh``: test ``stall`` and test ``pairs`` (18 pairs,
+       among them each stage's worst of the search) run every event at 640
+       cycles; on the previous RTL ``stall`` fails (641) and ``pairs`` fails in
+       14 events (up to 655). ``run_pairs_search.sh`` gives the search's
+       figures.
 
 Findings F2 to F6 come from the review of release 1.0.2's layouts and are
 to be settled in release 1.1's. Their runs are *Area by unit* (the trial
@@ -623,6 +627,35 @@ has been measured and what is still open.
        min; the sixth run's route 106 min). Open: each router call still
        spends 3 to 4 min on pin access and track assignment over the whole
        die.
+
+Finding C1 came up in a directed test of release 1.1's RTL. C1 and A12 are
+mended in the RTL that follows release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A write is accepted, ``cfg_rst_n`` falls within the next ``cfg_clk``
+       cycle, and the user presents another write during the reset
+       (interface, section 8.5). The port's accept term ignored the reset,
+       so the held address, data and write fields reloaded from the pins at
+       each ``cfg_clk`` edge of the reset, and the core, whose synchronizer
+       had already taken the first request, performed the second one: a
+       calibration word read back the data of a request never accepted.
+     - high
+     - Accept needs the synchronized configuration reset high, so the held
+       fields keep the last accepted request through the reset. The
+       crossing waiver of the held fields says so.
+     - ``run_regport.sh``: the user presents a write of its own at the
+       moment it withdraws under a configuration reset, and no read may
+       return its data. Four seeds fail on release 1.1's RTL and pass on the
+       mended one.
 
 2. Surviving mutants
 ====================

@@ -223,7 +223,8 @@ tile by itself.
 ``rst_n`` and ``cfg_rst_n`` are active low. Each may be asserted at any time,
 without reference to a clock, and released at any time, because the block
 releases it through a two-stage synchronizer at its clock root. Each clock must
-run while its reset is low. Either reset may be applied alone, and both may be
+run while its reset is low. ``cfg_clk`` may stop between register accesses,
+and ``clk`` while no event is in flight. An access waits for ``clk``. Either reset may be applied alone, and both may be
 applied together in any order. The minimum lengths, from *Hillas engine
 interface*, section 8.3, are listed below.
 

@@ -72,21 +72,27 @@ An event is 640 beats, 40 rows of 16. Beat b of row r carries sample b (0 to
 6s + 5, which is ``wave_tdata[72s+71:72s]``. ``wave_tlast`` marks beat 640.
 
 At six lanes the block accepts up to one beat a cycle. At three lanes it accepts
-at most one beat every two cycles, and ``wave_tready`` is low in the cycle after
-each beat. ``wave_tready`` is low in the cases below, and otherwise high:
+at most one beat of an event every two cycles, and ``wave_tready`` is low in the
+cycle after each such beat. Beats discarded after a missing ``wave_tlast``
+(section 9) can be accepted in consecutive cycles. ``wave_tready`` is low in
+the cases below, and otherwise high:
 
 * before the first beat of an event, while three events are admitted and not
   yet taken on ``hillas_*``, or while the output buffer half of the event has
-  not been read out (its trailer has not been taken on ``pix_*``),
+  not been read out (its trailer has not been taken on ``pix_*``). It rises
+  within 3 cycles after the transfer that frees admission,
 * before beat 0 of a row, while a tile lacks room for its survivors,
 * in the cycle right after an early ``wave_tlast``, and while that event is
   padded (section 9),
-* while ``rst_n`` is low and on the first 2 ``clk`` edges after it rises. In
-  test mode the synchronizers are bypassed and this rule is not given.
+* while ``rst_n`` is low and on the first 5 ``clk`` edges after it rises, 6
+  when the reset synchronizer's first stage misses the first edge. In test
+  mode the synchronizers are bypassed and this rule is not given.
 
 With ``hillas_tready`` and ``pix_tready`` held high, neither the admission rule
 nor the row rule ever holds the input, for any image, and an event takes exactly
-640 cycles at six lanes and 1,280 at three.
+640 cycles at six lanes and 1,280 at three. The collector's queues are sized
+for this by a search of dense pairs of images (*Hillas engine specification*,
+section 3.3), not by a proof over all images.
 
 
 3. Survivor pixel stream
@@ -156,6 +162,10 @@ Bits       Field             Format
 255:158    0
 =========  ================  ==============================================
 
+When no earlier record is waiting, an event's record is offered on
+``hillas_*`` 604 ``clk`` cycles after the edge that accepts its last beat or
+issues its last padding beat (605 at three lanes), for every input.
+
 
 5. Register port
 ================
@@ -181,7 +191,7 @@ listed below in ``cfg_clk`` cycles.
 ============================  ========  ===================
 Access                        Register  Calibration word
 ============================  ========  ===================
-``reg_req`` to ``reg_ack``    about 6   up to 10
+``reg_req`` to ``reg_ack``    up to 6   up to 10
 Whole four-phase access       11        up to 15
 ============================  ========  ===================
 
@@ -201,7 +211,10 @@ Address               Name        Access  Reset   Bits
                                                   (256), other bits 0.
 0x001                 STATUS      RW1C    0       [0] framing_error, [1] overflow,
                                                   both sticky. Writing 1 clears a
-                                                  bit.
+                                                  bit. overflow is set before the
+                                                  trailer of an event with more
+                                                  than 255 survivors is offered
+                                                  on ``pix_*``.
 0x002                 RECORDS     RO      0       [15:0] Hillas records taken on
                                                   ``hillas_*`` since the core
                                                   reset, wrapping.
@@ -348,7 +361,8 @@ time is listed below.
        the reset withdraws during an access is finished in the core but not
        acknowledged. This is the only case in which an acknowledge is lost.
        The register or word then holds its old or its new value, and the user
-       repeats the access after the reset.
+       repeats the access after the reset. Its outcome is settled before any
+       access requested after the reset is performed.
    * - both
      - The access is performed completely or not at all, and its
        acknowledge may be lost. A register then holds its reset value or the
@@ -360,7 +374,8 @@ time is listed below.
 A ``reg_req`` that is high when ``cfg_rst_n`` rises, or is raised in the first
 cycle after, is a new request. It is accepted once the configuration side has
 left reset and the core's acknowledge is seen low, and it is performed and
-acknowledged.
+acknowledged within the figures of section 5 plus 2 ``cfg_clk`` cycles,
+counted from the later of ``cfg_rst_n`` rising and ``reg_req`` rising.
 A request raised during or right after a core reset is performed once the core
 has left reset. A beat offered in the first cycle after ``rst_n`` has risen is
 accepted once ``wave_tready`` rises, and counts as beat 1 of an event.
@@ -403,7 +418,7 @@ record and one packet. The cases are listed below.
        early_tlast for the remainder.
 
 A short event of k beats keeps ``wave_tready`` low for (640 - k) x 6/LANES
-cycles while it is padded. Following events are framed correctly in every case.
+cycles after beat k, and one more at three lanes, while it is padded. Following events are framed correctly in every case.
 An example is a core reset at beat 301 of an event. The source's ``wave_tlast``
 then arrives on the block's beat 340 (row 21, beat 4), rows 0 to 20 of the
 remainder are processed, and the next event is normal.

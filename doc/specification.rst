@@ -227,25 +227,47 @@ end-of-row flag on the beat with the row's last records. Credits are
 registered, and the receiver's input FIFO holds 4 beats, which covers the
 4-cycle credit loop. Stage k sends the records of row r that came from the west
 first, then its own tile's. The own-tile queue depths of stages 0 to 5 are 8,
-10, 16, 18, 20 and 22, sized from the flat-field case. A beat never carries
+20, 24, 29, 29 and 33, sized below. A beat never carries
 records of two rows: the end flag rides on the beat with the row's last
 records, and the next row's first record starts a new beat. Stage 0 has no
 west input and treats the west part of every row as ended.
 
 The collector drains one beat of up to two records a cycle, and a beat never
-carries two rows, so a stripe with n survivors in a row takes ceil(n/2) beats
-and a row takes stage 5 up to 18 beats against the 16 cycles of a row. Every
-stripe with five or six survivors gives such a row, and the backlog then grows
-by two beats a row. A flat field reaches the 255-record cap after seven rows,
-and the records past it are dropped where they arise (section 3.4), so its
-backlog stays under 14 beats, which the queues absorb. With both result
-streams ready the flat field and the testbench's workload run at exactly 640
-cycles an event at six lanes. Images with five survivors in every stripe of
-many rows hold fewer records a beat: eight such rows fit under the cap, and
-the backlog of the last rows of one event carries into the first rows of the
-next. Such a pair of events can hold the input for a cycle at a row boundary
-(*Hillas engine design review*, finding A12: 641 cycles for the second event). Deeper own queues
-would absorb it, at about 25 flops an entry, and were not taken.
+carries two rows, so a stripe with n survivors in a row takes ceil(n/2) beats,
+and row r takes stage 5 max(1, sum of ceil(n/2) over the stripes) beats against
+the 16 cycles of a row at six lanes. Only a row with at least 28 records sent
+takes more than 16: 17 beats with five stripes of five or more survivors and
+one of three or four, 18 with five or more in every stripe. The backlog at
+stage 5 grows by the excess in such a row and falls by up to 15 beats in a
+sparse one. Rows of five survivors a stripe give the most beats a record, 18
+for 30. An event sends at most 255 records plus those that reach a stage
+before the full state of its half does (section 3.4), so the cap bounds the
+backlog that one event builds, and the worst case is a pair: event A
+ends with its densest rows, placed so that its 255th record falls in its last
+rows, and event B follows at once and opens with its densest rows. The backlog
+then peaks in B's first rows. There, each own queue holds its tile's records
+of the rows that stage 5 has yet to send, less what the beat FIFOs and link
+registers between its stage and stage 5 hold, so the need falls from east to
+west. Stage 0's records head their row and leave into the 4-beat FIFOs of
+stages 1 to 5, which hold up to 40 records.
+
+How many records past the cap an event still sends depends on the backlog
+itself, so each own queue's need is found by simulating the worst pairs
+rather than in closed form. The search (``tb/unit/run_pairs_search.sh``) ran
+the top's RTL with every own queue 48 entries deep over 248 pairs: A lights
+rows a0 to 39, a0 from 25 to 35, with five survivors in every stripe, six, or
+five with six in one stripe k, with and without two full rows ahead of its
+band; B lights its first 10 rows or all 40 in the same kinds. Six in stripe k gives stage k the most entries a row at
+the same beats. The most entries held were 6, 19, 23, 28, 28 and 32 in the own
+queues of stages 0 to 5, and no tile's survivor queue held more than 5. The
+depths are these plus one entry, and stage 0 keeps 8. The tile's survivor
+queue adds less than 4 entries of margin, since the same pairs hold the input
+with own queues 4 entries shorter than the search's figures (stage 0 at 8). The search covers
+one family of images and is not a proof over all of them. With these depths
+every pair of the search, and of the top smoke bench's test ``pairs``, runs at
+exactly 640 cycles an event at six lanes with both result streams ready. At
+three lanes a row has 32
+cycles and no backlog builds.
 
 3.4 Survivor overflow
 ---------------------
@@ -316,12 +338,12 @@ domain.
   follows the rows of every event and starts each event at 0.
 
 The forms save 8 bits in each of the 42 entries and the head register of a
-tile's queue (344 flops a tile), 8 bits in each of the 94 entries of the own
-queues (752 flops) and 10 bits in each beat of the six link registers and the
+tile's queue (344 flops a tile), 8 bits in each of the 143 entries of the own
+queues (1,144 flops) and 10 bits in each beat of the six link registers and the
 beat FIFOs (about 300 flops), before the row registers and index adders that
-they add. The depths are unchanged. In the flow's synthesis the tile has 346
-flops fewer and the top 1,123 fewer, since the upper column bits of the west
-stages' links are constant and are removed too.
+they add. In the flow's synthesis, at the own-queue depths of release 1.1
+(94 entries), the tile had 346 flops fewer and the top 1,123 fewer, since the
+upper column bits of the west stages' links are constant and are removed too.
 
 4. Arithmetic
 =============
@@ -440,8 +462,9 @@ K3                  113512, which is round(sqrt(3) x 2^16).
 4.6 Solve steps
 ---------------
 
-If Sq = 0, every numeric field of the record is 0 and the flags empty,
-axis_undefined and alpha_undefined are set. Otherwise the solve takes the steps
+If Sq = 0, size to alpha are 0 and the flags empty, axis_undefined and
+alpha_undefined are set. event, stored, overflow, early_tlast and
+missing_tlast are as for any event. Otherwise the solve takes the steps
 below, in which every quantity is an exact integer.
 
 1. cog_x = rne_div(Su x 2^7, Sq) and cog_y = rne_div(Sv x K3, Sq x 2^9).
@@ -501,8 +524,10 @@ sections 4.6 and 4.7 and are tested as directed events.
 ====================================  ========================================
 Event                                 Record
 ====================================  ========================================
-No survivor (Sq = 0)                  Every numeric field 0, with empty,
-                                      axis_undefined and alpha_undefined set.
+No survivor (Sq = 0)                  size to alpha 0, with empty,
+                                      axis_undefined and alpha_undefined set;
+                                      event, stored, overflow, early_tlast and
+                                      missing_tlast as for any event.
 One survivor                          length = width = 0, psi = 0, alpha = 0,
                                       axis_undefined and alpha_undefined set.
 Two equal survivors, adjacent rows    width = 0 exactly. psi and alpha follow
@@ -660,8 +685,9 @@ passes through two plain flops, and because ``rst_n`` is asynchronous the first
 flop can miss one edge, so it is low at most three edges after ``rst_n`` falls.
 Every block clears on one edge of its reset, so the logic needs 3 cycles. The
 minimum of 8 leaves margin over that. It holds from a random start state in
-which the two flops hold unknown values, and it covers registers behind clock
-gates, whose enables include the reset term.
+which the two flops hold unknown values. Registers behind the clock gates
+(``hillas_clock_gate``) clear asynchronously on ``core_rst_n``, which covers
+them; no gate's enable has a reset term.
 
 ``cfg_rst_n``, 4 ``cfg_clk`` cycles. The reset clears the configuration side's
 request and ``reg_ack`` at once, and the logic needs 1 cycle. The minimum of 4
