@@ -70,6 +70,12 @@ Eighth clean sign-off run       top     final stage      -0.965     -120.093   +
 Eighth clean sign-off run       top     GDS, sign-off    +0.087     0          +0.019     -         0      1,066,466
 Rebuild of release 1.1          tile    GDS, sign-off    +0.065     0          +0.017     0         0      491,151
 Rebuild of release 1.1          top     GDS, sign-off    +0.087     0          +0.019     -         0      1,066,466
+Ninth sign-off run              tile    GDS, sign-off    +0.065     0          +0.017     0         0      491,151
+Ninth sign-off run, 0.62        top     placement        -          -          -          -         -      -
+Ninth, placement at 0.64        top     placement        +0.071     0          -0.529     -         -      1,051,327
+Ninth, placement at 0.67        top     placement        +0.144     0          -0.515     -         -      -
+Ninth sign-off run              top     clock tree       +0.301     0          +0.039     -         -      1,190,822
+Ninth sign-off run              top     global route     -0.234     -0.9       +0.018     5,191     -      -
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
@@ -79,8 +85,11 @@ routed top*, *Tile closure on sign-off parasitics and balanced clocks*, *Top
 on the closed tile*, *Routed ECO at both levels*, *Clean sign-off run*, *Module regions for the top's strip*, *Second clean sign-off run*, *Third clean sign-off run*, *Fourth clean sign-off run*, *Fifth clean sign-off run*, *Area by unit*
 (the trial build of the area revision's outline) and *Sixth clean sign-off run*
 (its far clock buffer row is the variant of commit 1832bac on that run's placement, at four threads), *Seventh clean
-sign-off run* (its top's sign-off failed on one capacitance item) and
-*Eighth clean sign-off run* (release 1.1).
+sign-off run* (its top's sign-off failed on one capacitance item),
+*Eighth clean sign-off run* (release 1.1) and *Ninth sign-off run* (the RTL
+with the mends of findings C1 and A12, which stopped in the top's global route
+stage; its 0.62 row is the diverged placement, its global route row the
+figures after the stage's repair, before detailed placement stopped it).
 The releases that the third, fourth, fifth and eighth clean runs built, a rebuild
 of release 1.0.2 on a second machine and the rebuild of release 1.1 (rows
 *Rebuild of release 1.1*), are in *Releases*. The clock trial row's DRC
