@@ -15,14 +15,25 @@ feeders, eight 256 x 32 SRAMs, the survivor collector, the register port and the
 The block is **signed off at both levels** in release 1.1 (commit cf82878), built by run record *Eighth clean sign-off
 run*. Release 1.1 keeps the function and every target of release 1.0.2 and recovers area: shorter stored record forms
 in the survivor queues and collector, the survivor test reusing the core test's coincidences, and moment products in
-two steps (run record *Area by unit*). Its RTL is frozen at commit a8985ba and its outline at commit 82d95e3. The die is
+two steps (run record *Area by unit*). Its RTL is that of commit a8985ba and its outline that of commit 82d95e3. The die is
 5,264.16 x 1,372.14 um, 7,223,165 um2, 10.1 % below release 1.0.2's 8,036,654 um2 (target at most 7,233,000), and the
 tile 775,101 um2, 12.2 % below. Release 1.0.2 (commit 200ec88, *Fifth clean sign-off run*) stays buildable from a
 fresh clone of its commit; run record *Releases* lists every release.
 
+**The RTL at this commit is not laid out.** After release 1.1 it mends two faults of release 1.1's RTL (*Hillas
+engine design review*, findings C1 and A12): the register port no longer accepts a request while the synchronized
+configuration reset is low, so a request presented during that reset is never performed (commit f54a786), and the
+collector's own queues are deepened to 8, 20, 24, 29, 29 and 33 entries, so that pairs of dense events no longer hold
+the input (commit d23a65d; release 1.1 takes up to 655 cycles for such an event). The unit benches of both mends fail
+on release 1.1's RTL and pass on this one (`runs/rtl_mends_1_2.txt`), and the tile, whose layout is release 1.1's,
+is signed off on this RTL (SIGNOFF PASS, 27 groups). The top of this RTL did not reach a layout: in run record
+*Ninth sign-off run* it placed at 56.3 % of its own area, against 52 %, and its global route stage stopped on a
+detailed placement error after 5,191 overflows. `make signoff` at this commit stops at the same place. Release 1.1's
+layout and hand-off views therefore hold the RTL before the mends.
+
 ## Targets and results
 
-The figures are release 1.1's. Each row names the run that made its figure (records in `runs/`, table in *Runs of
+The figures are release 1.1's, on the RTL before the two mends. Each row names the run that made its figure (records in `runs/`, table in *Runs of
 record*, each level's sign-off figures in `runs/signoff.csv`). Run record *Releases* gives the verdicts of every
 release, and release 1.0.2's figures are in *Fifth clean sign-off run*.
 
@@ -35,7 +46,7 @@ release, and release 1.0.2's figures are in *Fifth clean sign-off run*.
 | Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.211 to 1.491 ns from the pin, skew 0.279 ns at slow (tile alone) | *Eighth clean sign-off run*, `make clock-latency` |
 | Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 2.765 to 3.384 ns, skew 0.618 ns at slow; 1.190 to 1.606 ns, skew 0.416 ns at fast (passes) | *Eighth clean sign-off run*, `make clock-latency` |
 | Port clock skew | sign-off's limit 0.3 ns (tile), 0.5 ns (top) | tile 0.138 ns, top 0.320 ns | *Eighth clean sign-off run*, sign-off |
-| Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) | *Eighth clean sign-off run*, bench workload |
+| Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) on the workload; release 1.1's RTL takes up to 655 cycles for an event behind a dense one (finding A12), this commit's RTL 640 on every pair of the unit test `pairs` and of the search | *Eighth clean sign-off run*, bench workload; `runs/rtl_mends_1_2.txt` |
 | Bench | every run passes | tile and top bench pass on RTL; gatesim tile 12 of 12, top 10 of 10 | *Eighth clean sign-off run*, sign-off bench and gatesim |
 | Coverage | 90 % lines and branches | 100 % lines and branches (tile); 99.7 % lines and branches (top) | *Eighth clean sign-off run*, sign-off coverage |
 | Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top 27 of 30 and 16 of 20, the survivors traced as equivalent (*Hillas engine design review*, section 2) | *Eighth clean sign-off run*, sign-off mutants |
@@ -53,8 +64,20 @@ release, and release 1.0.2's figures are in *Fifth clean sign-off run*.
 
 ## Open items
 
-The specification's sign-off targets are met at both levels, and the pending list is empty. Each item below is a
-check not made on the release layouts or a weakness found while building them, and none is a failed sign-off check.
+Release 1.1 meets the specification's sign-off targets at both levels, and the pending list is empty. Each item
+below is a check not made, a check that failed or a weakness found.
+
+- The RTL with the mends of findings C1 and A12 has no layout (run record *Ninth sign-off run*). Its top synthesizes
+  to 54,139 cells and 10,499 flops (release 1.1: 48,049 cells). At the placement density of 0.62 the top's
+  placement diverged (2,980 um a net); at 0.64 it placed at 56.3 % of the top's own area, so `make check-floorplan`
+  fails (target 52 % within 4 points), and its global route overflowed 5,191 times (release 1.1: 100), left
+  -0.234 ns of setup on 9 endpoints of the solve after sizing, and stopped when detailed placement could not place
+  two repair buffers (DPL-0036). The outline for this RTL is to be derived again at 52 % (about 11 more strip rows, a
+  die of about 7.44 million um2, inside the specification's 8,040,000 but above release 1.1's 7,233,000), or the
+  queues' storage made cheaper. Until then, release 1.1 holds faults C1 and A12.
+- The collector's own-queue depths rest on a simulated search of 248 dense event pairs (*Hillas engine
+  specification*, section 3.3; `tb/unit/run_pairs_search.sh`), not on a proof over all images. They are the most
+  entries each queue held there plus one, and the tile's survivor queue adds less than 4 entries of margin.
 
 - Thin margins in release 1.1: tile hold +0.017 ns and top hold +0.019 ns at the fast corner, top setup +0.087 ns, and an SRAM output at 63.36 fF against its 64 fF limit (`u_outbuf.u_sram_out_1.u_macro` `A_DOUT[0]`, slow corner), which the routed ECO leaves alone because it is under the limit (*Eighth clean sign-off run*).
 - The strip's modules are not placed in data-flow order, and its west quarter and SRAM gaps stay sparsely used in release 1.1 as in 1.0.2 (*Module regions for the top's strip*; figures in *Area by unit*, section *Strip density*).
@@ -62,7 +85,6 @@ check not made on the release layouts or a weakness found while building them, a
 - Cell counts are above the plan: tile 23,874 placed against 15,000, top 49,321 against 16,000 (row *Cells* above).
 - Rebuilding release 1.1 from its commit: `runs/signoff.csv` at commit cf82878 still holds release 1.0.2's figures, so a plain `make signoff` there fails the tile's record group alone; take that file from commit 2350570 or later first, or add `SIGNOFF_FLAGS=--record`. A rebuild so made gave release 1.1's layouts and all 29 hand-off files, the top's SPEF and SDC included, byte for byte, and SIGNOFF PASS at both levels (*Releases*, section *Rebuild of release 1.1*). The release 1.1 manifests name commit cf82878 with one path differing, `runs/signoff.csv`, which the run's `--record` rewrote before the hand-off.
 - The release 1.0.2 flow's tile placement differs from the release 1.0.1 flow's in the orientation of two flops, although the netlists differ only in the text of source attributes (cause in the placer not looked for; *Fifth clean sign-off run*).
-- A pair of events with five survivors in every stripe of the last eight rows, then full first rows, holds the input for one cycle (641 cycles for the second event), against the specification's former claim that no image up to a flat field stalls it. The RTL of release 1.0.2 does the same; the unit test `stall` fails and stays in (*Hillas engine design review*, finding A12).
 - The flat-timing check times the flat design from the port reference registers that the tile views' reading chose, since flat timing's own mean takes in the tile registers and moved the scan ports' budgets by 0.073 ns (*Hillas engine specification*, section 12.6).
 
 ## Tools
@@ -89,6 +111,7 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and the
 | `make floorplan-report` | each level's utilization at placement, after the clock tree and after routing |
 | `make area-report` | each level synthesized again with its hierarchy kept, and the cells, area and flops of every unit in `runs/area_by_unit_tile.txt` and `runs/area_by_unit_top.txt` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `tb/unit/run_*.sh` | the unit benches, run by hand: `run_regport.sh` (register port under random resets), `run_top_smoke.sh` (tests `shower`, `stall` and `pairs` through the whole top), `run_collector.sh` and others; `run_pairs_search.sh` gives the most entries each collector own queue holds over the search of dense pairs (with `DEPTHS` shorter than the built ones it fails) |
 
 ## Layout of the repository
 
