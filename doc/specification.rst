@@ -803,7 +803,11 @@ Top's own area                  7,223,165 - 6 x 775,101 = 2,572,559 um2
 Top's utilization               1,331,340 / 2,572,559 = 51.8 % (target 52)
 ==============================  ===========================================
 
-A strip of 119 rows would give the top 52.2 % and 121 rows 51.4 %. The die
+A strip of 119 rows would give the top 52.2 % and 121 rows 51.4 %. This
+outline was derived for release 1.1's RTL. With the collector's deeper own
+queues (section 3.3) the top places at 56.3 % of this outline's own area (run
+record *Ninth sign-off run*), and an outline at 52 % for them, about 11 rows
+more, has not been derived. The die
 is 10.1 % smaller than that of releases 1.0 to 1.0.2. The narrower tile pitch
 (15 strap pitches instead of 16) keeps the tile near square, which shortens
 the chain across it. The top's utilization counts its standard cells and
