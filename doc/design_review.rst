@@ -754,6 +754,18 @@ control 101 (top control 102), control 102 (top control 104) and control 107
 (top control 109). Top 12 and top control 103 name registers that the
 revision removed (``square_uu``) or no longer draws.
 
+The top's draw on the RTL with the mends of C1 and A12 (``make ci`` in a
+fresh clone of commit 4820b32) caught 26 of 30 and 16 of 20, with 4
+survivors in the 30 and 1 in the 20 of control. Four carry the numbers and changes of
+release 1.1's draw above: all 6 (top 6), all 12 (top 14), all 31 (top 31)
+and control 100 (top control 101). All 17 is new: ``u_regport_core``'s
+request copy loads in every cycle instead of when an access starts. The
+top-level bench does not see it. The register port's unit bench
+(``run_regport.sh``, seeds 1 and 2) fails on it with "cal bus changed while
+valid", because a request accepted after a configuration reset then changes
+the bus of the withdrawn access still in flight. The top-level bench files
+are locked, so no top-level test was added for it.
+
 The top's bench cannot see a tile's idle or hold values at the tile's own
 ports, so top mutants of those kinds stay equivalent at the top and are
 covered at the tile. No bench runs three lanes, and tiles 1 to 5 are tested
