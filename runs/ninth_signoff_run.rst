@@ -13,7 +13,7 @@ What was run
 
 ``make signoff SIGNOFF_FLAGS=--record`` at eight threads, in a fresh clone of
 the commit named below, with a build folder that held only the tile's stage
-databases. Those were built in this session from the same tile sources with
+databases. Those were built on the same machine just before, from the same tile sources, with
 ``make tile`` (the tile's RTL did not change), and the tile's GDS, LEF and
 netlist have release 1.1's sha256 (``595ee43e...``, ``d0c5c5c3...``,
 ``d9c758b9...``, *release 1.1 manifest*).
