@@ -768,9 +768,13 @@ design. Releases 1.0 to 1.0.2 have a tile of 901.44 x 979.02 um on a pitch of
 921.60 um and a die of 5,609.76 x 1,432.62 um (8,036,654 um2), derived from
 their first placement (run record *First placement of the tile and the top*)
 and a strip of 120 rows. The area revision (sections 3.5, 4.3 and 4.4) placed
-13 % fewer tile cells and 9 % fewer of the top's own, and the outline below
-is derived from its placement (run record *Area by unit*, section *Outline of
-the revision*).
+13 % fewer tile cells and 9 % fewer of the top's own, and release 1.1's outline
+was derived from its placement (run record *Area by unit*, section *Outline of
+the revision*): the tile below and a strip of 120 rows, a die of
+5,264.16 x 1,372.14 um (7,223,165 um2). The collector's deeper own queues
+(section 3.3) then placed at 56.3 % of that outline's own area (run record
+*Ninth sign-off run*), and the strip below is derived again from that
+placement, by the same method, with the tile unchanged.
 
 ==============================  ===========================================
 Item                            Derivation
@@ -792,23 +796,23 @@ West margin                     20.16 um
 East column                     80.16 um
 Die width                       20.16 + 6 x 843.84 + 5 x 20.16 + 80.16
                                 = 5,264.16 um (10,967 tracks)
-Top's own cells, placed         935,436 um2 (49,311 cells)
-Top's own cells and SRAMs       935,436 + 8 x 49,488 = 1,331,340 um2
-Top's own area needed at 52 %   1,331,340 / 0.52 = 2,560,269 um2
-Strip height                    120 rows = 453.60 um
-Die height                      918.54 + 453.60 = 1,372.14 um (363 rows)
-Die area                        5,264.16 x 1,372.14 = 7,223,165 um2,
-                                aspect 3.84
-Top's own area                  7,223,165 - 6 x 775,101 = 2,572,559 um2
-Top's utilization               1,331,340 / 2,572,559 = 51.8 % (target 52)
+Top's own cells, placed         1,051,327 um2 (54,408 cells), on release
+                                1.1's outline
+Top's own cells and SRAMs       1,051,327 + 8 x 49,488 = 1,447,235 um2
+Top's own area needed at 52 %   1,447,235 / 0.52 = 2,783,144 um2
+Die height needed               (2,783,144 + 6 x 775,101) / 5,264.16
+                                = 1,412.14 um, a strip of 130.6 rows
+Strip height                    131 rows = 495.18 um
+Die height                      918.54 + 495.18 = 1,413.72 um (374 rows)
+Die area                        5,264.16 x 1,413.72 = 7,442,049 um2,
+                                aspect 3.72
+Top's own area                  7,442,049 - 6 x 775,101 = 2,791,443 um2
+Top's utilization               1,447,235 / 2,791,443 = 51.8 % (target 52)
 ==============================  ===========================================
 
-A strip of 119 rows would give the top 52.2 % and 121 rows 51.4 %. This
-outline was derived for release 1.1's RTL. With the collector's deeper own
-queues (section 3.3) the top places at 56.3 % of this outline's own area (run
-record *Ninth sign-off run*), and an outline at 52 % for them, about 11 rows
-more, has not been derived. The die
-is 10.1 % smaller than that of releases 1.0 to 1.0.2. The narrower tile pitch
+A strip of 130 rows would give the top 52.2 % and 132 rows 51.5 %. The die
+is 3.0 % larger than release 1.1's and 7.4 % smaller than that of releases
+1.0 to 1.0.2, and inside the 8,040,000 um2 that the sign-off goals allow. The narrower tile pitch
 (15 strap pitches instead of 16) keeps the tile near square, which shortens
 the chain across it. The top's utilization counts its standard cells and
 SRAMs over the die less the six tile outlines. The project's floorplan script
@@ -820,7 +824,7 @@ after routing too.
 -------------
 
 The tiles sit in one row along the north edge, tile 0 at the west, in R0. Tile
-k has its origin at x = 20.16 + 864.00k um and y = 453.60 um, which are
+k has its origin at x = 20.16 + 864.00k um and y = 495.18 um, which are
 multiples of 0.48 um and of 0.42 um, so every tile's pins land on the top's
 tracks. The channels are hard placement blockages and hold only the straight
 crossing wires. One row under each tile is kept free of cells. The east column
@@ -832,7 +836,7 @@ first from the west in stripe order and the two survivor buffers last. They are
 spread over the wider die with 96.00 um at the west end, so the gaps grew to
 248.16 um against about 100 um in the plan. SRAM j has its origin at
 x = 96.00 + 664.80j um, which leaves 97.92 um at the east end. Each SRAM has a
-halo of 4.80 um. The logic band between the SRAM row and the tiles is 334.82 um
+halo of 4.80 um. The logic band between the SRAM row and the tiles is 376.40 um
 high. It holds the input registers and feeders under their tiles, the
 collector stages along the band, the register port and reset synchronizers at
 the west end, and the solve, output buffer control and stream logic at the

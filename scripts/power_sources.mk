@@ -22,10 +22,10 @@ power-sources: $(PS_BUILD)/sources.toml
 power-sources-update: $(PS_BUILD)/sources.toml
 	python3 scripts/power_sources.py update signoff/hillas_top.toml $<
 
-# A TOML whose north feed points sit on the edge of an older, taller die
-# (1,481.76 um against 1,372.14) must fail the check.
+# A TOML whose north feed points sit on the edge of an older, lower die
+# (release 1.1's 1,372.14 um against 1,413.72) must fail the check.
 power-sources-bad: $(PS_BUILD)/sources.toml
-	sed -E '/^# >>> power sources/,/^# <<< power sources/ s/(\["TopMetal1", [0-9.]+, )1371\.14\]/\11480.76]/' \
+	sed -E '/^# >>> power sources/,/^# <<< power sources/ s/(\["TopMetal1", [0-9.]+, )1412\.72\]/\11371.14]/' \
 	  signoff/hillas_top.toml > $(PS_BUILD)/stale.toml
 	! python3 scripts/power_sources.py check $(PS_BUILD)/stale.toml $< > $(PS_BUILD)/bad.log
 	cat $(PS_BUILD)/bad.log

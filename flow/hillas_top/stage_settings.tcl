@@ -6,12 +6,12 @@
 # Placement. At 0.58 and 0.60 the second timing-driven pass diverged, and
 # once, at eight threads, ended with six times the wirelength; 0.62 gave the
 # shortest wires (5.93 against 6.10 m at 0.60) and the fewest overflows in a
-# global route of the placed strip. With the collector's deeper own queues
-# the movable cells fill 50.0 % of the free area at the start of placement,
-# and 0.62 diverged at eight threads (2,980 um a net); 0.64 and 0.67 both
-# converged (71.4 and 70.4 um a net), and 0.64 is the smaller step from the
-# setting that routed.
-set place_density 0.64
+# global route of the placed strip. On the strip of 131 rows, derived for the
+# collector's deeper own queues, 0.62 and 0.64 both converged (69.6 and 69.3
+# um a net); at global route 0.62 left 104 overflows and +0.033 ns of setup,
+# 0.64 left 111 and -0.179 ns, and its clock tree's skew before the balance
+# was 1.122 ns against 0.824.
+set place_density 0.62
 
 # Global routing capacity. Metal2 is kept lightly loaded, because crowding
 # it slows detailed routing most on this kit. The strip runs east to west,

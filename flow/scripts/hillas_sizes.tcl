@@ -45,7 +45,7 @@ set tile_count          6
 set west_margin_sites   42
 set channel_sites       42
 set east_column_sites   167
-set strip_rows          120
+set strip_rows          131
 set west_margin         [expr {$west_margin_sites * $site_width}]
 set channel_width       [expr {$channel_sites * $site_width}]
 set tile_pitch          [expr {$tile_width + $channel_width}]
