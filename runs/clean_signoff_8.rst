@@ -154,7 +154,9 @@ still fails as it should.
 
 The pictures ``runs/hillas_tile_place.png``, ``hillas_tile_route.png``,
 ``hillas_top_place.png`` and ``hillas_top_route.png`` were drawn from this
-run's databases by ``make images`` after the run.
+run's databases by ``make images`` after the run. The two top pictures have
+since been drawn again from *Tenth sign-off run*; the ones of this run are
+in the repository's history at commit cf82878.
 
 Top release check
 =================

@@ -76,6 +76,14 @@ Ninth, placement at 0.64        top     placement        +0.071     0          -
 Ninth, placement at 0.67        top     placement        +0.144     0          -0.515     -         -      -
 Ninth sign-off run              top     clock tree       +0.301     0          +0.039     -         -      1,190,822
 Ninth sign-off run              top     global route     -0.234     -0.9       +0.018     5,191     -      -
+Tenth sign-off run              tile    GDS, sign-off    +0.065     0          +0.017     0         0      491,151
+Tenth, placement at 0.62        top     placement        +0.068     0          -0.527     -         -      1,050,712
+Tenth, placement at 0.64        top     placement        -0.018     -0.018     -0.514     -         -      1,049,757
+Tenth, 0.64 trial               top     global route     -0.179     -1.113     +0.050     111       -      -
+Tenth sign-off run              top     clock tree       +0.182     0          +0.041     -         -      1,186,716
+Tenth sign-off run              top     global route     +0.033     0          +0.050     104       -      1,192,204
+Tenth sign-off run              top     final stage      -0.596     -1.125     +0.036     -         -      -
+Tenth sign-off run              top     GDS, sign-off    +0.107     0          +0.033     -         0      1,197,197
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
@@ -89,7 +97,9 @@ sign-off run* (its top's sign-off failed on one capacitance item),
 *Eighth clean sign-off run* (release 1.1) and *Ninth sign-off run* (the RTL
 with the mends of findings C1 and A12, which stopped in the top's global route
 stage; its 0.62 row is the diverged placement, its global route row the
-figures after the stage's repair, before detailed placement stopped it).
+figures after the stage's repair, before detailed placement stopped it), and
+*Tenth sign-off run* (that RTL on the strip of 131 rows, signed off at both
+levels; its 0.64 rows are the side trial that was not taken).
 The releases that the third, fourth, fifth and eighth clean runs built, a rebuild
 of release 1.0.2 on a second machine and the rebuild of release 1.1 (rows
 *Rebuild of release 1.1*), are in *Releases*. The clock trial row's DRC

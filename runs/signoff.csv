@@ -17,17 +17,17 @@ hillas_tile,wire_length_um,1.23224e+06
 hillas_top,bench_cycles,8960
 hillas_top,bench_event_cycles,640
 hillas_top,bench_lanes,6
-hillas_top,cell_area_um2,1.06647e+06
-hillas_top,core_area_um2,7.22316e+06
-hillas_top,die_area_um2,7.22316e+06
+hillas_top,cell_area_um2,1.1972e+06
+hillas_top,core_area_um2,7.44205e+06
+hillas_top,die_area_um2,7.44205e+06
 hillas_top,event_cycles_at_six_lanes,640
-hillas_top,excepted_endpoints,15120
+hillas_top,excepted_endpoints,17616
 hillas_top,exceptions,16
-hillas_top,hold_slack_ns,0.019273
+hillas_top,hold_slack_ns,0.032507
 hillas_top,max_delays_ns,7.2727
 hillas_top,period_ns,7.2727
-hillas_top,power_mw,203.732
-hillas_top,setup_slack_ns,0.086783
-hillas_top,synth_cells,48049
-hillas_top,timed_endpoints,55462
-hillas_top,wire_length_um,4.76022e+06
+hillas_top,power_mw,204.959
+hillas_top,setup_slack_ns,0.107099
+hillas_top,synth_cells,54139
+hillas_top,timed_endpoints,62927
+hillas_top,wire_length_um,5.23732e+06
