@@ -179,8 +179,13 @@ Check                            Result
 ``ir-sum``                       0.313 % VDD, 0.339 % VSS
 ===============================  ==========================================
 
-Then ``ir-sum`` and ``handoff`` ran (figures in the README's targets
-table).
+Then ``ir-sum`` and ``handoff`` ran (``ir-sum+handoff 590 s status 0``;
+``signoff end 2026-12-30T06:13:10Z status 0``). The hand-off wrote 29 files,
+none naming the checkout (``HANDOFF_PATHS PASS``), and ``HANDOFF_GDS PASS``.
+Its manifests name commit 983eaed with one path differing,
+``runs/signoff.csv``, which the sign-off runs' ``--record`` rewrote before
+the hand-off. ``make handoff-doc`` then wrote the integration notes' tables
+from these layouts.
 
 ``runs/hillas_top_place.png`` and ``runs/hillas_top_route.png`` were drawn
 from this run's top databases with ``flow/scripts/image.tcl``, the commands
