@@ -74,8 +74,8 @@ the top*.
        is 58.7 % (tile) and 51.9 % (top's own area), and after the tree and
        repairs the routed tile holds 64.7 %. The outline of release 1.1
        and the strip of 131 rows for the deeper collector queues were
-       derived the same way; the latter places at 51.8 % (*Tenth sign-off
-       run*).
+       derived the same way; the latter places at 51.8 % (*Eleventh
+       sign-off run*, release 1.2).
      - Floorplan check on each placed level (passes) and sign-off's placement
        group (passes at both levels), in *Fifth clean sign-off run*.
    * - R5
@@ -557,8 +557,8 @@ RTL.
        cycles; on the previous RTL ``stall`` fails (641) and ``pairs`` fails in
        14 events (up to 655). ``run_pairs_search.sh`` gives the search's
        figures. The deeper queues needed a strip of 131 rows (specification,
-       section 9.1); that layout passed sign-off at both levels in *Tenth
-       sign-off run*.
+       section 9.1); that layout passed sign-off at both levels in one
+       clean ``make signoff``, *Eleventh sign-off run* (release 1.2).
 
 Findings F2 to F6 come from the review of release 1.0.2's layouts and are
 to be settled in release 1.1's. Their runs are *Area by unit* (the trial

@@ -107,8 +107,8 @@ on a missing netlist. It also shows the GDS check failing on a top GDS whose
 tile is reduced to its outline, and the pin table of section 2 failing on a tile
 whose east pin misses the y of its west partner.
 
-The figures below are from the layouts of run record *Tenth sign-off run*
-(commit 983eaed), read back by that run's ``make handoff``.
+The figures below are from the layouts of run record *Eleventh sign-off run*
+(commit 906f79b, release 1.2), read back by that run's ``make handoff``.
 
 .. include:: integration_timing.rst
 
@@ -117,7 +117,7 @@ for the last digit of rounding. The tile's constraints carry the
 specification's tile hold budgets (165 ps at fast and 301 ps at slow on the
 halo and chain inputs), and the tile repairs hold against them. Inside the
 top the crossings are timed on the tile's views with the top's own trees.
-Flat timing of the same layouts in *Tenth sign-off run* (``make
+Flat timing of the same layouts in *Eleventh sign-off run* (``make
 flat-timing``) gives the worst hold on any tile port as +0.141 ns at the
 fast corner (``u_tile_2/surv_data[29]``).
 
@@ -129,14 +129,11 @@ shapes of cells of the same name together, so the flow reads the tile through
 a copy (``scripts/gds_tile_copy.py``) in which the tile's own cells, its
 router vias, carry the prefix ``hillas_tile_`` and its standard cells are left
 to the kit's definitions. The copy is checked cell for cell against the
-tile's GDS. On the top's GDS of run record *Third clean sign-off run* (release
-1.0), streamed this way, sign-off lvs and drc on the kit's main rules passed,
-and so did ``make drc-extra`` with the kit's extra rules. Sign-off lvs and
-drc on the main rules passed again on the release 1.0.2 GDS of *Fifth clean
-sign-off run*, on the release 1.1 GDS of *Eighth clean sign-off run* and on the top GDS of
-*Tenth sign-off run*, and ``make drc-extra`` with the extra rules passed on
-that release 1.1 GDS after the run (same record, section *Extra DRC rules*);
-it was not run on the GDS of *Tenth sign-off run*. A chip that merges the block with its own standard-cell GDS
+tile's GDS. Sign-off lvs and
+drc on the main rules pass on the release 1.2 top GDS of *Eleventh sign-off
+run*. ``make drc-extra`` with the kit's extra rules passed on the release 1.1
+top GDS (*Eighth clean sign-off run*, section *Extra DRC rules*) and was not
+run on the release 1.2 GDS. A chip that merges the block with its own standard-cell GDS
 must still resolve standard cells by name rather than add their shapes.
 
 1.4 Regeneration
@@ -147,8 +144,8 @@ The tables in sections 1.2, 2, 3, 5, 6 and 8 are generated from the layouts by
 ``scripts/pin_table.tcl`` writes the outline and pin tables from each level's
 routed database, and ``scripts/handoff_doc.py`` writes the others from the
 hand-off views, their check, the scan flush and the sign-off reports. They
-were last generated from the layouts of run record *Tenth sign-off run*
-(commit 983eaed, the 131-row strip, die 5,264.16 x 1,413.72 um). ``make signoff`` does not run ``make handoff-doc``, so the tables must
+were last generated from the layouts of run record *Eleventh sign-off run*
+(commit 906f79b, release 1.2, the 131-row strip, die 5,264.16 x 1,413.72 um). ``make signoff`` does not run ``make handoff-doc``, so the tables must
 be generated again after any change of layout.
 
 
@@ -156,7 +153,7 @@ be generated again after any change of layout.
 ===================
 
 The figures of this section are read from the routed databases of run
-record *Tenth sign-off run*, the layouts of commit 983eaed. Pin
+record *Eleventh sign-off run*, the layouts of commit 906f79b. Pin
 offsets are measured from the die origin at the south-west corner. The
 placement of the pin groups is derived in *Hillas engine specification*,
 section 9.3.
@@ -204,7 +201,7 @@ in *Hillas engine specification*, section 12.2. They assume an
 output, 220 ps of setup and 50 ps of hold uncertainty, and 5 % derates.
 
 The reference arrivals below come from the hand-off constraints that run
-record *Tenth sign-off run* wrote for the layouts of commit 983eaed. The chip
+record *Eleventh sign-off run* wrote for the layouts of commit 906f79b. The chip
 should align to the mean. The late and early figures are what the hand-off
 constraints time against.
 
@@ -302,7 +299,7 @@ signals on Metal1 to Metal5 and its grid on Metal5, TopMetal1 and TopMetal2.
 Its abstract therefore obstructs every layer over the whole outline, and the
 chip may route no wire over the block. The chip's straps join the block only at its feed
 points. The figures below are from the top's abstract and GDS of run
-record *Tenth sign-off run*, the layout of commit 983eaed.
+record *Eleventh sign-off run*, the layout of commit 906f79b.
 
 .. include:: integration_abstract.rst
 
@@ -369,8 +366,8 @@ Chains 2t and 2t + 1 run through tile t, chains 12 to 14 through the top's
 ``clk`` flops and chain 15 through its ``cfg_clk`` flops. Every clock gate is a
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gate is open
 during shift. The chains below are those that the scan flush traced on the
-routed netlists of run record *Tenth sign-off run*, the layouts of
-commit 983eaed.
+routed netlists of run record *Eleventh sign-off run*, the layouts of
+commit 906f79b.
 
 .. include:: integration_scan.rst
 

@@ -4,9 +4,10 @@ Releases
 
 Each release of the block is the commit of one clean ``make signoff`` from
 a fresh clone with an empty build folder, and its layouts passed ``signoff
-run --release`` at both levels. The three releases have the same layouts
-but for 30 net names, and release 1.0.2 is the signed-off one. They are
-listed below.
+run --release`` at both levels. Releases 1.0, 1.0.1 and 1.0.2 have the same
+layouts but for 30 net names; release 1.1 has the area revision's, and
+release 1.2, the signed-off one, has the mended RTL's. They are listed
+below.
 
 =======  ========  ============================  =================================
 Release  Commit    Built by                      Layouts
@@ -18,6 +19,9 @@ Release  Commit    Built by                      Layouts
                                                  names of the top changed
 1.1      cf82878   *Eighth clean sign-off run*   area revision, 120-row strip, die
                                                  5,264.16 x 1,372.14 um
+1.2      906f79b   *Eleventh sign-off run*       mends of findings C1 and A12,
+                                                 131-row strip, die 5,264.16 x
+                                                 1,413.72 um
 =======  ========  ============================  =================================
 
 Design state
@@ -342,3 +346,34 @@ To rebuild release 1.1 from its commit with a passing record group, take
 eighth run did. The hand-off manifests then name the commit with one
 path differing, ``runs/signoff.csv``, as release 1.1's do.
 
+
+Release 1.2
+===========
+
+Release 1.2 is commit 906f79b, the commit of *Eleventh sign-off run*. Its RTL
+mends findings C1 and A12 of *Hillas engine design review*: the register port
+performs no request presented during a configuration reset, and the
+collector's own queues are deep enough that dense event pairs run at 640
+cycles an event at six lanes. The deeper queues need a strip of 131 rows, so
+the die is 5,264.16 x 1,413.72 um, 7,442,049 um2 (3.0 % above release 1.1's
+7,223,165 um2; target at most 8,040,000). The tile's layout is release
+1.1's, byte for byte. Its verdicts are listed below.
+
+===============================  ============================  ==============================================
+Part                             Run                           Verdict
+===============================  ============================  ==============================================
+Tile, ``signoff run``            *Eleventh sign-off run*       SIGNOFF PASS, 28 groups (lock compared)
+Tile, ``signoff run --release``  same layouts, beside the      SIGNOFF PASS, 29 groups (record 17 of 17)
+                                 top's build
+Top, ``signoff run``             *Eleventh sign-off run*       SIGNOFF PASS, 30 groups (lock compared)
+Top, ``signoff run --release``   same layouts, beside the      SIGNOFF PASS, 31 groups (record 19 of 19)
+                                 top's sign-off
+Project checks                   *Eleventh sign-off run*       All pass, and each failing case fails
+Extra DRC rules                  ``make drc-extra``            Not run on this release's top GDS
+Hand-off views                   ``make handoff`` in           16 files for ``hillas_tile`` and 13 for
+                                 ``make signoff``              ``hillas_top``, manifests in
+                                                               ``runs/release_1_2_manifest.txt``
+===============================  ============================  ==============================================
+
+Open at the release are the open items of the README (section *Open
+items*) of the commit that records the release.

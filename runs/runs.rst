@@ -84,6 +84,10 @@ Tenth sign-off run              top     clock tree       +0.182     0          +
 Tenth sign-off run              top     global route     +0.033     0          +0.050     104       -      1,192,204
 Tenth sign-off run              top     final stage      -0.596     -1.125     +0.036     -         -      -
 Tenth sign-off run              top     GDS, sign-off    +0.107     0          +0.033     -         0      1,197,197
+Eleventh sign-off run           tile    GDS, sign-off    +0.065     0          +0.017     0         0      491,151
+Eleventh sign-off run           top     global route     +0.033     0          +0.050     104       -      1,192,204
+Eleventh sign-off run           top     final stage      -0.596     -1.125     +0.036     -         -      -
+Eleventh sign-off run           top     GDS, sign-off    +0.107     0          +0.033     -         0      1,197,197
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
@@ -99,8 +103,11 @@ with the mends of findings C1 and A12, which stopped in the top's global route
 stage; its 0.62 row is the diverged placement, its global route row the
 figures after the stage's repair, before detailed placement stopped it), and
 *Tenth sign-off run* (that RTL on the strip of 131 rows, signed off at both
-levels; its 0.64 rows are the side trial that was not taken).
-The releases that the third, fourth, fifth and eighth clean runs built, a rebuild
+levels from side builds; its 0.64 rows are the side trial that was not taken)
+and *Eleventh sign-off run* (one clean ``make signoff`` of that design,
+release 1.2, whose layouts are the tenth run's byte for byte).
+The releases that the third, fourth, fifth and eighth clean runs and the
+eleventh run built, a rebuild
 of release 1.0.2 on a second machine and the rebuild of release 1.1 (rows
 *Rebuild of release 1.1*), are in *Releases*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The

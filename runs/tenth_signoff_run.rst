@@ -74,12 +74,12 @@ Placement
 At the start of placement the movable cells fill less of the free area
 than in the ninth run, and both densities converged:
 
-=========  ===============  ==============  ===========  ==================
+=========  ===============  ==============  ============  ==================
 Density    Mean wire a net  Setup, placed   Hold, placed  Own area
-=========  ===============  ==============  ===========  ==================
-0.62       69.6 um          +0.068 ns       -0.527 ns    51.8 % (``PASS``)
-0.64       69.3 um          -0.018 ns       -0.514 ns    51.8 % (``PASS``)
-=========  ===============  ==============  ===========  ==================
+=========  ===============  ==============  ============  ==================
+0.62       69.6 um          +0.068 ns       -0.527 ns     51.8 % (``PASS``)
+0.64       69.3 um          -0.018 ns       -0.514 ns     51.8 % (``PASS``)
+=========  ===============  ==============  ============  ==================
 
 ``PASS utilization 51.8 % of 2791444 um2 (target 52 % within 4 points)``
 for both. The placement at 0.62 holds 54,319 own cells, 1,050,712 um2.
@@ -195,5 +195,9 @@ Not run
 =======
 
 ``make drc-extra`` (the kit's extra rules) was not run on this top GDS.
-``make release`` (the release bars) was not run. The top's layout was not
-built from an empty build folder in one ``make signoff``.
+The top's layout was not built from an empty build folder in one ``make
+signoff``. ``make release`` was run on these layouts in the side clone after
+this record was first written: ``SIGNOFF PASS hillas_tile: 28 passed`` and
+``SIGNOFF PASS hillas_top: 30 passed``, the lock not applicable there.
+*Eleventh sign-off run* built the same layouts in one clean ``make
+signoff``.

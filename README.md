@@ -10,79 +10,75 @@ calibration load through a four-phase register port on a 50 MHz clock. The block
 `hillas_tile` instances (one six-column stripe each) in one row, above a strip that holds the input registers and
 feeders, eight 256 x 32 SRAMs, the survivor collector, the register port and the solve (`hillas_top`).
 
-![Routed top level on the 131-row strip (tenth sign-off run, commit 983eaed): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
+![Routed top level on the 131-row strip (eleventh sign-off run, commit 906f79b): six tiles along the north edge, the SRAM row on the south edge, the TopMetal1 and TopMetal2 grid over all](runs/hillas_top_route.png)
 
-The block is **signed off at both levels** at commit 983eaed, built by run record *Tenth sign-off run*: SIGNOFF PASS,
-tile 27 groups and top 29. Its RTL mends two faults of release 1.1 (*Hillas engine design review*, findings C1 and
-A12): the register port no longer accepts a request while the synchronized configuration reset is low, so a request
-presented during that reset is never performed (commit f54a786), and the collector's own queues are deepened to 8,
-20, 24, 29, 29 and 33 entries, so that pairs of dense events no longer hold the input (commit d23a65d; release 1.1
-takes up to 655 cycles for such an event). The unit benches of both mends fail on release 1.1's RTL and pass on this
-one (`runs/rtl_mends_1_2.txt`). The deeper queues needed a strip of 131 rows instead of 120: the die is 5,264.16 x
-1,413.72 um, 7,442,049 um2, 3.0 % larger than release 1.1's 7,223,165 um2 and inside the specification's
-8,040,000 um2 (*Hillas engine specification*, section 9.1). The tile's layout is release 1.1's, byte for byte.
+The block is **signed off at both levels** at commit 906f79b, release 1.2. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of that commit with an empty build folder, with no stage database from elsewhere, gave SIGNOFF
+PASS at both levels (tile 28 groups, top 30, the lock compared at each); every own check passed and each failing
+case failed; `make release` then passed at both levels (run record *Eleventh sign-off run*; *Releases*).
 
-That run is not a release in the sense of run record *Releases*: its stage databases came from side builds of the
-same sources rather than from one `make signoff` in an empty build folder, and `make release` and `make drc-extra`
-were not run on its layouts. Release 1.1 (commit cf82878, *Eighth clean sign-off run*) stays the last release, and it
-holds faults C1 and A12; release 1.0.2 (commit 200ec88) stays buildable from a fresh clone of its commit.
+The RTL mends two faults of release 1.1 (*Hillas engine design review*, findings C1 and A12): the register port
+accepts no request while the synchronized configuration reset is low, so a request presented during that reset is
+never performed, and the collector's own queues hold 8, 20, 24, 29, 29 and 33 entries, so that pairs of dense events
+no longer hold the input. The unit benches of both mends fail on release 1.1's RTL and pass on this one
+(`runs/rtl_mends_1_2.txt`). The deeper queues need a strip of 131 rows: the die is 5,264.16 x 1,413.72 um,
+7,442,049 um2, 3.0 % larger than release 1.1's 7,223,165 um2 and inside the specification's 8,040,000 um2
+(*Hillas engine specification*, section 9.1). Release 1.1 (commit cf82878) holds both faults.
 
 ## Targets and results
 
-The figures are those of the layout at commit 983eaed (*Tenth sign-off run*) unless a row says otherwise. Each row names the run that made its figure (records in `runs/`, table in *Runs of
+The figures are those of release 1.2, the layouts of commit 906f79b (*Eleventh sign-off run*), unless a row says otherwise. Each row names the run that made its figure (records in `runs/`, table in *Runs of
 record*, each level's sign-off figures in `runs/signoff.csv`). Run record *Releases* gives the verdicts of every
-release, and release 1.1's figures are in *Eighth clean sign-off run*.
+release.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.2727 ns, 5 % OCV, 220 ps | tile +0.065 ns (`in_sample[13]` to `u_window.g_lane[1].window_sum[12]`), top +0.107 ns, no failing endpoint at either level | *Tenth sign-off run*, sign-off of each level |
-| Hold | met at fast and slow, the tile with its hold budgets | tile +0.017 ns (`chain_in_sum[6]`), top +0.033 ns, both at fast; top +0.141 ns at slow | *Tenth sign-off run*, sign-off of each level |
-| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.068 ns (`u_tile_4/rst_n`, setup slow, passes) | *Tenth sign-off run*, `make flat-timing` |
-| Hold on tile crossings (R6) | met at fast and slow | flat, worst on any tile port +0.141 ns fast (`u_tile_2/surv_data[29]`) | *Tenth sign-off run*, `make flat-timing` |
-| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.211 to 1.491 ns from the pin, skew 0.279 ns at slow (tile alone) | *Tenth sign-off run*, `make clock-latency` |
-| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 2.842 to 3.451 ns, skew 0.609 ns at slow; 1.253 to 1.509 ns, skew 0.256 ns at fast (passes) | *Tenth sign-off run*, `make clock-latency` |
-| Port clock skew | sign-off's limit 0.3 ns (tile), 0.5 ns (top) | tile 0.138 ns, top 0.193 ns | *Tenth sign-off run*, sign-off |
-| Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) on the workload, and 640 on every pair of the unit test `pairs` and of the search; release 1.1's RTL takes up to 655 cycles for an event behind a dense one (finding A12) | *Tenth sign-off run*, bench workload; `runs/rtl_mends_1_2.txt` |
-| Bench | every run passes | tile and top bench pass on RTL; gatesim tile 12 of 12, top 10 of 10 | *Tenth sign-off run*, sign-off bench and gatesim |
-| Coverage | 90 % lines and branches | 100 % lines and branches (tile); 99.7 % lines and branches (top) | *Tenth sign-off run*, sign-off coverage |
-| Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20, the survivors traced as equivalent at the locked bench (*Hillas engine design review*, section 2; top all 17 is killed by the register port's unit bench) | *Tenth sign-off run*, sign-off mutants |
-| Utilization | 58 % tile, 52 % top's own area, at placement | tile 58.1 % placed, 64.5 % after the tree, 64.6 % routed; top 51.8 % placed, 56.7 % after the tree, 57.1 % routed | *Tenth sign-off run*, `make check-floorplan`, `make floorplan-report` |
-| Outline | tile at most 890,000 um2, top at most 8,040,000 um2 | tile 775,101 um2 (843.84 x 918.54 um); top 7,442,049 um2 (5,264.16 x 1,413.72 um, strip of 131 rows), 3.0 % above release 1.1's 7,223,165 um2 | *Tenth sign-off run*, sign-off goals |
-| Tile array | channels at most 25 um; each east pin on the layer and track of its west partner | channels 20.16 um on an 864 um pitch; every pin pair on one Metal3 track | *Tenth sign-off run*, `make check-floorplan` |
-| Static IR drop | 3 % per rail, summed over the levels | tile 0.058 %; top 0.255 % VDD, 0.282 % VSS; sum 0.313 % VDD, 0.339 % VSS (passes) | *Tenth sign-off run*, sign-off ir, `make ir-sum` |
-| Chain latency | at most 8 cycles | 7 cycles | *Tenth sign-off run*, `make chain-latency` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes at both levels | *Tenth sign-off run*, `make tm2-spacing` |
-| Scan | every chain shifts | 16 chains on the routed top, 2 on the tile | *Tenth sign-off run*, `make scan-flush` |
-| DRC, LVS | clean | tile drc and lvs pass; top lvs passes, drc passes on the kit's main rules | *Tenth sign-off run*, sign-off drc, lvs |
+| Core clock, slow corner | 7.2727 ns, 5 % OCV, 220 ps | tile +0.065 ns (`in_sample[13]` to `u_window.g_lane[1].window_sum[12]`), top +0.107 ns, no failing endpoint at either level | *Eleventh sign-off run*, sign-off of each level |
+| Hold | met at fast and slow, the tile with its hold budgets | tile +0.017 ns (`chain_in_sum[6]`), top +0.033 ns, both at fast; top +0.141 ns at slow | *Eleventh sign-off run*, sign-off of each level |
+| Flat timing against the tile models | every tile-port path within 100 ps | 7,224 paths, worst -0.068 ns (`u_tile_4/rst_n`, setup slow, passes) | *Eleventh sign-off run*, `make flat-timing` |
+| Hold on tile crossings (R6) | met at fast and slow | flat, worst on any tile port +0.141 ns fast (`u_tile_2/surv_data[29]`) | *Eleventh sign-off run*, `make flat-timing` |
+| Clock, tile pin to flop | at most 2.0 ns, skew 0.5 ns | 1.211 to 1.491 ns from the pin, skew 0.279 ns at slow (tile alone) | *Eleventh sign-off run*, `make clock-latency` |
+| Clock, root to flop | at most 4.6 ns, skew 0.8 ns | 2.842 to 3.451 ns, skew 0.609 ns at slow; 1.253 to 1.509 ns, skew 0.256 ns at fast (passes) | *Eleventh sign-off run*, `make clock-latency` |
+| Port clock skew | sign-off's limit 0.3 ns (tile), 0.5 ns (top) | tile 0.138 ns, top 0.193 ns | *Eleventh sign-off run*, sign-off |
+| Throughput | event_cycles x LANES / 6 <= 640 | 640 (six lanes) on the workload, and 640 on every pair of the unit test `pairs` and of the search; release 1.1's RTL takes up to 655 cycles for an event behind a dense one (finding A12) | *Eleventh sign-off run*, bench workload; `runs/rtl_mends_1_2.txt` |
+| Bench | every run passes | tile and top bench pass on RTL; gatesim tile 12 of 12, top 10 of 10 | *Eleventh sign-off run*, sign-off bench and gatesim |
+| Coverage | 90 % lines and branches | 100 % lines and branches (tile); 99.7 % lines and branches (top) | *Eleventh sign-off run*, sign-off coverage |
+| Mutants | 85 % of 30, 70 % of 20 in control | tile 28 of 30 and 20 of 20; top 26 of 30 and 16 of 20, the survivors traced as equivalent at the locked bench (*Hillas engine design review*, section 2; top all 17 is killed by the register port's unit bench) | *Eleventh sign-off run*, sign-off mutants |
+| Utilization | 58 % tile, 52 % top's own area, at placement | tile 58.1 % placed, 64.5 % after the tree, 64.6 % routed; top 51.8 % placed, 56.7 % after the tree, 57.1 % routed | *Eleventh sign-off run*, `make check-floorplan`, `make floorplan-report` |
+| Outline | tile at most 890,000 um2, top at most 8,040,000 um2 | tile 775,101 um2 (843.84 x 918.54 um); top 7,442,049 um2 (5,264.16 x 1,413.72 um, strip of 131 rows), 3.0 % above release 1.1's 7,223,165 um2 | *Eleventh sign-off run*, sign-off goals |
+| Tile array | channels at most 25 um; each east pin on the layer and track of its west partner | channels 20.16 um on an 864 um pitch; every pin pair on one Metal3 track | *Eleventh sign-off run*, `make check-floorplan` |
+| Static IR drop | 3 % per rail, summed over the levels | tile 0.058 %; top 0.255 % VDD, 0.282 % VSS; sum 0.313 % VDD, 0.339 % VSS (passes) | *Eleventh sign-off run*, sign-off ir, `make ir-sum` |
+| Chain latency | at most 8 cycles | 7 cycles | *Eleventh sign-off run*, `make chain-latency` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | passes at both levels | *Eleventh sign-off run*, `make tm2-spacing` |
+| Scan | every chain shifts | 16 chains on the routed top, 2 on the tile | *Eleventh sign-off run*, `make scan-flush` |
+| DRC, LVS | clean | tile drc and lvs pass; top lvs passes, drc passes on the kit's main rules | *Eleventh sign-off run*, sign-off drc, lvs |
 | DRC, kit's extra rules, top | clean | not run on this top GDS; on release 1.1's top GDS the drc group passed with the extra rules (9,091 s; density not checked by the group) | *Eighth clean sign-off run*, section *Extra DRC rules*, `runs/drc_extra_release_1_1.txt` |
-| Power | | tile 23.0 mW on the workload; top 205.0 mW on the workload (typical corner) | *Tenth sign-off run*, sign-off power |
-| Cells | tile 15,000, top 16,000 planned | tile 21,857 synthesized, 23,874 at placement; top 54,139 synthesized, 54,319 at placement (the top's own cells) | *Tenth sign-off run*, flow figures |
+| Power | | tile 23.0 mW on the workload; top 205.0 mW on the workload (typical corner) | *Eleventh sign-off run*, sign-off power |
+| Cells | tile 15,000, top 16,000 planned | tile 21,857 synthesized, 23,874 at placement; top 54,139 synthesized, 54,319 at placement (the top's own cells) | *Eleventh sign-off run*, flow figures |
 
 ## Open items
 
-The layout at commit 983eaed meets the specification's sign-off targets at both levels, and the pending list is
-empty. Each item below is a check not made, a check that failed or a weakness found.
+Release 1.2 meets the specification's sign-off targets at both levels, and the pending list is empty. Each item
+below is a check not made or a weakness found.
 
-- The signed-off layout at commit 983eaed was not built by one `make signoff` from an empty build folder: the tile's
-  databases came from a same-source build (its GDS, netlist and DEF are release 1.1's byte for byte, and a rebuild
-  from an empty folder gave them again), and the top's from a side build whose tree differed from the commit only in
-  one comment and the specification's text. A rebuild of the top to global route from the commit gave the same
-  figures but three cells in another orientation (*Tenth sign-off run*). `make release` and `make drc-extra` were not
-  run on these layouts, and it is not a release. `make handoff-doc` was run, so the integration notes' tables are
-  this layout's.
-- The die grew by 3.0 % over release 1.1's (7,442,049 against 7,223,165 um2) for the deeper own queues; cheaper
+- `make drc-extra` (the kit's extra DRC rules, which the top's sign-off configuration sets aside) was not run on
+  release 1.2's top GDS; on release 1.1's top GDS the drc group passed with them.
+- `make sram-pins` was not run on release 1.2's top; in release 1.1 an SRAM output stood at 63.36 fF against its
+  64 fF limit (`u_outbuf.u_sram_out_1.u_macro` `A_DOUT[0]`, slow corner, *Eighth clean sign-off run*).
+- Thin margins: tile hold +0.017 ns and top hold +0.033 ns at the fast corner, top setup +0.107 ns.
+- The die is 3.0 % larger than release 1.1's (7,442,049 against 7,223,165 um2) for the deeper own queues; cheaper
   storage for them was not tried.
 - The collector's own-queue depths rest on a simulated search of 248 dense event pairs (*Hillas engine
   specification*, section 3.3; `tb/unit/run_pairs_search.sh`), not on a proof over all images. They are the most
   entries each queue held there plus one, and the tile's survivor queue adds less than 4 entries of margin.
-
-- Thin margins: tile hold +0.017 ns and top hold +0.033 ns at the fast corner, top setup +0.107 ns (*Tenth sign-off run*). In release 1.1 an SRAM output stood at 63.36 fF against its 64 fF limit (`u_outbuf.u_sram_out_1.u_macro` `A_DOUT[0]`, slow corner, *Eighth clean sign-off run*); `make sram-pins` was not run on the new layout.
-- The strip's modules are not placed in data-flow order, and its west quarter and SRAM gaps stay sparsely used in release 1.1 as in 1.0.2 (*Module regions for the top's strip*; figures in *Area by unit*, section *Strip density*).
-- F6: each detailed route call at the top spends 3 to 4 min on pin access and track assignment over the whole die, whatever it changes; the release 1.1 run took 4 h 6 min on this machine (*Eighth clean sign-off run*); in *Tenth sign-off run* the top's detailed route took 53 min and the stages after it 1 h 41 min.
+- The strip's modules are not placed in data-flow order, and its west quarter and SRAM gaps are sparsely used
+  (*Module regions for the top's strip*; figures in *Area by unit*, section *Strip density*).
+- F6: each detailed route call at the top spends 3 to 4 min on pin access and track assignment over the whole die,
+  whatever it changes; one `make signoff` took 4 h 40 min on this machine, its detailed route 53 min and the stages after it 1 h 33 min (*Eleventh sign-off run*, with both release runs beside it).
 - Cell counts are above the plan: tile 23,874 placed against 15,000, top 54,319 against 16,000 (row *Cells* above).
-- Rebuilding release 1.1 from its commit: `runs/signoff.csv` at commit cf82878 still holds release 1.0.2's figures, so a plain `make signoff` there fails the tile's record group alone; take that file from commit 2350570 or later first, or add `SIGNOFF_FLAGS=--record`. A rebuild so made gave release 1.1's layouts and all 29 hand-off files, the top's SPEF and SDC included, byte for byte, and SIGNOFF PASS at both levels (*Releases*, section *Rebuild of release 1.1*). The release 1.1 manifests name commit cf82878 with one path differing, `runs/signoff.csv`, which the run's `--record` rewrote before the hand-off.
-- The release 1.0.2 flow's tile placement differs from the release 1.0.1 flow's in the orientation of two flops, although the netlists differ only in the text of source attributes (cause in the placer not looked for; *Fifth clean sign-off run*).
-- The flat-timing check times the flat design from the port reference registers that the tile views' reading chose, since flat timing's own mean takes in the tile registers and moved the scan ports' budgets by 0.073 ns (*Hillas engine specification*, section 12.6).
+- The flat-timing check times the flat design from the port reference registers that the tile views' reading chose,
+  since flat timing's own mean takes in the tile registers and moved the scan ports' budgets by 0.073 ns
+  (*Hillas engine specification*, section 12.6).
 
 ## Tools
 
