@@ -159,4 +159,18 @@ Not run
 
 ``make drc-extra`` (the kit's extra DRC rules, which the top's sign-off
 configuration sets aside; 9,091 s on release 1.1's top GDS) was not run on
-this run's top GDS. ``make sram-pins`` was not run on this run's top.
+this run's top GDS.
+
+SRAM pins
+=========
+
+``make sram-pins`` timed this run's routed top after the run, one corner
+loaded a session, over all 344 timed data, address and control pins of the
+eight SRAMs (``runs/sram_pins_release_1_2.txt``). The worst hold margin is
++0.041 ns at the fast corner (``u_outbuf.u_sram_out_1.u_macro``
+``A_DIN[2]``) and +0.158 ns at the slow one (``u_sram_cal_1.u_macro``
+``A_DIN[24]``); the worst setup margin is +3.968 ns (slow, ``u_sram_cal_1``
+``A_WEN``). ``make sram-pins-bad`` stopped with ``SRAM_PINS FAIL`` as it
+should. The sign-off's electrical group gives the worst SRAM output load as
+61.97 fF against its 64 fF limit at the slow corner
+(``u_sram_cal_1.u_macro`` ``A_DOUT[5]``).

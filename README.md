@@ -63,9 +63,10 @@ below is a check not made or a weakness found.
 
 - `make drc-extra` (the kit's extra DRC rules, which the top's sign-off configuration sets aside) was not run on
   release 1.2's top GDS; on release 1.1's top GDS the drc group passed with them.
-- `make sram-pins` was not run on release 1.2's top; in release 1.1 an SRAM output stood at 63.36 fF against its
-  64 fF limit (`u_outbuf.u_sram_out_1.u_macro` `A_DOUT[0]`, slow corner, *Eighth clean sign-off run*).
-- Thin margins: tile hold +0.017 ns and top hold +0.033 ns at the fast corner, top setup +0.107 ns.
+- Thin margins: tile hold +0.017 ns and top hold +0.033 ns at the fast corner, top setup +0.107 ns; the worst SRAM
+  pin holds by +0.041 ns at fast (`u_outbuf.u_sram_out_1.u_macro` `A_DIN[2]`, `make sram-pins`,
+  `runs/sram_pins_release_1_2.txt`), and the worst SRAM output load is 61.97 fF against its 64 fF limit at slow
+  (`u_sram_cal_1.u_macro` `A_DOUT[5]`, sign-off electrical), both in *Eleventh sign-off run*.
 - The die is 3.0 % larger than release 1.1's (7,442,049 against 7,223,165 um2) for the deeper own queues; cheaper
   storage for them was not tried.
 - The collector's own-queue depths rest on a simulated search of 248 dense event pairs (*Hillas engine
