@@ -66,12 +66,12 @@ endef
 $(eval $(call source_stamp,tile_1_2_yosys_v,$(TILE_RTL) flow/hillas_tile/config.mk scripts/netlist_paths.py))
 $(eval $(call source_stamp,tile_2_floorplan_odb,flow/scripts/floorplan_tile.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_3_pdn_odb,flow/scripts/pdn_tile.tcl $(STAGE_TCL)))
-$(eval $(call source_stamp,tile_3_place_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_3_place_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/input_diodes.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_4_cts_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/cts_tile.tcl flow/scripts/cts_tile_repair.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_5_1_grt_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/grt.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_5_1_grt_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/grt.tcl flow/scripts/input_diodes.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_5_2_route_odb,flow/scripts/route.tcl flow/scripts/reroute.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_6_1_repair_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/final.tcl flow/scripts/reroute.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
-$(eval $(call source_stamp,tile_6_final_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
+$(eval $(call source_stamp,tile_6_final_odb,flow/hillas_tile/stage_settings.tcl flow/scripts/eco_paths.tcl flow/scripts/input_diodes.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_clock_spread,flow/scripts/tile_clock_spread.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_lef,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
 $(eval $(call source_stamp,tile_hillas_tile_fast_lib,flow/scripts/views_tile.tcl flow/scripts/view_bounds.tcl $(STAGE_TCL) constraints/hillas_tile.func.sdc))
@@ -79,12 +79,12 @@ $(eval $(call source_stamp,tile_hillas_tile_typ_lib,flow/scripts/views_tile.tcl 
 $(eval $(call source_stamp,top_1_2_yosys_v,$(RTL) flow/hillas_top/config.mk scripts/netlist_paths.py))
 $(eval $(call source_stamp,top_2_floorplan_odb,flow/scripts/floorplan_top.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_3_pdn_odb,flow/scripts/pdn_top.tcl $(STAGE_TCL)))
-$(eval $(call source_stamp,top_3_place_odb,flow/hillas_top/stage_settings.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_3_place_odb,flow/hillas_top/stage_settings.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/input_diodes.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_4_cts_odb,flow/scripts/cts_top.tcl flow/scripts/clock_nets.tcl flow/scripts/rebuffer.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_5_1_grt_odb,flow/hillas_top/stage_settings.tcl flow/scripts/grt.tcl flow/scripts/clock_balance_top.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_5_1_grt_odb,flow/hillas_top/stage_settings.tcl flow/scripts/grt.tcl flow/scripts/input_diodes.tcl flow/scripts/clock_balance_top.tcl flow/scripts/clock_taps.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_5_2_route_odb,flow/scripts/route.tcl flow/scripts/reroute.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_1_repair_odb,flow/hillas_top/stage_settings.tcl flow/scripts/final.tcl flow/scripts/reroute.tcl flow/scripts/extract.tcl flow/scripts/clock_nets.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
-$(eval $(call source_stamp,top_6_final_odb,flow/hillas_top/stage_settings.tcl flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
+$(eval $(call source_stamp,top_6_final_odb,flow/hillas_top/stage_settings.tcl flow/scripts/eco_gating.tcl flow/scripts/eco_paths.tcl flow/scripts/input_diodes.tcl $(STAGE_TCL) constraints/hillas_top.func.sdc))
 $(eval $(call source_stamp,top_6_final_gds,scripts/gds_tile_copy.py scripts/gds_dates.py))
 $(eval $(call source_stamp,tile_6_final_gds,scripts/gds_dates.py))
 
@@ -314,7 +314,8 @@ signoff-top: top
 # the end if any of them failed.
 OWN_CHECKS := check-floorplan check-floorplan-bad fourstate fourstate-bad chain-latency chain-latency-bad \
               tm2-spacing tm2-spacing-bad ir-sum ir-sum-bad flat-timing flat-timing-bad \
-              clock-latency clock-latency-bad scan-flush scan-flush-bad power-sources power-sources-bad
+              clock-latency clock-latency-bad scan-flush scan-flush-bad power-sources power-sources-bad \
+              antenna-strict antenna-strict-bad
 
 own-checks: $(OWN_CHECKS)
 
@@ -398,7 +399,7 @@ ci:
 ci-function:
 	status=0; \
 	$(MAKE) -k -j 2 ci-function-tile ci-function-top || status=1; \
-	$(MAKE) -k fourstate fourstate-bad chain-latency chain-latency-bad tm2-spacing-bad ir-sum-bad repro-bad area-report-bad || status=1; \
+	$(MAKE) -k fourstate fourstate-bad chain-latency chain-latency-bad tm2-spacing-bad ir-sum-bad repro-bad area-report-bad antenna-strict-bad || status=1; \
 	exit $$status
 
 ci-function-tile:

@@ -356,6 +356,24 @@ check_placement -verbose
 reroute_changed $before paths
 
 # ----------------------------------------------------------------------------
+# Diodes on the inputs of hardened blocks
+# ----------------------------------------------------------------------------
+# A repair since global route can have put a new cell on such an input, on
+# a net of its own; each target whose net has no diode gets one here, in an
+# incremental route of its own (see input_diodes.tcl).
+source flow/scripts/input_diodes.tcl
+if {[llength [input_diode_missing $level 0 1e6]] > 0} {
+    global_route -start_incremental
+    set before [snapshot_cells]
+    puts "ECO input diodes placed [place_input_diodes $level eco_input_diode 0 1e6]"
+    detailed_placement
+    fix_input_diodes
+    check_placement -verbose
+    global_connect
+    reroute_changed $before input_diodes
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # A diode goes beside each violating input, inside an incremental route of
@@ -411,6 +429,13 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
+
+# Each net into a hardened block's gates keeps a diode, or the stage keeps
+# its database for diagnosis only and stops.
+if {[check_input_diodes $level] > 0} {
+    save_stage $level 6_final_unchecked
+    error "nets at inputs of hardened blocks without a diode"
+}
 
 # ----------------------------------------------------------------------------
 # Final database

@@ -54,6 +54,20 @@ if {$level eq "hillas_top"} {
 }
 
 # ----------------------------------------------------------------------------
+# Diodes on the inputs of hardened blocks
+# ----------------------------------------------------------------------------
+# The placement stage placed most of them. Those that the clock tree and
+# its repairs left without one, the clock ports' among them, get one here,
+# before the first global route, so that every route reaches them (see
+# input_diodes.tcl); the routed ECO adds any that later repairs left out.
+source flow/scripts/input_diodes.tcl
+puts "CHECK input diodes placed [place_input_diodes $level input_diode_grt]"
+detailed_placement
+puts "CHECK input diodes held in place [fix_input_diodes]"
+check_placement -verbose
+check_input_diodes $level
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # The top's placement left 77 overflowing edges of 1.85 million in a few

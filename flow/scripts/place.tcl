@@ -113,9 +113,19 @@ if {[llength $chained] > 0} {
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -skip_buffering
 
 # ----------------------------------------------------------------------------
+# Diodes on the inputs of hardened blocks
+# ----------------------------------------------------------------------------
+# Placed among the unlegalized cells, so that the first legalization finds
+# them room beside their pins; nets of more than 16 gates, the clock ports
+# among them, wait for the global route stage (see input_diodes.tcl).
+source flow/scripts/input_diodes.tcl
+puts "CHECK input diodes placed [place_input_diodes $level input_diode 16]"
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 detailed_placement
+puts "CHECK input diodes held in place [fix_input_diodes]"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -skip_buffering
 detailed_placement
@@ -123,6 +133,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+check_input_diodes $level 16
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
