@@ -175,6 +175,22 @@ $(TILE)/6_final.odb: $(TILE)/6_1_repair.odb $(STAMPS)/tile_6_final_odb.sha
 	    | tee $(TILE)/logs/6_eco_paths.log | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true
 	grep -q '^FIGURES 6_eco_paths' $(TILE)/logs/6_eco_paths.log
 	test -f $@
+	# The pass's path changes stand only if its worst setup slack is no
+	# lower than the one that it found. In the tile's dense south rows the
+	# legalization of its new buffers moved cells up to 82 um, and a pass
+	# that found +0.002 ns ended at -0.760 ns. Otherwise the stage runs
+	# again from the same database with no path selected (the electrical,
+	# antenna and diode parts as before).
+	rm -f $(TILE)/logs/6_eco_paths_nopaths.log
+	if awk '/^worst slack max/ {n++; if (n == 1) first = $$4; last = $$4} END {exit !(n >= 2 && last < first)}' \
+	        $(TILE)/logs/6_eco_paths.log; then \
+	    rm -f $@; \
+	    LEVEL=hillas_tile ECO_IN=6_1_repair ECO_SETUP_MARGIN=-1 THREADS=$(ECO_THREADS) openroad -no_init -exit \
+	        flow/scripts/eco_paths.tcl 2>&1 | tee $(TILE)/logs/6_eco_paths_nopaths.log \
+	        | grep -E '^(FIGURES|ECO|ROUTE|worst|tns|Error)' || true; \
+	    grep -q '^FIGURES 6_eco_paths' $(TILE)/logs/6_eco_paths_nopaths.log; \
+	fi
+	test -f $@
 $(TILE)/6_final.def $(TILE)/6_final.spef $(TILE)/clock_insertion.txt: $(TILE)/6_final.odb
 	@test -f $@
 

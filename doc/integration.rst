@@ -398,7 +398,12 @@ The chip must check the following at its own level:
 - DRC at the block's boundary, including the margin of section 6 and the
   TopMetal2 spacing of its straps beside the block.
 - Antennas on its wires into the block's pins, because the abstracts carry no
-  antenna figures.
+  antenna figures. Inside the block, each signal input pin has an
+  ``sg13g2_antennanp`` diode on its net, placed beside the pin where the rows
+  allow, and so does each standard-cell input that the pin's net drives
+  (``flow/scripts/input_diodes.tcl``); the chip's check still has to count
+  its own metal on each input against the gates behind the pin, with the
+  diode's diffusion joined only from the layer that joins it.
 - LVS with the netlists that carry supply pins, in which the SRAMs' supply
   pins are ``VDD!``, ``VDDARRAY!`` and ``VSS!``.
 - That ``test_mode`` and ``scan_en`` are low in function and that every

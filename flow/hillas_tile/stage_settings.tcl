@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Placement
-set place_density 0.66
+set place_density 0.62
 
 # Global routing capacity. Metal2 is kept lightly loaded, because crowding
 # it slows detailed routing most on this kit. The tile has no Metal5

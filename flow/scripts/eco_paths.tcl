@@ -101,7 +101,13 @@ proc distance {a b} {
 
 # Setup misses at one corner at a time would differ from both loaded, so
 # the selection keeps a margin over the sign-off's figure.
+# ECO_SETUP_MARGIN replaces it; the tile's rule in the Makefile sets it to
+# -1 ns, which selects no path, when a pass with paths left its worst setup
+# slack lower than it found it.
 set setup_margin 0.06
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set failing [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin]
 puts "ECO setup endpoints under $setup_margin ns: [llength $failing]"
 
