@@ -39,8 +39,20 @@ proc input_diode_is_diode {inst} {
 proc input_diode_targets {level {max_gates 0}} {
     set block [ord::get_db_block]
     set targets {}
+    # Before the clock tree, clock nets get no diode: the tree builder's
+    # latency balancing at the top stopped (signal 11) on a diode on the
+    # clock port's net, which has no output pin. They get theirs at global
+    # route, once the tree is built.
+    set clock_ports {}
+    if {$max_gates > 0} {
+        foreach clock [all_clocks] {
+            foreach source [get_property $clock sources] {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+    }
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ni {INPUT INOUT}} {
+        if {[$bterm getIoType] ni {INPUT INOUT} || [$bterm getName] in $clock_ports} {
             continue
         }
         set net [$bterm getNet]
@@ -86,7 +98,8 @@ proc input_diode_targets {level {max_gates 0}} {
                     }
                     continue
                 }
-                if {!$sram || ![$iterm isInputSignal]} {
+                if {!$sram || ![$iterm isInputSignal]
+                        || ($max_gates > 0 && [string match *CLK [[$iterm getMTerm] getName]])} {
                     continue
                 }
                 lassign [$iterm getAvgXY] found x y
