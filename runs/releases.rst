@@ -359,6 +359,14 @@ the die is 5,264.16 x 1,413.72 um, 7,442,049 um2 (3.0 % above release 1.1's
 7,223,165 um2; target at most 8,040,000). The tile's layout is release
 1.1's, byte for byte. Its verdicts are listed below.
 
+Its top GDS breaks the kit's antenna rule on 43 nets into tile inputs (worst
+``u_tile_2/thr_window[1]``, 1,627 on Metal4 against 200), by a count of the
+GDS with the tiles' own metal and gates and a diffusion counted only from the
+layer that joins it, made outside this project's runs. Sign-off and the
+router's check do not see these nets, and the kit's antenna deck passes most
+of them. Release 1.2 should not be used for tape-out; the layouts of
+*Twelfth sign-off run* carry diodes on these inputs but are not a release.
+
 ===============================  ============================  ==============================================
 Part                             Run                           Verdict
 ===============================  ============================  ==============================================

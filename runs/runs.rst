@@ -88,6 +88,17 @@ Eleventh sign-off run           tile    GDS, sign-off    +0.065     0          +
 Eleventh sign-off run           top     global route     +0.033     0          +0.050     104       -      1,192,204
 Eleventh sign-off run           top     final stage      -0.596     -1.125     +0.036     -         -      -
 Eleventh sign-off run           top     GDS, sign-off    +0.107     0          +0.033     -         0      1,197,197
+Twelfth run, diodes held 0.66   tile    final stage      -0.320     -0.596     +0.029     -         -      -
+Twelfth run, diodes held 0.66   tile    routed ECO       -2.403     -34.61     +0.029     -         -      -
+Twelfth run, diodes free        tile    final stage      -0.444     -1.081     +0.030     -         -      -
+Twelfth run, diodes free        tile    routed ECO       +0.127     0          +0.030     -         -      -
+Twelfth run, diodes at grt      tile    final stage      +0.002     0          +0.035     -         -      -
+Twelfth run, diodes at grt      tile    routed ECO       -0.760     -2.311     +0.035     -         -      -
+Twelfth sign-off run            tile    global route     -0.160     -0.658     +0.016     0         -      493,782
+Twelfth sign-off run            tile    GDS, sign-off    +0.057     0          +0.041     0         0      493,901
+Twelfth sign-off run            top     global route     -0.341     -2.193     +0.050     70        -      1,205,130
+Twelfth sign-off run            top     final stage      -0.031     -0.059     +0.038     -         -      -
+Twelfth sign-off run            top     GDS, sign-off    +0.114     0          +0.039     -         0      1,209,800
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
@@ -104,8 +115,12 @@ stage; its 0.62 row is the diverged placement, its global route row the
 figures after the stage's repair, before detailed placement stopped it), and
 *Tenth sign-off run* (that RTL on the strip of 131 rows, signed off at both
 levels from side builds; its 0.64 rows are the side trial that was not taken)
-and *Eleventh sign-off run* (one clean ``make signoff`` of that design,
-release 1.2, whose layouts are the tenth run's byte for byte).
+*Eleventh sign-off run* (one clean ``make signoff`` of that design,
+release 1.2, whose layouts are the tenth run's byte for byte) and *Twelfth
+sign-off run* (antenna diodes on the inputs of the hardened blocks, signed
+off at both levels from side builds; its tile rows named after the diodes
+are the trials at eight threads from one synthesis, "grt" meaning global
+route).
 The releases that the third, fourth, fifth and eighth clean runs and the
 eleventh run built, a rebuild
 of release 1.0.2 on a second machine and the rebuild of release 1.1 (rows
