@@ -216,12 +216,29 @@ antenna-strict            pass, as above; failing case fails
 
 After the run, ``make images`` drew the four pictures from its databases and
 ``make handoff-doc`` wrote the integration notes' tables from its layouts.
+``runs/antenna_strict_twelfth_run.txt`` holds the strict count's lines and
+names the four standing gates' cells.
+
+SRAM pins
+=========
+
+``make sram-pins`` timed the routed top after the run, one corner loaded a
+session, over all 344 timed pins of the eight SRAMs
+(``runs/sram_pins_twelfth_run.txt``). The worst hold margin is +0.040 ns at
+the fast corner (``u_outbuf.u_sram_out_1.u_macro`` ``A_DIN[5]``; +0.041 ns
+in release 1.2) and +0.160 ns at the slow one (``u_sram_cal_4.u_macro``
+``A_DIN[0]``); the worst setup margin is +4.097 ns (slow, ``u_sram_cal_0``
+``A_WEN``). ``make sram-pins-bad`` stopped with ``SRAM_PINS FAIL`` as it
+should. Sign-off's electrical group gives the worst SRAM output load as
+60.6 fF against its 64 fF limit at slow (``u_sram_cal_1.u_macro``
+``A_DOUT[4]``), and the worst SRAM input slew as 0.494 ns against 0.595 ns
+(``u_sram_cal_5.u_macro`` ``A_DIN[14]``), with the diodes beside the SRAMs'
+inputs.
 
 Not run
 =======
 
 - One clean ``make signoff`` of commit 87a2081, and ``make release``.
 - ``make drc-extra`` on this top GDS.
-- ``make sram-pins`` on these layouts.
 - The strict count on release 1.2's top GDS by this project's own check; the
   43 nets above are from the count made outside the project's runs.

@@ -81,8 +81,9 @@ empty. Each item below is a check not made or a weakness found.
   it stands within 40 um on the same net; 41 of the tile's 443 targets and 64 of the top's 2,740 have their diode
   further away, where the rows were full (*Twelfth sign-off run*).
 - Thin margins: tile setup +0.057 ns and hold +0.041 ns, top setup +0.114 ns and hold +0.039 ns at the fast
-  corner. `make sram-pins` was not run on these layouts; the worst SRAM output load is 60.6 fF against its 64 fF
-  limit at slow (`u_sram_cal_1.u_macro` `A_DOUT[4]`, sign-off electrical).
+  corner; the worst SRAM pin holds by +0.040 ns at fast (`u_outbuf.u_sram_out_1.u_macro` `A_DIN[5]`, `make
+  sram-pins`, `runs/sram_pins_twelfth_run.txt`), and the worst SRAM output load is 60.6 fF against its 64 fF limit
+  at slow (`u_sram_cal_1.u_macro` `A_DOUT[4]`, sign-off electrical), both in *Twelfth sign-off run*.
 - `make chain-latency` and `make chain-latency-bad` compile into one simulation file, so they cannot run side by
   side: in this run they did (`make -j 4`), the pass mode read the file while the bad mode wrote it and failed with
   a syntax error, and run again alone it passed at 7 cycles. `make signoff` also starts them side by side.
