@@ -5,7 +5,8 @@ Twelfth sign-off run
 This record covers the antenna diodes on the inputs of the hardened blocks,
 the tile trials that chose how to place them, and the sign-off of both
 levels with them, built in the main checkout from side builds of the same
-sources (not a clean run, and not a release).
+sources (not a clean run, and not a release, though the release bars pass
+on its layouts).
 
 The fault
 =========
@@ -145,6 +146,12 @@ Tile, ``signoff run --record``    ``SIGNOFF PASS hillas_tile: 28 passed; not
 Top, ``signoff run --record``     ``SIGNOFF PASS hillas_top: 30 passed; not
                                   applicable: frozen, rebuilt, faults,
                                   record``
+Tile, ``signoff run --release``   ``SIGNOFF PASS hillas_tile: 29 passed; not
+                                  applicable: frozen, macros, rebuilt, levels,
+                                  faults`` (record 17 of 17), after the run
+Top, ``signoff run --release``    ``SIGNOFF PASS hillas_top: 31 passed; not
+                                  applicable: frozen, rebuilt, faults``
+                                  (record 19 of 19), after the run
 ``make antenna-strict``           ``ANTENNA_STRICT PASS``: 4 gates reported,
                                   all standing (200.1 to 203.0 on Metal3 in the
                                   top's own cells, near (615, 486) and (3555,
@@ -238,7 +245,7 @@ inputs.
 Not run
 =======
 
-- One clean ``make signoff`` of commit 87a2081, and ``make release``.
+- One clean ``make signoff`` of commit 87a2081.
 - ``make drc-extra`` on this top GDS.
 - The strict count on release 1.2's top GDS by this project's own check; the
   43 nets above are from the count made outside the project's runs.

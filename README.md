@@ -15,8 +15,9 @@ feeders, eight 256 x 32 SRAMs, the survivor collector, the register port and the
 The layouts of commit 87a2081 carry an antenna diode on each input of the hardened blocks and are **signed off at
 both levels** (run record *Twelfth sign-off run*): SIGNOFF PASS for the tile (28 groups) and the top (30 groups),
 the lock compared at each, and `make antenna-strict`, the kit's antenna deck with a diffusion counted only from the
-layer whose metal joins it, passes on the top's GDS. They are not a release: they were built in the main checkout
-from side builds of the same sources, not by one clean `make signoff`, and `make release` was not run on them.
+layer whose metal joins it, passes on the top's GDS. The release bars (`signoff run --release`, the commands of
+`make release`) pass on them too (tile 29 groups, top 31). They are not a release: they were built in the main
+checkout from side builds of the same sources, not by one clean `make signoff`.
 
 Release 1.2 (commit 906f79b, *Eleventh sign-off run*) passed sign-off at both levels, but its top GDS breaks the
 kit's antenna rule on 43 nets into tile inputs (worst `u_tile_2/thr_window[1]`, a ratio of 1,627 on Metal4
@@ -71,7 +72,7 @@ empty. Each item below is a check not made or a weakness found.
 
 - No release carries the input diodes: the layouts of commit 87a2081 were built in the main checkout from side
   builds (the tile's stages copied from a trial of the same sources, and checked byte for byte against a rebuild
-  from commit 87a2081), not by one clean `make signoff`, and `make release` was not run on them. Their hand-off
+  from commit 87a2081), not by one clean `make signoff`, though the release bars pass on them. Their hand-off
   manifests name a modified tree: the run itself rewrote `runs/signoff.csv` and the four pictures. Release 1.2
   holds the antenna faults above.
 - `make drc-extra` (the kit's extra DRC rules, which the top's sign-off configuration sets aside) was run on
