@@ -415,7 +415,8 @@ ci:
 ci-function:
 	status=0; \
 	$(MAKE) -k -j 2 ci-function-tile ci-function-top || status=1; \
-	$(MAKE) -k fourstate fourstate-bad chain-latency chain-latency-bad tm2-spacing-bad ir-sum-bad repro-bad area-report-bad antenna-strict-bad || status=1; \
+	$(MAKE) -k fourstate fourstate-bad chain-latency chain-latency-bad tm2-spacing-bad ir-sum-bad repro-bad area-report-bad antenna-strict-bad \
+	    shared-files shared-files-bad || status=1; \
 	exit $$status
 
 ci-function-tile:

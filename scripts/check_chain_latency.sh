@@ -42,14 +42,16 @@ RTL=$(python3 -c "import json; print(' '.join(json.load(open('designs/hillas_top
     || fail "cannot read designs/hillas_top.json"
 
 # Compile
+# Each mode compiles to files of its own, so that both modes can run side by
+# side in one build folder.
 # The cell models' edge-sensitive ifnone paths draw a "sorry" from Icarus and
 # are dropped, which is harmless because the run has no delays.
-iverilog -g2005 -DFUNCTIONAL -Irtl -s chain_latency_tb -o "$BUILD_DIR/chain_latency.vvp" \
-    $MODELS $RTL tb/chain_latency_tb.v > "$BUILD_DIR/chain_latency_compile.log" 2>&1 \
-    || { grep -v "sorry: ifnone" "$BUILD_DIR/chain_latency_compile.log" | head -20; fail "compile failed"; }
+iverilog -g2005 -DFUNCTIONAL -Irtl -s chain_latency_tb -o "$BUILD_DIR/chain_latency_$MODE.vvp" \
+    $MODELS $RTL tb/chain_latency_tb.v > "$BUILD_DIR/chain_latency_${MODE}_compile.log" 2>&1 \
+    || { grep -v "sorry: ifnone" "$BUILD_DIR/chain_latency_${MODE}_compile.log" | head -20; fail "compile failed"; }
 
 # Simulate
-timeout "$TIME_LIMIT" vvp -n "$BUILD_DIR/chain_latency.vvp" +limit="$LIMIT" +cal="$CAL" > "$LOG" 2>&1
+timeout "$TIME_LIMIT" vvp -n "$BUILD_DIR/chain_latency_$MODE.vvp" +limit="$LIMIT" +cal="$CAL" > "$LOG" 2>&1
 status=$?
 grep -E "^(INDEX|ERROR|FIGURE)" "$LOG" | head -20
 if [ $status -eq 124 ]; then

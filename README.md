@@ -85,9 +85,6 @@ empty. Each item below is a check not made or a weakness found.
   corner; the worst SRAM pin holds by +0.040 ns at fast (`u_outbuf.u_sram_out_1.u_macro` `A_DIN[5]`, `make
   sram-pins`, `runs/sram_pins_twelfth_run.txt`), and the worst SRAM output load is 60.6 fF against its 64 fF limit
   at slow (`u_sram_cal_1.u_macro` `A_DOUT[4]`, sign-off electrical), both in *Twelfth sign-off run*.
-- `make chain-latency` and `make chain-latency-bad` compile into one simulation file, so they cannot run side by
-  side: in this run they did (`make -j 4`), the pass mode read the file while the bad mode wrote it and failed with
-  a syntax error, and run again alone it passed at 7 cycles. `make signoff` also starts them side by side.
 - The tile's path ECO is kept only when it does not lower the worst setup slack, since its legalization in the
   tile's dense south rows once turned +0.002 ns into -0.760 ns; the top's path ECO has no such guard.
 - The die is 3.0 % larger than release 1.1's (7,442,049 against 7,223,165 um2) for the deeper own queues; cheaper
@@ -116,7 +113,7 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of the project, which `.ci/run` calls, with the landing checks: lock, design, bench, coverage and mutants of both levels, the four-state and chain latency checks, the failing cases of the IR, TopMetal2 and strict antenna checks, of the scripts that keep checkout paths and dates out of the hand-off views (`make repro-bad`) and of the area report (`make area-report-bad`), the tile's flow through placement with the floorplan and scan check, and the early sign-off of both levels |
+| `make ci` | the test command of the project, which `.ci/run` calls, with the landing checks: lock, design, bench, coverage and mutants of both levels, the four-state and chain latency checks, the check that a check and its failing case write no file in common (`make shared-files`, on the four-state and chain latency pairs, and its failing case), the failing cases of the IR, TopMetal2 and strict antenna checks, of the scripts that keep checkout paths and dates out of the hand-off views (`make repro-bad`) and of the area report (`make area-report-bad`), the tile's flow through placement with the floorplan and scan check, and the early sign-off of both levels |
 | `make place-tile`, `make place-top` | synthesis, floorplan, power grid and placement of one level |
 | `make tile`, `make top` | one level to GDS, with the tile's abstract and Liberty views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level, the project's own checks and the hand-off views; `make signoff SIGNOFF_FLAGS=--record` also writes each level's figures to `runs/signoff.csv` |
