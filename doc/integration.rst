@@ -107,9 +107,9 @@ on a missing netlist. It also shows the GDS check failing on a top GDS whose
 tile is reduced to its outline, and the pin table of section 2 failing on a tile
 whose east pin misses the y of its west partner.
 
-The figures below are from the layouts of run record *Twelfth sign-off run*
-(commit 87a2081, with the input diodes; not a release), read back by that
-run's ``make handoff``.
+The figures below are from release 1.3, the layouts of run record
+*Thirteenth sign-off run* (commit 30c9145), read back by that run's ``make
+handoff``.
 
 .. include:: integration_timing.rst
 
@@ -118,7 +118,7 @@ digit of rounding. The tile's constraints carry the
 specification's tile hold budgets (165 ps at fast and 301 ps at slow on the
 halo and chain inputs), and the tile repairs hold against them. Inside the
 top the crossings are timed on the tile's views with the top's own trees.
-Flat timing of the same layouts in *Twelfth sign-off run* (``make
+Flat timing of the same layouts in *Thirteenth sign-off run* (``make
 flat-timing``) gives the worst hold on any tile port as +0.081 ns at the
 fast corner (``u_tile_2/surv_data[29]``).
 
@@ -131,12 +131,12 @@ a copy (``scripts/gds_tile_copy.py``) in which the tile's own cells, its
 router vias, carry the prefix ``hillas_tile_`` and its standard cells are left
 to the kit's definitions. The copy is checked cell for cell against the
 tile's GDS. Sign-off lvs and
-drc on the main rules pass on the top GDS of *Twelfth sign-off run*, and
+drc on the main rules pass on the top GDS of *Thirteenth sign-off run*, and
 ``make antenna-strict`` passes on it (four gates at ratios of 200.1 to
 203.0 against 200, within the 220 that may stand). ``make drc-extra`` with
 the kit's extra rules passed on the release 1.1 top GDS (*Eighth clean
 sign-off run*, section *Extra DRC rules*) and was not run on the release
-1.2 GDS or on this one. A chip that merges the block with its own standard-cell GDS
+1.2 and 1.3 GDS. A chip that merges the block with its own standard-cell GDS
 must still resolve standard cells by name rather than add their shapes.
 
 1.4 Regeneration
@@ -147,8 +147,8 @@ The tables in sections 1.2, 2, 3, 5, 6 and 8 are generated from the layouts by
 ``scripts/pin_table.tcl`` writes the outline and pin tables from each level's
 routed database, and ``scripts/handoff_doc.py`` writes the others from the
 hand-off views, their check, the scan flush and the sign-off reports. They
-were last generated from the layouts of run record *Twelfth sign-off run*
-(commit 87a2081, the 131-row strip, die 5,264.16 x 1,413.72 um). ``make signoff`` does not run ``make handoff-doc``, so the tables must
+were last generated from the layouts of run record *Thirteenth sign-off run*
+(commit 30c9145, release 1.3, the 131-row strip, die 5,264.16 x 1,413.72 um). ``make signoff`` does not run ``make handoff-doc``, so the tables must
 be generated again after any change of layout.
 
 
@@ -156,7 +156,7 @@ be generated again after any change of layout.
 ===================
 
 The figures of this section are read from the routed databases of run
-record *Twelfth sign-off run*, the layouts of commit 87a2081. Pin
+record *Thirteenth sign-off run*, the layouts of commit 30c9145 (release 1.3). Pin
 offsets are measured from the die origin at the south-west corner. The
 placement of the pin groups is derived in *Hillas engine specification*,
 section 9.3.
@@ -204,7 +204,7 @@ in *Hillas engine specification*, section 12.2. They assume an
 output, 220 ps of setup and 50 ps of hold uncertainty, and 5 % derates.
 
 The reference arrivals below come from the hand-off constraints that run
-record *Twelfth sign-off run* wrote for the layouts of commit 87a2081. The chip
+record *Thirteenth sign-off run* wrote for the layouts of commit 30c9145. The chip
 should align to the mean. The late and early figures are what the hand-off
 constraints time against.
 
@@ -302,7 +302,7 @@ signals on Metal1 to Metal5 and its grid on Metal5, TopMetal1 and TopMetal2.
 Its abstract therefore obstructs every layer over the whole outline, and the
 chip may route no wire over the block. The chip's straps join the block only at its feed
 points. The figures below are from the top's abstract and GDS of run
-record *Twelfth sign-off run*, the layout of commit 87a2081.
+record *Thirteenth sign-off run*, the layout of commit 30c9145.
 
 .. include:: integration_abstract.rst
 
@@ -369,8 +369,8 @@ Chains 2t and 2t + 1 run through tile t, chains 12 to 14 through the top's
 ``clk`` flops and chain 15 through its ``cfg_clk`` flops. Every clock gate is a
 ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so every gate is open
 during shift. The chains below are those that the scan flush traced on the
-routed netlists of run record *Twelfth sign-off run*, the layouts of
-commit 87a2081.
+routed netlists of run record *Thirteenth sign-off run*, the layouts of
+commit 30c9145.
 
 .. include:: integration_scan.rst
 

@@ -810,7 +810,7 @@ Top's own area                  7,442,049 - 6 x 775,101 = 2,791,443 um2
 Top's utilization               1,447,235 / 2,791,443 = 51.8 % (target 52)
                                 placed on it, 51.8 % (run record
                                 *Eleventh sign-off run*); 52.2 % with the
-                                input diodes (*Twelfth sign-off run*)
+                                input diodes (*Thirteenth sign-off run*)
 ==============================  ===========================================
 
 A strip of 130 rows would give the top 52.2 % and 132 rows 51.5 %. The die

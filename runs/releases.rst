@@ -5,9 +5,9 @@ Releases
 Each release of the block is the commit of one clean ``make signoff`` from
 a fresh clone with an empty build folder, and its layouts passed ``signoff
 run --release`` at both levels. Releases 1.0, 1.0.1 and 1.0.2 have the same
-layouts but for 30 net names; release 1.1 has the area revision's, and
-release 1.2, the signed-off one, has the mended RTL's. They are listed
-below.
+layouts but for 30 net names; release 1.1 has the area revision's,
+release 1.2 the mended RTL's, and release 1.3 the same RTL with an antenna
+diode on each input of the hardened blocks. They are listed below.
 
 =======  ========  ============================  =================================
 Release  Commit    Built by                      Layouts
@@ -22,6 +22,8 @@ Release  Commit    Built by                      Layouts
 1.2      906f79b   *Eleventh sign-off run*       mends of findings C1 and A12,
                                                  131-row strip, die 5,264.16 x
                                                  1,413.72 um
+1.3      30c9145   *Thirteenth sign-off run*     release 1.2's RTL and die, with
+                                                 input diodes at both levels
 =======  ========  ============================  =================================
 
 Design state
@@ -364,8 +366,8 @@ Its top GDS breaks the kit's antenna rule on 43 nets into tile inputs (worst
 GDS with the tiles' own metal and gates and a diffusion counted only from the
 layer that joins it, made outside this project's runs. Sign-off and the
 router's check do not see these nets, and the kit's antenna deck passes most
-of them. Release 1.2 should not be used for tape-out; the layouts of
-*Twelfth sign-off run* carry diodes on these inputs but are not a release.
+of them. Release 1.2 should not be used for tape-out; release 1.3 carries
+diodes on these inputs.
 
 ===============================  ============================  ==============================================
 Part                             Run                           Verdict
@@ -381,6 +383,40 @@ Extra DRC rules                  ``make drc-extra``            Not run on this r
 Hand-off views                   ``make handoff`` in           16 files for ``hillas_tile`` and 13 for
                                  ``make signoff``              ``hillas_top``, manifests in
                                                                ``runs/release_1_2_manifest.txt``
+===============================  ============================  ==============================================
+
+Open at the release are the open items of the README (section *Open
+items*) of the commit that records the release.
+
+Release 1.3
+===========
+
+Release 1.3 is commit 30c9145, the commit of *Thirteenth sign-off run*, one
+clean ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an
+empty build folder. Its RTL and die are release 1.2's. Each input of the
+tile and of the top, each signal input of the eight SRAMs and each
+standard-cell input that a tile output drives has an antenna diode on its
+net (``flow/scripts/input_diodes.tcl``), and the tile is placed at a density
+of 0.62. Its layouts are those of *Twelfth sign-off run* byte for byte, but
+for the SPEF's date line. Its verdicts are listed below.
+
+===============================  ============================  ==============================================
+Part                             Run                           Verdict
+===============================  ============================  ==============================================
+Tile, ``signoff run``            *Thirteenth sign-off run*     SIGNOFF PASS, 28 groups (lock compared)
+Tile, ``signoff run --release``  ``make release`` beside the   SIGNOFF PASS, 29 groups (record 17 of 17)
+                                 run's last checks
+Top, ``signoff run``             *Thirteenth sign-off run*     SIGNOFF PASS, 30 groups (lock compared)
+Top, ``signoff run --release``   ``make release``, after the   SIGNOFF PASS, 31 groups (record 19 of 19)
+                                 top's ``--record`` run
+Project checks                   *Thirteenth sign-off run*     All pass, and each failing case fails;
+                                                               ``make antenna-strict`` passes on the top GDS
+                                                               (4 gates of the top's own cells at 200.1 to
+                                                               203.0 on Metal3, within 220)
+Extra DRC rules                  ``make drc-extra``            Not run on this release's top GDS
+Hand-off views                   ``make handoff`` in           16 files for ``hillas_tile`` and 13 for
+                                 ``make signoff``              ``hillas_top``, manifests in
+                                                               ``runs/release_1_3_manifest.txt``
 ===============================  ============================  ==============================================
 
 Open at the release are the open items of the README (section *Open

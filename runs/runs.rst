@@ -99,6 +99,10 @@ Twelfth sign-off run            tile    GDS, sign-off    +0.057     0          +
 Twelfth sign-off run            top     global route     -0.341     -2.193     +0.050     70        -      1,205,130
 Twelfth sign-off run            top     final stage      -0.031     -0.059     +0.038     -         -      -
 Twelfth sign-off run            top     GDS, sign-off    +0.114     0          +0.039     -         0      1,209,800
+Thirteenth sign-off run         tile    global route     -0.160     -0.658     +0.016     0         -      493,782
+Thirteenth sign-off run         tile    GDS, sign-off    +0.057     0          +0.041     0         0      493,901
+Thirteenth sign-off run         top     global route     -0.341     -2.193     +0.050     70        -      1,205,130
+Thirteenth sign-off run         top     GDS, sign-off    +0.114     0          +0.039     -         0      1,209,800
 ==============================  ======  ===============  =========  =========  =========  ========  =====  ============
 
 The records are *First placement of the tile and the top*, *Tile clock tree,
@@ -120,9 +124,10 @@ release 1.2, whose layouts are the tenth run's byte for byte) and *Twelfth
 sign-off run* (antenna diodes on the inputs of the hardened blocks, signed
 off at both levels from side builds; its tile rows named after the diodes
 are the trials at eight threads from one synthesis, "grt" meaning global
-route).
+route), and *Thirteenth sign-off run* (one clean ``make signoff`` of those
+sources, release 1.3, whose layouts are the twelfth run's byte for byte).
 The releases that the third, fourth, fifth and eighth clean runs and the
-eleventh run built, a rebuild
+eleventh and thirteenth runs built, a rebuild
 of release 1.0.2 on a second machine and the rebuild of release 1.1 (rows
 *Rebuild of release 1.1*), are in *Releases*. The clock trial row's DRC
 figure is the detailed router's own count when that run was stopped. The
